@@ -1,0 +1,375 @@
+Mousebird-PCA specification
+===========================
+
+Mousebird-PCA (``mousebird_pca``) is the phase-correction and averaging
+engine of a dual-comb spectrometer in sky130 (sky130_fd_sc_hd cells and
+sky130_sram_macros). It takes one 82-bit word per clock from the receiver
+front end on the west edge, cancels the comb offset phase of each signal
+sample, resamples the interferogram onto a grid that follows the measured
+comb drift, and accumulates it point by point over frames in eight SRAMs.
+After a run the sums leave on a 64-bit valid/ready port on the east edge.
+A 72-bit bus of the comb-lock servo passes through the block from the south
+edge to the north edge on the fabric clock.
+
+The ports, the configuration registers, the readout format and the rules
+for requests that meet are in the interface specification
+(:doc:`interface`). This document gives the function, the arithmetic, the
+clocking, the floorplan and the budgets that the implementation follows.
+
+Clocks and modes
+----------------
+
+========== =========== ================= =======================================
+clock      source      period            use
+========== =========== ================= =======================================
+clk_hi     west pin    11.111 ns         sample clock, wide-span comb pair
+clk_lo     west pin    16.667 ns         sample clock, narrow-span comb pair
+scan_clk   west pin    40 ns             tester clock
+clk_core   clock mux   that of its leg   sample path, averager, SRAMs, readout
+clk_sys    west pin    20 ns (40 ns)     readout read side, pass-through
+========== =========== ================= =======================================
+
+clk_hi, clk_lo and clk_sys are asynchronous to each other. In scan_shift the
+chip's clock controller puts the tester clock on the clk_sys pin, so clk_sys
+then has a period of 40 ns.
+
+============ ============== ==============================================
+mode         clk_core from  case analysis
+============ ============== ==============================================
+func_hi      clk_hi         test_mode = 0, scan_en = 0, clk_lo leg off
+func_lo      clk_lo         test_mode = 0, scan_en = 0, clk_hi leg off
+scan_shift   scan_clk       test_mode = 1, scan_en = 1
+============ ============== ==============================================
+
+Every mode is timed on one layout at ss_100C_1v60 with maximum RC and at
+ff_n40C_1v95 with minimum RC, with 5% OCV on cells and nets. Setup
+uncertainty is 3% of each period and hold uncertainty 50 ps.
+
+Clock mux
+~~~~~~~~~
+
+pca_clock_mux sits at the west edge beside the clock pins. Its first stage
+is a break-before-make 2:1 mux of clk_hi and clk_lo built from NAND2 cells,
+and its second stage passes scan_clk while test_mode is 1, again from NAND2
+cells. Rising and falling edges then take the same path through matched
+cells, so the mux does not distort the duty cycle by more than the
+mismatch of the two edges of one NAND2.
+
+Each functional leg has an enable flop that changes only on the falling
+edge of its own clock. A leg turns on only after the other leg's enable,
+synchronized into its own clock by two flops, is seen off. The select of
+both legs comes from the rate controller in clk_core. While clk_core is in
+reset the legs take rate_sel directly, through their own synchronizers, so
+that clk_core restarts on the leg that rate_sel names.
+
+The rate controller synchronizes rate_sel into clk_core. When it differs
+from rate_ack a switch is pending, and core_ready falls. The controller
+counts clk_core cycles in which smp_valid is low, and restarts the count on
+any cycle with smp_valid high. After 64 such cycles the sample path and the
+averager have drained (their depth is 27 cycles), and the controller
+changes the mux select. clk_core then stops for a few cycles of the two
+legs and restarts on the new leg. The controller sees the new leg's enable
+through a synchronizer, sets rate_ack to the new leg, restarts the phase
+tracker and raises core_ready. Every switch that the controller starts is
+completed, whatever rate_sel does meanwhile. A run in progress continues
+across a switch.
+
+Resets
+~~~~~~
+
+core_rst_n resets everything on clk_core and the clock mux legs. sys_rst_n
+resets everything on clk_sys. Each is asserted asynchronously and released
+through a synchronizer of three flops on its own clock. The mux legs take
+core_rst_n through synchronizers of two flops on their own falling edges,
+so entering reset turns both legs off without cutting a pulse.
+
+The readout FIFO has one side in each domain. Each side is reset by its own
+reset and is also cleared synchronously by the other domain's reset,
+synchronized into its clock on assertion and on release. The FIFO storage
+is not reset. The core side's copy of the read pointer is cleared together
+with the write pointer, and its clear lasts until both pointers are zero,
+so no room or fill figure is computed from a half-cleared pair.
+
+A reset of clk_sys alone clears the FIFO, rd_valid and the pass-through
+registers. The core side sees it as a readout abort, and the readout starts
+again from its header once sys_rst_n has been released in both domains,
+because the sums stay in the SRAMs. The toggle synchronizer that reports
+the host's acceptance of the last word is cleared in both domains by a
+clk_sys reset, and an abort takes priority over a completion report.
+
+A reset of clk_core alone stops clk_core, ends any run, readout or switch,
+and clears the FIFO's read side through its synchronizer, so rd_valid falls
+without a transfer. The sums of an unfinished readout are not sent.
+
+In test_mode the reset synchronizers are bypassed, so the resets act
+directly on their flops during scan.
+
+The minimum length of each reset is given in the interface specification.
+It covers the three-flop synchronizer of the slowest clock that the reset
+must reach and the longest time for which clk_core can stop during a
+switch.
+
+Sample path
+-----------
+
+Every unit takes one word per clk_core cycle and never stalls. The path
+splits after the ingress registers into a phase path and a signal path of
+equal latency, which meet at the resampler.
+
+================== ============================================= ========
+unit               function                                      stages
+================== ============================================= ========
+pca_ingress        port registers, word decode, dropped words    1
+pca_ref_mixer      beat note 1 times conjugate of beat note 2    3
+pca_cordic         vectoring CORDIC to a 16-bit phase            9
+pca_phase_tracker  increment, drift loop, step and clamp         4
+pca_rotator        signal times conjugate of beat note 1         3
+pca_align_delay    matches the signal path to the phase path     13
+pca_resampler      accumulator, coefficient ROM, complex MAC     7
+pca_averager       read-modify-write of the sums, run control    3
+pca_readout        reads the sums after a run into the FIFO
+pca_async_fifo     8 words of 65 bits, clk_core to clk_sys
+pca_passthrough    pt_in to pt_out through two clk_sys registers 2
+================== ============================================= ========
+
+The phase path latency is L_phase = 3 + 9 + 4 = 16 cycles after the
+ingress register, and the signal path latency is 3 + 13 = 16. The align
+delay takes its length from the other units' latency parameters, and an
+elaboration assertion fails if the two paths differ. A word at the pins in
+clk_core cycle c leaves ingress in cycle c + 1, reaches the resampler in
+cycle c + 17 and reaches the averager in cycle c + 24.
+
+Arithmetic conventions
+~~~~~~~~~~~~~~~~~~~~~~
+
+All sample quantities are signed two's complement. ``>>>`` is an
+arithmetic shift right. ``round_k(x)`` is ``(x + 2^(k-1)) >>> k``, which
+rounds halves towards plus infinity. ``sat_w(x)`` clamps x to the range of
+a w-bit signed number.
+
+Stream words
+~~~~~~~~~~~~
+
+A sample word has bit 81 low. It carries signal I in bits 15:0, signal Q in
+31:16, beat note 1 I and Q in 43:32 and 55:44, beat note 2 I and Q in 67:56
+and 79:68, and the frame start flag in bit 80. A configuration word has
+bit 81 high and carries a register address in bits 71:64 and data in bits
+19:0. Its bit 80 is not read. The register map is in the interface
+specification.
+
+Configuration words travel down the sample path in stream order, in the
+cycle slot that they took at the pins. Each unit that owns a field holds a
+shadow and an active copy of it. A configuration word writes the shadow
+copy as it passes the unit, and a frame start sample copies shadow to
+active as it passes the stage that uses the field. A word sent before a
+frame start therefore applies to that frame and the ones after it, in every
+unit, however short the frames. No change waits for another.
+
+Reference mixer
+~~~~~~~~~~~~~~~
+
+With beat note 1 = (a_i, a_q) and beat note 2 = (b_i, b_q), each 12 bits::
+
+    m_i = sat_16(round_8(a_i*b_i + a_q*b_q))
+    m_q = sat_16(round_8(a_q*b_i - a_i*b_q))
+
+m is the relative comb phasor in 16-bit I and Q.
+
+CORDIC
+~~~~~~
+
+pca_cordic converts (x, y) = (m_i, m_q) to a phase theta of 16 bits, with
+65,536 units for a turn. x, y and z are held in 20, 20 and 16 bits. The
+quadrant stage sets z = 0x8000, x = -x and y = -y when x < 0, and z = 0
+otherwise. Sixteen iterations i = 0 to 15 follow, two in each of eight
+stages::
+
+    if y >= 0:  x' = x + (y >>> i);  y' = y - (x >>> i);  z' = z + A[i]
+    else:       x' = x - (y >>> i);  y' = y + (x >>> i);  z' = z - A[i]
+
+z is taken modulo 65,536 and theta = z after the last iteration. A[i] is
+round(65536 * atan(2^-i) / (2*pi)), half up:
+
+=== ==== ==== ==== ==== === === === == == == == = = = = =
+i   0    1    2    3    4   5   6   7  8  9  10 11 12 13 14 15
+A   8192 4836 2555 1297 651 326 163 81 41 20 10 5  3  1  1  0
+=== ==== ==== ==== ==== === === === == == == == = = = = =
+
+Phase tracker
+~~~~~~~~~~~~~
+
+For each sample n the tracker forms the increment::
+
+    dtheta[n] = (theta[n] - theta[n-1]) mod 65536, read as 16-bit signed
+
+and dtheta is 0 for the first sample after a restart. A restart happens at
+reset and at the end of each rate switch. The increment is the derivative
+of the unwrapped phase, so the unwrapped phase itself is not accumulated.
+
+The drift estimate d is held in 28 bits: 16 integer bits of phase units
+and k_max = 12 fraction bits. The loop closes in one cycle::
+
+    e    = (dtheta[n] << 12) - d            (29 bits)
+    d'   = d + round_k(e)      for k > 0
+    d'   = d + e               for k = 0
+
+k is the active DRIFT_SHIFT. Because the shift rounds, d settles within one
+unit of dtheta * 2^12 for a constant increment at every k from 0 to 12 and
+has no dead band. d is loaded with DRIFT_START << 12 at a restart, and at
+the frame start at which a written DRIFT_START becomes active; on that
+sample the loop update above then starts from the loaded value.
+
+The step for sample n is formed from d after its update::
+
+    adj  = round_20(d' * gain)              (gain: DRIFT_GAIN, Q8.8)
+    raw  = STEP + adj
+    step = min(max(raw, 0x10000), 0xFFFFF)
+
+STEP is the active nominal step in 4.16 unsigned format, so one input
+interval is 0x10000. The clamp keeps the step between one input interval
+and the largest value of the 20-bit position register. A sample whose raw
+step lay outside that range is marked as clamped, and the run status
+counts it.
+
+Rotator and align delay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With signal s = (s_i, s_q) of 16 bits and beat note 1 = (a_i, a_q)::
+
+    r_i = sat_18(round_10(s_i*a_i + s_q*a_q))
+    r_q = sat_18(round_10(s_q*a_i - s_i*a_q))
+
+pca_align_delay delays r, its valid and its frame start flag by
+L_phase - 3 cycles.
+
+Resampler
+~~~~~~~~~
+
+pca_resampler follows the fractional-position accumulator of the video
+scaler (the reference document on the video scaler, area-scale process,
+pipeline stage 1). The position register p has 20 bits in 4.16 format.
+For each valid sample n, in order, with its own step from the tracker::
+
+    if frame_start[n]:  p = 0
+    emit  = p < 0x10000
+    phase = p[15:11]                        (when emit)
+    p'    = p + step[n] - 0x10000           (when emit)
+    p'    = p - 0x10000                     (otherwise)
+
+Because the step lies between 0x10000 and 0xFFFFF, p never goes negative
+and at most one point leaves per sample. The frame start sample always
+emits point 0 at phase 0, so every point has the same offset from the frame
+start in every frame.
+
+The point index restarts at 0 on the frame start sample and counts emitted
+points. It saturates at 2,048, which marks a point beyond any frame.
+
+The tap line holds the last TAPS rotated samples, x[0] = r[n] down to
+x[TAPS-1] = r[n-TAPS+1]. It runs on across frame starts and restarts, and
+is zero after reset. An emitted point is::
+
+    y_i = sat_20(round_10( sum_j (c_i[phase][j]*x_i[j] - c_q[phase][j]*x_q[j]) ))
+    y_q = sat_20(round_10( sum_j (c_i[phase][j]*x_q[j] + c_q[phase][j]*x_i[j]) ))
+
+The coefficient ROM holds 32 phases of TAPS complex taps of 12 bits. With
+T = TAPS, mu = phase / 32 and d_j = T/2 - j - mu, tap j is::
+
+    h_j  = sinc(d_j) * cos(pi*d_j/T)^2
+    c_i  = floor(1024 * h_j * cos(2*pi*d_j/16) + 0.5)
+    c_q  = floor(-1024 * h_j * sin(2*pi*d_j/16) + 0.5)
+
+The window interpolates between samples n - T/2 and n - T/2 + 1, and the
+complex factor shifts the band by one sixteenth of the sample rate. The
+table is generated by model/coefficients.py and committed as
+rtl/pca_coef_table.svh.
+
+TAPS is 4 in the plan and may be set from 3 to 6. Throughput does not
+depend on it.
+
+Averager and run control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sums are 32-bit I and Q per point for up to 2,048 points. I lives in
+the west SRAM column and Q in the east one. A point's bank is index[10:9]
+and its address index[8:0]. Port 1 of each SRAM reads and port 0 writes,
+both on clk_core. A sum is written two cycles after its read, and the
+averager forwards every sum still in flight to a read of the same point,
+so frames of any length from 1 to 2,048 points are exact.
+
+The averager owns FRAME_POINTS, RUN_FRAMES and RUN_CONTROL. Its state
+follows these rules, judged at the averager input in stream order:
+
+#. A RUN_CONTROL write with bit 0 high becomes a run start request at the
+   next frame start. A request waits while a run or a readout is in
+   progress, and requests that meet while one waits are merged.
+#. When a request is served, the averager clears all 2,048 points of both
+   columns, the four banks of each in parallel, in 512 cycles.
+#. The run begins with the first frame start that reaches the averager
+   after the clear has ended. That frame is frame 1. The status counters
+   are cleared then.
+#. While a run is in progress every point whose index is below the points
+   per frame (FRAME_POINTS + 1) is added to its sums. Points at or beyond
+   it are discarded.
+#. At each frame start of a run, the frame that ended is counted as short
+   if it wrote fewer than FRAME_POINTS + 1 points, and its length is kept.
+   If that frame was frame RUN_FRAMES + 1 or later, the run ends there and
+   the frame start opens no new frame of the run.
+#. The run also ends as soon as frame RUN_FRAMES + 1 (or a later one) has
+   written its last point, index FRAME_POINTS.
+#. At the end of a run the readout latches the active FRAME_POINTS and
+   RUN_FRAMES and the status, and the readout begins once the last sum has
+   been written.
+
+The status counts short frames, the length of the last short frame, the
+words dropped at ingress while core_ready was low and the samples whose
+step was clamped, over the events that reach the averager while the run is
+in progress. That span starts with the frame start sample that begins the
+run and ends with the sample or frame start that ends it. The events of an
+ending frame start are not counted. With 20-bit points and at most 4,096 frames a 32-bit sum
+cannot overflow (2^19 * 4096 = 2^31).
+
+Readout
+~~~~~~~
+
+pca_readout sends one header word and then one word per point, index 0
+first, with rd_last on the last word. It reads port 1 of the SRAMs and
+issues a read only when the FIFO, counting the reads in flight, has room,
+so the host's rd_ready alone sets the pace. The readout stays in progress
+until the host has taken the word with rd_last. pca_async_fifo holds 8
+words of 64 data bits and the last flag, with Gray pointers synchronized by
+two flops in each direction. A toggle synchronizer reports the acceptance
+of the last word back to clk_core.
+
+Pass-through
+~~~~~~~~~~~~
+
+pt_in is registered on clk_sys near the south edge and again near the
+north edge, and the second register drives pt_out. There are exactly two
+register stages, and both are reset by sys_rst_n.
+
+Memories
+--------
+
+The eight SRAMs are sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.54 um,
+2.276 mm2 together) behind the wrapper pca_sram. Read data comes after the
+falling edge and is registered beside the SRAM at the next rising edge. A
+read and a write of one address in the same cycle are never issued. The
+SRAMs have a typical Liberty view only, so every figure that rests on their
+timing is an estimate.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop on one of 16 chains (scan_in[15:0],
+scan_out[15:0]), except the flops of the clock mux that run on the raw
+source clocks. Those are the two leg enables, their select and interlock
+synchronizers and their reset synchronizers. They are bypassed while
+test_mode is 1 and are listed in the integration notes. Chains never mix
+clk_core and clk_sys, hold at most 400 flops and never end on a
+synchronizer's first stage. Flops are swapped for scan flops after the
+floorplan and stitched by location after global placement, so the RTL
+declares the scan ports and ties scan_out low.
+
+Clock gates (pca_clock_gate, on sky130_fd_sc_hd__sdlclkp) gate the
+averager's pipeline registers by point valid, and the readout and the FIFO
+storage outside a readout. Their test enable is scan_en.
