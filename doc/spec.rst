@@ -219,6 +219,14 @@ has no dead band. d is loaded with DRIFT_START << 12 at a restart, and at
 the frame start at which a written DRIFT_START becomes active; on that
 sample the loop update above then starts from the loaded value.
 
+Only sample words advance the tracker, the resampler and the tap line.
+Configuration words, dropped words and idle cycles leave them unchanged,
+so theta[n-1] is the phase of the previous sample word. Every DRIFT_START
+write reloads d at the frame start at which it becomes active, even with
+an unchanged value, and several writes before one frame start give one
+reload. A restart loads d from the active DRIFT_START, and a written value
+that is not yet active reloads d again at its frame start.
+
 The step for sample n is formed from d after its update::
 
     adj  = round_20(d' * gain)              (gain: DRIFT_GAIN, Q8.8)
@@ -320,12 +328,28 @@ follows these rules, judged at the averager input in stream order:
    RUN_FRAMES and the status, and the readout begins once the last sum has
    been written.
 
+A frame is judged, as short or as the last of the run, with the
+FRAME_POINTS and RUN_FRAMES that applied to it, and a value that becomes
+active at a frame start applies from the frame that it opens. When a run
+ends at a frame start, the readout latches the values of the frame that
+ended. The header's frames per run is the latched RUN_FRAMES + 1, even where
+RUN_FRAMES was lowered during the run below the number of frames already
+summed.
+
+A request that waits for a readout is served in the cycle after the
+core side learns that the host has taken the word with rd_last. A run
+start request carried by the frame start that begins a run becomes
+current after that run has begun, so it waits for that run and its
+readout.
+
 The status counts short frames, the length of the last short frame, the
 words dropped at ingress while core_ready was low and the samples whose
 step was clamped, over the events that reach the averager while the run is
 in progress. That span starts with the frame start sample that begins the
-run and ends with the sample or frame start that ends it. The events of an
-ending frame start are not counted. With 20-bit points and at most 4,096 frames a 32-bit sum
+run and ends with the sample or frame start that ends it. The clamp flag of an
+ending frame start is not counted, while the short frame that it ends is.
+Every sample in the span counts towards the clamped samples, whether or not
+it emits a point that is kept. With 20-bit points and at most 4,096 frames a 32-bit sum
 cannot overflow (2^19 * 4096 = 2^31).
 
 Readout

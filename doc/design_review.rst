@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second set of cases was read against the plan and the requirements later.
+Each finding below gives the failing case, its severity, the fix taken
+into the specification or the reason for none, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Configuration is used across about 26 stages but copied in one
+       cycle, so the last samples of frame N get the settings of N+1.
+     - high
+     - Configuration words travel in stream order, and each unit copies
+       shadow to active when the frame start passes the stage that uses
+       the field.
+     - bench ``config`` (changes at consecutive frame starts with
+       3-sample frames)
+   * - DR-2
+     - A step below one input interval emits twice and then stops; a
+       step just under the interval loses points.
+     - high
+     - The tracker's last stage clamps the step to 0x10000 to 0xFFFFF
+       and the run status counts clamped samples.
+     - bench ``clamp`` (both ends)
+   * - DR-3
+     - clk_core insertion delay to the east strip exceeds 3.5 ns with an
+       AND-OR mux.
+     - high
+     - NAND-stage mux, SRAM field west of centre, FIFO write side beside
+       the field, a budget per tree segment.
+     - trial clock tree on the placed design, and the insertion-delay
+       script on every layout
+   * - DR-4
+     - A short first frame leaves stale sums of the previous run.
+     - medium
+     - A run start clears all points, every frame adds, short frames are
+       counted.
+     - bench ``shortframe``, and gate simulation from random SRAM contents
+   * - DR-5
+     - A clk_sys reset after the last FIFO write loses the end of a
+       readout.
+     - medium
+     - The readout stays in progress until the word with rd_last is
+       taken, and a clk_sys reset restarts it from its header.
+     - bench ``sysreset``
+   * - DR-6
+     - rate_sel reversed during a switch lets the front end send on the
+       wrong clock.
+     - medium
+     - rate_sel changes only while rate_ack equals it, a started switch
+       completes, and words are sent only while core_ready is high.
+     - bench ``switch`` (reversal and words while core_ready is low)
+   * - DR-7
+     - Words sent right after core reset are lost without trace.
+     - medium
+     - core_ready output, dropped words counted while clk_core runs.
+     - bench ``corereset`` (a word in the first cycle that core_ready is
+       high)
+   * - DR-8
+     - The truncating shift of the drift loop leaves a dead band.
+     - medium
+     - d carries 12 fraction bits and the shift rounds.
+     - bench ``clamp`` (k = 8 and 12), model self-check
+   * - DR-9
+     - An AND-OR mux shortens the low phase of clk_core below 5.556 ns.
+     - medium
+     - Matched NAND stages; the switchover simulation uses cell models
+       without delays and reads the duty-cycle distortion from timing.
+     - switchover simulation on RTL and on the final netlist
+   * - DR-10
+     - An outline fixed before TAPS is chosen misses 46% utilization.
+     - medium
+     - TAPS is chosen from the first synthesis and the outline is sized
+       from the netlist at that TAPS.
+     - floorplan check on the placed design
+   * - DR-11
+     - The mux's leg enables run on raw clocks that no tester clock
+       drives.
+     - low
+     - Those flops are unscanned and listed.
+     - chain check, which lists them and fails on any other flop off a
+       chain
+   * - DR-12
+     - The IR-drop case counts SRAM power twice (Liberty power plus 5 mW).
+     - low
+     - Kept as an upper bound on the required 5 mW and stated.
+     - sign-off ir check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A run start clears the SRAMs while the previous run is still being
+       read out, so the host receives zeros.
+     - high
+     - A run start request waits until the run and its readout have both
+       ended, then clears.
+     - bench ``backpressure`` (run start while the host holds a readout)
+   * - SR-2
+     - The resampler position runs on across frame starts, so frames are
+       averaged on different grids.
+     - high
+     - The position restarts at 0 on each frame start sample, which always
+       emits point 0 at phase 0.
+     - bench ``config`` and ``workload`` against the model
+   * - SR-3
+     - Each reset clears FIFO logic of the other, still running domain
+       asynchronously.
+     - medium
+     - The other domain's reset is synchronized on assertion and release
+       and clears that side synchronously. Storage is not reset.
+     - bench ``corereset`` and ``sysreset`` (rd_valid stable until taken,
+       rd_valid low in reset)
+   * - SR-4
+     - A clk_sys reset looks like the host taking the last word after an
+       odd number of readouts.
+     - medium
+     - The toggle synchronizer and its edge detector are cleared in both
+       domains by a clk_sys reset, and an abort takes priority.
+     - bench ``sysreset`` (reset during the second readout)
+   * - SR-5
+     - Both mux legs turn on when rate_sel changes as core_rst_n is
+       released.
+     - medium
+     - rate_sel must be stable from core_rst_n assertion until core_ready
+       rises, and the legs take one synchronized select.
+     - bench assertion on the front-end rule, switchover simulation
+   * - SR-6
+     - With short frames a configuration change misses its frame boundary
+       while it waits for the previous change.
+     - medium
+     - Configuration words travel in stream order with shadow and active
+       copies per unit, so no change waits.
+     - bench ``config``
