@@ -44,7 +44,7 @@ case $fault in
 esac
 
 file_list=$build/files.f
-: > "$file_list"
+echo "+incdir+rtl" > "$file_list"
 for define in $defines; do
   echo "+define+$define" >> "$file_list"
 done

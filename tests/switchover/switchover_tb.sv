@@ -356,7 +356,8 @@ module switchover_tb;
   task automatic switch_rate(int dropped);
     bit target;
     target = !rate_ack;
-    $display("%t: switch %0d -> %0d, %0d words while pending", $time, rate_ack, target, dropped);
+    $display("%t: switch %0d -> %0d, words offered while pending: %0d", $time, rate_ack, target,
+             dropped);
     rate_sel = target;
     if (dropped > 0) begin
       wait_core_cycles(5 + random_below(40));
