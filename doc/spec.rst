@@ -57,7 +57,12 @@ mismatch of the two edges of one NAND2.
 
 Each functional leg has an enable flop that changes only on the falling
 edge of its own clock. A leg turns on only after the other leg's enable,
-synchronized into its own clock by two flops, is seen off. The select of
+synchronized into its own clock by two flops, is seen off, and after its
+own synchronized select has named it on eight falling edges in a row. The
+two legs' views of one select differ by at most about 25 ns, so they cannot
+both turn on from opposite values of a select that is moving, as it can be
+at the release of core reset. clk_core stops for about 140 to 160 ns during
+a switch. The select of
 both legs comes from the rate controller in clk_core. While clk_core is in
 reset the legs take rate_sel directly, through their own synchronizers, so
 that clk_core restarts on the leg that rate_sel names.
@@ -386,8 +391,9 @@ Scan and clock gating
 
 Every flop is a scan flop on one of 16 chains (scan_in[15:0],
 scan_out[15:0]), except the flops of the clock mux that run on the raw
-source clocks. Those are the two leg enables, their select and interlock
-synchronizers and their reset synchronizers. They are bypassed while
+source clocks. Those are the two leg enables, their settle counters,
+their select and interlock synchronizers and their reset synchronizers,
+20 flops in all. They are bypassed while
 test_mode is 1 and are listed in the integration notes. Chains never mix
 clk_core and clk_sys, hold at most 400 flops and never end on a
 synchronizer's first stage. Flops are swapped for scan flops after the
