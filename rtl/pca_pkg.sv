@@ -3,7 +3,7 @@
 package pca_pkg;
 
   // resampler size
-  localparam int TAPS = 4;
+  localparam int TAPS = 6;
 
   // unit latencies in clk_core cycles
   localparam int L_INGRESS = 1;
