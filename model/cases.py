@@ -8,7 +8,7 @@ import random
 import pca_model as pm
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-CASE_DIR = os.path.join(HERE, "..", "tests", "cases")
+CASE_DIR = os.environ.get("CASE_DIR", os.path.join(HERE, "..", "tests", "cases"))
 
 TURN = 65536
 
@@ -665,7 +665,7 @@ def main():
             print(f"  readout {number}: {header}")
         results.append(result)
     write_readme(results)
-    print(f"wrote {len(results)} cases to tests/cases")
+    print(f"wrote {len(results)} cases to {CASE_DIR}")
 
 
 if __name__ == "__main__":

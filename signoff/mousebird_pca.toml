@@ -20,3 +20,40 @@ sdc = ["constraints/scan_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# the functional budgets, kept in shift, where the tester drives the ports
+[[timing.port]]
+name = ["smp_*"]
+modes = ["scan_shift"]
+input_ns = [1.5, 5.0]
+
+[[timing.port]]
+name = ["rd_*"]
+modes = ["scan_shift"]
+input_ns = [1.0, 9.0]
+output_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = ["pt_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 9.0]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# scan ports, 30% of the fastest clock that times them (clk_core in func_hi)
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
+# scan chains are stitched after placement
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"

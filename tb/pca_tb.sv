@@ -39,6 +39,7 @@ module pca_tb;
   // pass-through stages then fill, so pt_out follows pt_in from the sixth edge. The bench keeps every
   // reset edge 0.1 ns or more away from the clock edges to make that count exact.
   localparam real START_RESET_NS = 600.0;
+  localparam int START_IDLE_CYCLES = 32;
   localparam int PT_FOLLOW_EDGE = 6;
   localparam int CORE_CLEAR_EDGES = 6;
   localparam real EDGE_GUARD_NS = 0.1;
@@ -104,10 +105,11 @@ module pca_tb;
   real input_delay_ns = 3.0;
   real ready_delay_ns = 4.0;
   real pt_delay_ns = 4.0;
-  real wait_limit_ns = 1.5e6;
-  real run_limit_ns = 1.0e7;
+  real wait_limit_ns = 1.0e6;
+  real run_limit_ns = 4.0e6;
   bit setup_done = 1'b0;
   bit checks_on = 1'b0;
+  bit started = 1'b0;
 
   // Random streams
   logic [63:0] setup_random = 64'h1;
@@ -156,7 +158,6 @@ module pca_tb;
   bit core_reset_window = 1'b0;
   bit rate_change_forced = 1'b0;
   real core_reset_time = 0.0;
-  real core_ready_grace_ns = 100.0;
   int first_reset_edge = 2;
 
   // Reset tracking on clk_sys
@@ -618,6 +619,8 @@ module pca_tb;
     setup_done = 1'b1;
 
     // Apply the power-on reset
+    // The resets fall just after time 0, so that the falling edge reaches every register that they clear
+    // in simulation, whatever state the run starts from.
     #1.0;
     core_rst_n = 1'b0;
     sys_rst_n = 1'b0;
@@ -629,8 +632,11 @@ module pca_tb;
     clear_of_edges();
     core_rst_n = 1'b1;
     ready_enabled = 1'b1;
+
+    // Let clk_core run before trusting core_ready, for the reason given at its check
+    do_idle(START_IDLE_CYCLES);
     wait_for_ready("power-on reset");
-    core_ready_grace_ns = 1.0;
+    started = 1'b1;
     first_reset_edge = 1;
     note("core_ready high after the power-on reset");
 
@@ -735,10 +741,10 @@ module pca_tb;
   end
 
   // core_ready during core reset
-  // From a random start state the power-on reset reaches core_ready only with the first clock edges, so
-  // that reset is judged after a grace time, and every later one at once.
+  // clk_core stops in reset, so from a random start state the power-on reset may reach core_ready only
+  // once clk_core runs again. That reset is not judged here, and every later one is judged at once.
   always @(posedge clk_hi) begin
-    if (checks_on && !core_rst_n && $realtime - core_reset_time > core_ready_grace_ns && core_ready !== 1'b0)
+    if (started && !core_rst_n && $realtime - core_reset_time > 1.0 && core_ready !== 1'b0)
       fail("core_ready is high while core_rst_n is asserted");
   end
 

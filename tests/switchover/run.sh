@@ -22,7 +22,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 
-build=${BUILD_DIR:-/var/cache/mousebird_pca/build/switchover}
+build=${BUILD_DIR:-$root/build/switchover}
 if [ -n "$fault" ]; then
   build=$build/fault_$fault
 fi

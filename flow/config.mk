@@ -1,0 +1,76 @@
+# Mousebird-PCA layout settings
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+ifndef SYNTH
+include $(PROJECT_DIR)/tools/tools.mk
+endif
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = mousebird_pca
+export DESIGN_NICKNAME = mousebird_pca
+export WORK_HOME = $(FLOW_BUILD)
+export NUM_CORES = 8
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/mousebird_pca.v
+export FLOW_SDC ?= $(PROJECT_DIR)/constraints/func_hi.sdc
+export SDC_FILE = $(FLOW_SDC)
+export CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
+
+# SRAM views, run-time copies with the changes that the flow needs
+export SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export ADDITIONAL_LEFS = $(FLOW_BUILD)/views/$(SRAM_MASTER).lef
+export ADDITIONAL_LIBS = $(FLOW_BUILD)/views/$(SRAM_MASTER)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+
+# Corners
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MAX_ROUTING_LAYER = met4
+
+# SRAM field, x in um of a reference core 2855 um wide
+export SRAM_REFERENCE_WIDTH = 2855
+export SRAM_COLUMN_X = 740
+export SRAM_CHANNEL = 120
+export SRAM_ROW_GAP = 60
+export SRAM_HALO = 5
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+# Clock mux beside the clock pins
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export CLOCK_MUX_FENCE_WIDTH = 40
+export CLOCK_MUX_FENCE_HEIGHT = 80
+
+# Power
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0
+
+# Scan
+export SCAN ?= 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CLOCK_TREE_OPTIONS)
+export INSERTION_BUDGET = 3.5
+export HOLD_SLACK_MARGIN = 0.15

@@ -1,0 +1,94 @@
+# Synthesis and layout targets
+
+FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(FLOW_MK_DIR)/..)
+include $(FLOW_MK_DIR)/config.mk
+TOOLS_MK = $(PROJECT_DIR)/tools/tools.mk
+
+RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+LOGS = $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
+REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+STAGES = $(FLOW_BUILD)/stages
+MODES = func_hi func_lo scan_shift
+
+RTL_PACKAGE = $(PROJECT_DIR)/rtl/pca_pkg.sv
+RTL_SOURCES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+RTL_INCLUDES = $(wildcard $(PROJECT_DIR)/rtl/*.svh)
+SDC_SOURCES = $(FLOW_SDC) $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
+PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/,floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl padding.tcl \
+  scan.tcl scan_swap.tcl scan_stitch.tcl timing.tcl write_def.tcl config.mk)
+
+# Run the stock flow from the build folder; the netlist and SDC are ours
+ORFS_MAKE = cd $(FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Write a stage's database as DEF: $(call write_def,STAGE)
+write_def = STAGE_DB=$(RESULTS)/$(1).odb STAGE_DEF=$(STAGES)/$(1).def \
+  $(call pnr_run,$(FLOW_MK_DIR)/write_def.tcl) > $(STAGES)/$(1).def.log 2>&1
+
+# Report a stage in each mode at the slow corner: $(call report_modes,STAGE,SCRIPT,TAG)
+report_modes = for mode in $(MODES); do \
+  echo "flow: $(3) of $(1) in $$mode"; \
+  STAGE_DB=$(RESULTS)/$(1).odb MODE=$$mode REPORT=$(STAGES)/$(1).$(3).$$mode.rpt \
+  $(call pnr_run,$(FLOW_MK_DIR)/$(2)) > $(STAGES)/$(1).$(3).$$mode.log 2>&1 || exit 1; \
+  grep -E '^(timing|insertion):' $(STAGES)/$(1).$(3).$$mode.rpt; done
+
+.PHONY: synth place cts-trial views clean-flow
+
+synth: $(SYNTH_NETLIST_FILES)
+place: $(STAGES)/3_place.def
+cts-trial: $(STAGES)/4_cts.def
+views: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+
+# SRAM views
+# Give each input pin a gate area, which the shipped LEF lacks, so that
+# antenna repair sees the nets into the SRAMs.
+$(ADDITIONAL_LEFS): $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+	mkdir -p $(dir $@)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.tmp
+	mv $@.tmp $@
+
+# Drop the 40 ps transition limit on address and mask pins, which no cell
+# meets; the constraints set the limit on those pins instead.
+$(ADDITIONAL_LIBS): $(SRAM_DIR)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
+	mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.tmp
+	mv $@.tmp $@
+
+# Synthesis at the slow corner
+$(SYNTH_NETLIST_FILES): $(RTL_SOURCES) $(RTL_INCLUDES) $(SDC_SOURCES) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(SYNTH_SCRIPT) $(TOOLS_MK)
+	mkdir -p $(dir $@)
+	DESIGN_NAME=$(DESIGN_NAME) \
+	SYNTH_SOURCES="$(RTL_SOURCES)" \
+	SYNTH_INCLUDE=$(PROJECT_DIR)/rtl \
+	SYNTH_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)" \
+	SYNTH_LEFS="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+	  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)" \
+	SYNTH_DONT_USE="sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*" \
+	SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_NETLIST=$@.tmp \
+	$(SYNTH_CMD) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
+	$(call synth_summary,$(dir $@)synth.log)
+	mv $@.tmp $@
+
+# Floorplan and placement, redone whole when the netlist or a setting changes
+$(STAGES)/3_place.def: $(SYNTH_NETLIST_FILES) $(SDC_SOURCES) $(PLACE_SCRIPTS) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_BUILD)/objects $(STAGES)
+	mkdir -p $(RESULTS) $(STAGES)
+	cp $(SYNTH_NETLIST_FILES) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS_MAKE) place
+	for stage in 2_1_floorplan 2_floorplan 3_3_place_gp 3_place; do $(call write_def,$$stage) || exit 1; done
+	$(call report_modes,3_place,timing.tcl,timing)
+
+# Trial clock tree on the placed design
+$(STAGES)/4_cts.def: $(STAGES)/3_place.def $(addprefix $(FLOW_MK_DIR)/,clock_tree.tcl insertion.tcl timing.tcl) $(TOOLS_MK)
+	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_* $(STAGES)/4_*
+	$(ORFS_MAKE) cts
+	$(call write_def,4_cts)
+	$(call report_modes,4_cts,insertion.tcl,insertion)
+	export CLOCK_TREE_BUILT=1; $(call report_modes,4_cts,timing.tcl,timing)
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAGES)
