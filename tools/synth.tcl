@@ -1,0 +1,38 @@
+# Synthesis of mousebird_pca
+
+set top $::env(DESIGN_NAME)
+set threads [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+set_thread_count $threads
+
+# Read the slow corner, the SRAM view last
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+set_dont_use -quiet $::env(SYNTH_DONT_USE)
+
+# Read the technology and cell LEF for the wire estimate
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+
+# Keep every register of the source so that the register check can pair them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
+
+read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}$::env(SYNTH_SOURCES)
+link_design $top
+
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+synthesize -effort high
+
+puts "synthesis: writing $::env(SYNTH_NETLIST)"
+write_netlist -flat $::env(SYNTH_NETLIST)
+
+report_cell_usage -flat
+report_design_area
+report_wns
+report_tns
+report_checks -path_count 5
