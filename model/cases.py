@@ -231,7 +231,12 @@ def case_clamp():
     # run 1: k = 8 settles from d = 0 on an increment near 1,000
     case.config(frame_points=63, run_frames=3, step=0x10000, drift_shift=8, drift_gain=0x0020, drift_start=0)
     case.start_run()
-    for _ in range(4):
+    for _ in range(2):
+        case.frame(700)
+
+    # k = 10 for the last two frames, settling again from d = 0
+    case.config(drift_shift=10, drift_start=0)
+    for _ in range(2):
         case.frame(700)
     case.idle(40)
     case.op(pm.WAIT_READOUTS, 1)
@@ -254,18 +259,20 @@ def case_clamp():
     case.op(pm.WAIT_READOUTS, 3)
     case.idle(50)
 
-    # run 4: k = 12 settles from one unit below the increment
-    case.config(run_frames=3, step=0x10000, drift_shift=12, drift_gain=0x0400, drift_start=999)
+    # run 4: k = 12, written as 15, settles from one unit below the increment
+    case.config(run_frames=3, step=0x10000, drift_shift=15, drift_gain=0x0400, drift_start=999)
     case.start_run()
     for _ in range(4):
         case.frame(600)
     case.idle(40)
     case.end()
     return case, ("The beat notes have a constant frequency offset of 1,000 phase units per "
-                  "sample. Run 1 lets the drift estimate settle at k = 8 from zero, run 2 clamps "
+                  "sample. Run 1 lets the drift estimate settle at k = 8 from zero and again at "
+                  "k = 10 for its last two frames, run 2 clamps "
                   "every step at one input interval (its first frame of 2,100 samples runs the "
                   "point index into saturation at 2,048), run 3 clamps every step at 0xFFFFF and run 4 "
-                  "lets the estimate settle at k = 12 from one unit below the increment, where a "
+                  "lets the estimate settle at k = 12 (written as 15) from one unit below the "
+                  "increment, where a "
                   "truncating shift would stay stuck.")
 
 
