@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 3,
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
       "+test=config",

@@ -121,7 +121,9 @@ Pass-through
 ------------
 
 pt_out equals pt_in two clk_sys rising edges earlier. It is 0 while
-sys_rst_n is asserted and for two edges after its release.
+sys_rst_n is asserted and until the sixth rising edge of clk_sys after its
+release, because the reset synchronizer takes three edges to release and
+the two stages then fill.
 
 Rate switch
 -----------

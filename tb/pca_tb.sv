@@ -43,6 +43,7 @@ module pca_tb;
   localparam int PT_FOLLOW_EDGE = 6;
   localparam int CORE_CLEAR_EDGES = 6;
   localparam real EDGE_GUARD_NS = 0.1;
+  localparam int SWITCH_IDLE_CYCLES = 64;
 
   // Ports
   logic clk_hi = 1'b0;
@@ -158,9 +159,11 @@ module pca_tb;
   bit core_reset_window = 1'b0;
   bit rate_change_forced = 1'b0;
   real core_reset_time = 0.0;
-  int first_reset_edge = 2;
+  int idle_edges = 0;
+  bit switch_excused = 1'b1;
 
   // Reset tracking on clk_sys
+  int first_reset_edge = 2;
   int sys_low_edges = 0;
   int core_low_edges = 0;
   int core_release_edges = 0;
@@ -619,8 +622,8 @@ module pca_tb;
     setup_done = 1'b1;
 
     // Apply the power-on reset
-    // The resets fall just after time 0, so that the falling edge reaches every register that they clear
-    // in simulation, whatever state the run starts from.
+    // The resets fall just after time 0 rather than at it, so that the registers they clear see a falling
+    // edge from any start state.
     #1.0;
     core_rst_n = 1'b0;
     sys_rst_n = 1'b0;
@@ -657,6 +660,7 @@ module pca_tb;
         OP_RATE: begin
           wait_for_open("RATE");
           rate_change_forced = 1'b0;
+          switch_excused = 1'b0;
           rate_sel = arg[0];
         end
         OP_RATE_NOW: begin
@@ -728,6 +732,7 @@ module pca_tb;
       assert (!smp_valid)
       else fail("a word was sent during core reset");
     end
+    idle_edges = smp_valid ? 0 : idle_edges + 1;
   endfunction
 
   always @(posedge clk_hi) begin
@@ -738,6 +743,20 @@ module pca_tb;
   always @(posedge clk_lo) begin
     if (checks_on && rate_ack === 1'b1)
       check_offer();
+  end
+
+  // Switch only after the drain
+  always @(rate_ack) begin
+    if (started && core_rst_n && !switch_excused) begin
+      assert (idle_edges >= SWITCH_IDLE_CYCLES)
+      else fail($sformatf("rate_ack changed %0d source-clock cycles after the last word, before the %0d idle cycles of a switch",
+                          idle_edges, SWITCH_IDLE_CYCLES));
+      note($sformatf("rate_ack is %0b after %0d idle cycles", rate_ack, idle_edges));
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    switch_excused = 1'b1;
   end
 
   // core_ready during core reset
