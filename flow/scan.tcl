@@ -244,10 +244,11 @@ if {$::scan_step eq "swap"} {
     }
   }
 
-  # A synchronizer's first stage: a flop named so, or fed straight from a
-  # flop of another domain
+  # A synchronizer's first stage: the first flop of a synchronizer wrapper,
+  # whose name the database may hold with escaped brackets, or a flop fed
+  # straight from a flop of another domain
   proc scan_first_stage {inst} {
-    if {[regexp {(stage|chain)_q\[0\]} [$inst getName]]} {
+    if {[regexp {_sync\.(stage|chain)_q\\?\[0\\?\]} [$inst getName]]} {
       return 1
     }
     set net [[$inst findITerm D] getNet]

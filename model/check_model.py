@@ -136,17 +136,23 @@ items += [sample(*signals[0]), sample(*signals[1])]
 items += [sample(*signals[2], frame=1), sample(*signals[3], frame=1), sample(frame=1)]
 items += [(pm.IDLE, 100, 0), (pm.END, 0, 0)]
 words, engine = pm.expected_words(items)
-sum_i = signals[0][0] + signals[1][0] + signals[2][0]
-sum_q = signals[0][1] + signals[1][1] + signals[2][1]
+
+# phase 0 of an even TAPS takes the sample TAPS/2 back alone
+back = pm.TAPS // 2
+stream = [(0, 0)] + signals + [(0, 0)]
+starts = [3, 4, 5]
+sum_i = sum(stream[start - back][0] for start in starts)
+sum_q = sum(stream[start - back][1] for start in starts)
+check("TAPS is even", pm.TAPS % 2, 0)
 check("header: 1 point, 3 frames", words[0], (0, 1 | 3 << 12))
-check("point 0 sums the rotated sample two back", words[1], (1, (sum_i & 0xFFFFFFFF) | (sum_q & 0xFFFFFFFF) << 32))
+check(f"point 0 sums the rotated sample {back} back", words[1], (1, (sum_i & 0xFFFFFFFF) | (sum_q & 0xFFFFFFFF) << 32))
 check("readout length", len(words), 2)
 
 # check a short first frame and the short-frame status
 print("short frames")
 items = [(pm.READY, 0, 0), config(pm.FRAME_POINTS, 3), config(pm.RUN_FRAMES, 1),
          config(pm.RUN_CONTROL, 1), sample(frame=1), (pm.IDLE, 600, 0)]
-items += [sample(100, 0), sample(100, 0), sample(100, 0, frame=1), sample(100, 0)]
+items += [sample(100, 0)] * 6 + [sample(100, 0, frame=1), sample(100, 0)]
 items += [sample(100, 0, frame=1)] + [sample(100, 0)] * 5
 items += [(pm.IDLE, 100, 0), (pm.END, 0, 0)]
 words, engine = pm.expected_words(items)

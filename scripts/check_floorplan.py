@@ -22,7 +22,7 @@ SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(df|edf)")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(df|edf)")
 PASS_CELL = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf|bufinv)")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp")
-FIRST_STAGE = re.compile(r"(stage|chain)_q\[0\]")
+FIRST_STAGE = re.compile(r"_sync\.(stage|chain)_q\[0\]")
 
 
 def plain(name):
