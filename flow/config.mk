@@ -35,12 +35,15 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # SRAM field, x in um of a reference core 2855 um wide
 export SRAM_REFERENCE_WIDTH = 2855
 export SRAM_COLUMN_X = 740
-export SRAM_CHANNEL = 120
+export SRAM_CHANNEL = 160
+export SRAM_CHANNEL_DENSITY = 25
 export SRAM_ROW_GAP = 60
 export SRAM_HALO = 5
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
@@ -64,13 +67,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Placement
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
-# Clock tree
+# Clock tree and repair behind it
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CLOCK_TREE_OPTIONS)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 $(CLOCK_TREE_OPTIONS)
 export INSERTION_BUDGET = 3.5
+export SKEW_BUDGET = 0.6
 export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.05
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Detailed route and fill
+export USE_FILL = 1

@@ -5,6 +5,10 @@ PROJECT_DIR ?= $(abspath $(FLOW_MK_DIR)/..)
 include $(FLOW_MK_DIR)/config.mk
 TOOLS_MK = $(PROJECT_DIR)/tools/tools.mk
 
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+PYTHON ?= python3
+
 RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 LOGS = $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
 REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
@@ -16,7 +20,10 @@ RTL_SOURCES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(wildcard $(PROJECT_DI
 RTL_INCLUDES = $(wildcard $(PROJECT_DIR)/rtl/*.svh)
 SDC_SOURCES = $(FLOW_SDC) $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/,floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl padding.tcl \
-  scan.tcl scan_swap.tcl scan_stitch.tcl timing.tcl write_def.tcl config.mk)
+  scan.tcl scan_swap.tcl scan_stitch.tcl detail_place.tcl timing.tcl parasitics.tcl write_def.tcl config.mk)
+CTS_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/,clock_gates.tcl clock_tree.tcl modes.tcl insertion.tcl)
+ROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/,global_route.tcl post_global_route.tcl)
+FINAL_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/,layer_map.py gds_pins.py)
 
 # Run the stock flow from the build folder; the netlist and SDC are ours
 ORFS_MAKE = cd $(FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -34,11 +41,20 @@ report_modes = for mode in $(MODES); do \
   $(call pnr_run,$(FLOW_MK_DIR)/$(2)) > $(STAGES)/$(1).$(3).$$mode.log 2>&1 || exit 1; \
   grep -E '^(timing|insertion):' $(STAGES)/$(1).$(3).$$mode.rpt; done
 
-.PHONY: synth place cts-trial views clean-flow
+# Report a stage's timing in each mode at both corners: $(call report_corners,STAGE)
+report_corners = for corner in slow fast; do for mode in $(MODES); do \
+  STAGE_DB=$(RESULTS)/$(1).odb MODE=$$mode CORNER=$$corner REPORT=$(STAGES)/$(1).timing.$$mode.$$corner.rpt \
+  $(call pnr_run,$(FLOW_MK_DIR)/timing.tcl) > $(STAGES)/$(1).timing.$$mode.$$corner.log 2>&1 || exit 1; \
+  grep -E '^timing:' $(STAGES)/$(1).timing.$$mode.$$corner.rpt; done; done
+
+.PHONY: synth place cts-trial cts grt route final eco picture views clean-flow
 
 synth: $(SYNTH_NETLIST_FILES)
 place: $(STAGES)/3_place.def
-cts-trial: $(STAGES)/4_cts.def
+cts-trial cts: $(STAGES)/4_cts.def
+grt: $(STAGES)/5_1_grt.def
+route: $(STAGES)/5_route.def
+final: $(STAGES)/6_final.def $(RESULTS)/6_final.gds
 views: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 
 # SRAM views
@@ -82,13 +98,71 @@ $(STAGES)/3_place.def: $(SYNTH_NETLIST_FILES) $(SDC_SOURCES) $(PLACE_SCRIPTS) $(
 	for stage in 2_1_floorplan 2_floorplan 3_3_place_gp 3_place; do $(call write_def,$$stage) || exit 1; done
 	$(call report_modes,3_place,timing.tcl,timing)
 
-# Trial clock tree on the placed design
-$(STAGES)/4_cts.def: $(STAGES)/3_place.def $(addprefix $(FLOW_MK_DIR)/,clock_tree.tcl insertion.tcl timing.tcl) $(TOOLS_MK)
+# Clock tree and the repair behind it
+$(STAGES)/4_cts.def: $(STAGES)/3_place.def $(CTS_SCRIPTS) $(FLOW_MK_DIR)/config.mk $(TOOLS_MK)
 	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_* $(STAGES)/4_*
 	$(ORFS_MAKE) cts
 	$(call write_def,4_cts)
 	$(call report_modes,4_cts,insertion.tcl,insertion)
-	export CLOCK_TREE_BUILT=1; $(call report_modes,4_cts,timing.tcl,timing)
+	export CLOCK_TREE_BUILT=1; $(call report_corners,4_cts)
+
+# Global route, repair in every mode and antenna repair
+$(STAGES)/5_1_grt.def: $(STAGES)/4_cts.def $(ROUTE_SCRIPTS)
+	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_* $(STAGES)/5_*
+	$(ORFS_MAKE) grt
+	$(call write_def,5_1_grt)
+	grep -A9 'GRT-0096' $(LOGS)/5_1_grt.log | grep -E '^(Layer|Total)'
+	export CLOCK_TREE_BUILT=1; $(call report_corners,5_1_grt)
+
+# Detailed route and filler cells
+$(STAGES)/5_route.def: $(STAGES)/5_1_grt.def
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_* $(STAGES)/5_route.*
+	$(ORFS_MAKE) route
+	$(call write_def,5_route)
+	grep 'DRT-0199' $(LOGS)/5_2_route.log | tail -1
+	export CLOCK_TREE_BUILT=1 EXTRACT=1; $(call report_corners,5_route)
+
+# Metal fill, the final database and its GDS, with the fill mapped to the
+# kit's fill layers and every pin shape also drawn as metal
+$(STAGES)/6_final.def $(RESULTS)/6_final.gds: $(STAGES)/5_route.def $(FINAL_SCRIPTS) $(FLOW_MK_DIR)/parasitics.tcl
+	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_* $(STAGES)/6_*
+	mkdir -p $(FLOW_BUILD)/views
+	$(PYTHON) $(FLOW_MK_DIR)/layer_map.py $(FLOW_HOME)/platforms/$(PLATFORM)/$(PLATFORM).lyt $(FLOW_BUILD)/views/$(PLATFORM).lyt
+	$(ORFS_MAKE) KLAYOUT_TECH_FILE=$(FLOW_BUILD)/views/$(PLATFORM).lyt $(RESULTS)/6_1_merged.gds
+	$(KLAYOUT) -zz -rd in_gds=$(RESULTS)/6_1_merged.gds -rd out_gds=$(RESULTS)/6_final.gds \
+	  -r $(FLOW_MK_DIR)/gds_pins.py > $(LOGS)/6_gds_pins.log 2>&1 || (cat $(LOGS)/6_gds_pins.log; exit 1)
+	cat $(LOGS)/6_gds_pins.log
+	$(call write_def,6_final)
+	export CLOCK_TREE_BUILT=1 EXTRACT=1; $(call report_modes,6_final,insertion.tcl,insertion)
+	export CLOCK_TREE_BUILT=1 EXTRACT=1; $(call report_corners,6_final)
+
+# Timing ECO on the final database, with sign-off's parasitics where
+# ECO_SPEF_DIR names them, refilled and streamed as the variant eco
+ECO_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/eco
+ECO_LOGS = $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/eco
+ECO_SPEF_DIR ?=
+eco: $(STAGES)/6_final.def
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/eco $(STAGES)/eco_*
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(STAGES) \
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call pnr_run,$(FLOW_MK_DIR)/eco.tcl) > $(STAGES)/eco.log 2>&1 || (tail -20 $(STAGES)/eco.log; exit 1)
+	grep -E '^(eco|modes):' $(STAGES)/eco.log
+	$(ORFS_MAKE) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(FLOW_BUILD)/views/$(PLATFORM).lyt do-6_report do-gds
+	$(KLAYOUT) -zz -rd in_gds=$(ECO_RESULTS)/6_1_merged.gds -rd out_gds=$(ECO_RESULTS)/6_final.gds \
+	  -r $(FLOW_MK_DIR)/gds_pins.py > $(ECO_LOGS)/6_gds_pins.log 2>&1 || (cat $(ECO_LOGS)/6_gds_pins.log; exit 1)
+	STAGE_DB=$(ECO_RESULTS)/6_final.odb STAGE_DEF=$(STAGES)/eco_final.def \
+	  $(call pnr_run,$(FLOW_MK_DIR)/write_def.tcl) > $(STAGES)/eco_final.def.log 2>&1
+	export CLOCK_TREE_BUILT=1 EXTRACT=1; for corner in slow fast; do for mode in $(MODES); do \
+	  STAGE_DB=$(ECO_RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner REPORT=$(STAGES)/eco_final.timing.$$mode.$$corner.rpt \
+	  $(call pnr_run,$(FLOW_MK_DIR)/timing.tcl) > $(STAGES)/eco_final.timing.$$mode.$$corner.log 2>&1 || exit 1; \
+	  grep -E '^timing:' $(STAGES)/eco_final.timing.$$mode.$$corner.rpt; done; done
+
+# Picture of the routed layout for the documents
+picture: $(STAGES)/6_final.def $(PROJECT_DIR)/scripts/layout_picture.tcl
+	PICTURE_DEF=$(STAGES)/6_final.def PICTURE_PNG=$(PROJECT_DIR)/doc/layout.png PICTURE_WIDTH=800 \
+	PICTURE_LEFS="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+	  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PROJECT_DIR)/scripts/layout_picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAGES)

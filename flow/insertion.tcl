@@ -3,6 +3,7 @@
 set mode $::env(MODE)
 set report $::env(REPORT)
 set budget $::env(INSERTION_BUDGET)
+set skew_budget $::env(SKEW_BUDGET)
 
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
@@ -10,15 +11,14 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
-source $::env(FLOW_HOME)/platforms/$::env(PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+source $::env(FLOW_DIR)/parasitics.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Arrival of a clock's active edge at a sink from its source pin, as
-# {nominal late}: the budget holds the nominal time, midway between the
-# early and late derated arrivals
+# {nominal late}, nominal being midway between the early and late
+# derated arrivals. The budgets hold the late arrival.
 proc sink_arrival {pin clock} {
   set name [get_name $clock]
   set transition [expr {[lindex [split [get_full_name $pin] /] end] eq "CLK_N" ? "fall" : "rise"}]
@@ -52,6 +52,7 @@ foreach clock [all_clocks] {
   }
   set name [get_name $clock]
   set arrivals {}
+  set late_arrivals {}
   set worst ""
   set worst_late ""
   set worst_pin ""
@@ -62,12 +63,13 @@ foreach clock [all_clocks] {
     }
     lassign $arrival nominal late
     lappend arrivals $nominal
+    lappend late_arrivals $late
     if {$worst eq "" || $nominal > $worst} {
       set worst $nominal
-      set worst_pin $pin
     }
     if {$worst_late eq "" || $late > $worst_late} {
       set worst_late $late
+      set worst_pin $pin
     }
   }
   if {![llength $arrivals]} {
@@ -78,12 +80,13 @@ foreach clock [all_clocks] {
   set least [tcl::mathfunc::min {*}$arrivals]
   set inst [$block findInst [get_name [$worst_pin instance]]]
   set x [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
-  set verdict [expr {$worst <= $budget ? "within" : "OVER"}]
-  if {$worst > $budget} {
+  set skew [expr {$worst_late - [tcl::mathfunc::min {*}$late_arrivals]}]
+  set verdict [expr {$worst_late <= $budget && $skew <= $skew_budget ? "within" : "OVER"}]
+  if {$verdict ne "within"} {
     incr over
   }
-  lappend lines [format "insertion: %s %-8s %5d sinks, min %.3f mean %.3f max %.3f ns (late %.3f), spread %.3f ns, latest %s at x %.0f um, %s %.1f ns" \
-    $mode $name $count $least $mean $worst $worst_late [expr {$worst - $least}] [get_full_name $worst_pin] $x $verdict $budget]
+  lappend lines [format "insertion: %s %-8s %5d sinks, nominal min %.3f mean %.3f max %.3f ns, late max %.3f skew %.3f ns, latest %s at x %.0f um, %s %.1f / %.1f ns" \
+    $mode $name $count $least $mean $worst $worst_late $skew [get_full_name $worst_pin] $x $verdict $budget $skew_budget]
 }
 if {![llength $lines]} {
   error "insertion: no clock reaches a register in $mode"

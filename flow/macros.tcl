@@ -108,5 +108,17 @@ foreach x [list $west_x $east_x] {
     $blockage setSoft
   }
 }
+
+# Cap the cell density in the channel between the columns, along the
+# SRAM rows. Every vertical wire between the rows passes there, and with
+# the channel filled to a third by the FIFO, the readout and half the
+# averager, global routing overflowed on met2 and met4 there. The cap
+# binds global placement only (flow/detail_place.tcl removes it).
+set channel_lx [expr {$west_x + $sram_width + $halo}]
+set channel_ux [expr {$east_x - $halo}]
+set field_ly [lindex $row_bottoms 0]
+set field_uy [expr {[lindex $row_bottoms 3] + $sram_height}]
+create_blockage -region [list $channel_lx $field_ly $channel_ux $field_uy] -max_density $::env(SRAM_CHANNEL_DENSITY)
+
 puts [format "macros: west column at x %.2f, east column at x %.2f, channel %.2f um" \
   $west_x $east_x [expr {$east_x - $west_x - $sram_width}]]

@@ -42,3 +42,69 @@ decided something are beside this file.
      -
      - 34,070
      - 2,634,679
+   * - pd-tree-trial
+     - 269e957
+     - clock tree, no repair
+     - -0.118
+     - -0.118
+     - 3.068
+     - -1.785
+     -
+     -
+     -
+     -
+   * - pd-clock-tree
+     - (this commit)
+     - clock tree and repair
+     - 0.733
+     - 0.000
+     - 2.848
+     - 0.150
+     -
+     -
+     -
+     -
+   * - pd-route run 1
+     - (this commit)
+     - global route
+     - 0.331
+     - 0.000
+     - 2.848
+     - 0.150
+     - 9,762
+     -
+     -
+     -
+   * - pd-route run 6
+     - (this commit)
+     - global route
+     - 0.859
+     - 0.000
+     - 3.027
+     - 0.150
+     - 1
+     -
+     -
+     -
+   * - pd-route final
+     - (this commit)
+     - GDS (extracted)
+     - 0.624
+     - 0.000
+     - 3.013
+     - 0.146 (ff)
+     - 1
+     - 0
+     - 42,727
+     - 2,731,765
+   * - pd-eco
+     - (this commit)
+     - ECO, GDS (extracted)
+     - 0.617
+     - 0.000
+     - 3.014
+     - 0.172 (ff)
+     - 0
+     - 0
+     -
+     -

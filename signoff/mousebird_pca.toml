@@ -57,3 +57,8 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# SRAM address and mask pins, whose 40 ps limit no cell meets
+[[timing.macro_pin]]
+name = ["u_averager.u_sram_*.u_macro/addr0*", "u_averager.u_sram_*.u_macro/addr1*", "u_averager.u_sram_*.u_macro/wmask0*"]
+reason = "the SRAM's typical view limits the transition on its address and mask pins to 0.04 ns, which no cell of the kit meets; these pins are held to the constraints' 0.75 ns instead"
