@@ -376,6 +376,102 @@ pt_in is registered on clk_sys near the south edge and again near the
 north edge, and the second register drives pt_out. There are exactly two
 register stages, and both are reset by sys_rst_n.
 
+Floorplan
+---------
+
+The layout follows the data flow from west to east. Samples and clocks
+enter on the west edge, the sums leave on the east edge, and the
+pass-through bus crosses from south to north through the channel between
+the SRAM columns.
+
+The core is sized from the synthesized netlist at TAPS = 6, whose cells
+and SRAMs cover 2,634,679 um2. At 46% starting utilization the core is
+2,634,679 / 0.46 = 5.728 mm2, and at 1.4:1 it is 2,831.76 x 2,023.68 um
+on the placement grid. The die adds a margin of about 10 um on each side,
+2,852.00 x 2,045.44 um. The outline is fixed from this netlist at RTL
+freeze.
+
+=================== ================ =======================================
+region              x (um)           contents
+=================== ================ =======================================
+west pins           0                clocks at mid-height, samples north and
+                                     south of them, resets, rate, test, scan
+clock and reset     10 to 50         pca_clock_mux in a 40 x 80 um fence at
+                                     mid-height, beside the clock pins
+sample path         50 to 744        ingress, mixer and rotator, CORDIC and
+                                     tracker, align delay, resampler
+west SRAM column    744 to 1,427     I banks 0 to 3, rows 476 um apart
+central channel     1,427 to 1,587   averager control, FIFO, readout,
+                                     pass-through, clock trunk
+east SRAM column    1,587 to 2,271   Q banks 0 to 3
+east strip          2,271 to 2,842   rd_ port wiring to the east pins
+=================== ================ =======================================
+
+The SRAM rows sit at y = 108.8, 584.8, 1,060.8 and 1,536.8 um, which
+leaves 59.5 um between rows and about 98 um and 81 um to the core's lower
+and upper edges. Rows 1 and 3 are mirrored (FS), so that the two SRAMs on
+either side of a row gap face it with their data pins. Each top edge lies
+about 0.8 um above a multiple of the 6.9 um routing grid, where the
+SRAMs' pins route clean. The row gaps carry soft placement blockages.
+
+The SRAMs block met1 to met4, so every vertical wire between the two
+halves of the design passes through the central channel. It is 160 um
+wide, wider than the 120 um first planned, because the first global route
+overflowed there by 9,762 tracks (see the run records). The channel's
+cell density is capped at 25% during global placement, so that the FIFO,
+the readout and the averager control that connect to both columns leave
+room for the wires.
+
+Pin edges and layers are in the integration notes. Signals route on met1
+to met4, and power on met4 and met5.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails on every row, met4 vertical straps of 1.6 um at a
+27.14 um pitch and met5 horizontal straps of 3.2 um at a 27.2 um pitch
+over the whole core. The met5 straps run to the die edge and end in pins,
+so the supply is fed at their west and east ends, as a chip ring would
+feed the block. Over each SRAM the met5 straps connect to the SRAM's met4
+rings (vccd1 and vssd1, joined to VPWR and VGND).
+
+IR drop is judged at func_hi and tt_025C_1v80 with each SRAM counted at
+its Liberty power plus 5 mW, about 10 mW at 90 MHz. That bounds the
+required 5 mW per SRAM from above. The limit is 3% of the supply on each
+rail, 54 mV.
+
+Budgets
+-------
+
+=============================== ===========================================
+path                            budget at ss, derived
+=============================== ===========================================
+clk_core register to register   11.111 - 0.333 (3%) = 10.778 ns, with scan
+(func_hi)                       flops, clock gates and 5% OCV
+clk_core register to register   16.667 - 0.500 = 16.167 ns
+(func_lo)
+sample input setup              11.111 - 5.0 - 0.333 = 5.778 ns plus the
+                                clk_core insertion delay, less setup
+sample input hold               1.5 ns plus the input path must exceed the
+                                clk_core insertion delay plus 0.05 ns, in
+                                both rate modes, so about 1.7 ns of delay
+                                is added at each sample input
+readout output                  20 - 10 - 0.6 = 9.4 ns from the clock pin
+rd_ready input                  20 - 9 - 0.6 = 10.4 ns to the register
+pass-through                    20 - 8 - 0.6 = 11.4 ns to stage 1,
+                                20 - 0.6 = 19.4 ns between the stages,
+                                20 - 9 - 0.6 = 10.4 ns from stage 2
+crossings                       set_max_delay of the faster clock's period
+                                with -ignore_clock_latency, no hold check
+insertion delay                 3.5 ns from each clock pin to every flop and
+                                SRAM clock pin, mux included, with the
+                                late derate
+skew                            0.6 ns per domain in each mode
+=============================== ===========================================
+
+A multiplier takes two stages, and no stage holds more than about seven
+full-adder delays (1.2 ns each at ss).
+
 Memories
 --------
 
