@@ -26,7 +26,13 @@ link_design $top
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort high
+# Keep the inner stages as hints for the equivalence check
+set stage_args {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  file delete -force $::env(SYNTH_STAGES)
+  set stage_args [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort high {*}$stage_args
 
 puts "synthesis: writing $::env(SYNTH_NETLIST)"
 write_netlist -flat $::env(SYNTH_NETLIST)
