@@ -9,10 +9,28 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: ci model cases-check bench function early floorplan-check switchover switchover-fault
+.PHONY: ci ci-programs model cases-check bench function place-checks place-checks-fault early floorplan-check switchover \
+  switchover-fault
 
-# Checks that CI runs on every landing
-ci: model cases-check function place early floorplan-check equiv
+# Checks that CI runs on every landing, each in a make call of its own
+CI_STEPS = model cases-check function place place-checks place-checks-fault early floorplan-check equiv \
+  equiv-fault
+
+ci:
+	@passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "ci: $$step $$result after $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "ci: $$(($$(date +%s) - begin)) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Programs that CI calls
+ci-programs:
+	@echo make python3 signoff openroad verilator yosys $(SYNTH) $(PNR) $(EQUIV)
 
 # Reference model self-check
 model:
@@ -34,13 +52,30 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
+# Constraints in every mode, macros and supplies of the placed design,
+# run by every placement
+place: place-checks
+place-checks: $(STAGES)/3_place.def
+	for check in layout $(MODES); do \
+	  echo "place-checks: $$check"; \
+	  STAGE_DB=$(RESULTS)/3_place.odb PLACE_CHECK=$$check \
+	  $(call pnr_run,$(PROJECT_DIR)/flow/place_checks.tcl) > $(STAGES)/3_place.checks.$$check.log 2>&1; \
+	  status=$$?; grep '^place-checks:' $(STAGES)/3_place.checks.$$check.log; \
+	  [ $$status -eq 0 ] || { tail -5 $(STAGES)/3_place.checks.$$check.log; exit 1; }; done
+
+# The same checks on faulty copies, each of which must fail
+place-checks-fault: $(STAGES)/3_place.def
+	STAGE_DB=$(RESULTS)/3_place.odb FAULT_DIR=$(PROJECT_DIR)/build/place_checks_fault \
+	  PNR_RUN="$(call pnr_run,)" scripts/place_checks_fault.sh
+
 # Constraints and taps on the placed design
 early: $(STAGES)/3_place.def
 	signoff run $(CONFIG) --early $(STAGES)/3_place.def --out build/signoff/early -j $(SIGNOFF_CORES)
 
 # Floorplan and scan targets on the placed design
 floorplan-check: $(STAGES)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $(STAGES)/3_place.def --netlist $(SYNTH_NETLIST_FILES) --config flow/config.mk --lef $(ADDITIONAL_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --def $(STAGES)/3_place.def --netlist $(SYNTH_NETLIST_FILES) --config flow/config.mk \
+	  --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef --lef $(ADDITIONAL_LEFS)
 
 # Clock switchover on the RTL, and once with the interlock removed, which must fail
 switchover:
@@ -65,3 +100,142 @@ handoff: $(STAGES)/6_final.def
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/mousebird_pca.gds
 	cp constraints/*.sdc $(HANDOFF)/
 	@echo "handoff: views in $(HANDOFF)"
+
+# Own sign-off scripts
+# They judge the final layout and netlist. Point FINAL_DEF, FINAL_NETLIST
+# and FINAL_SPEF_DIR elsewhere to judge another stage (an empty
+# FINAL_SPEF_DIR estimates parasitics from placement).
+OWN_BUILD = $(PROJECT_DIR)/build/own
+FINAL_DEF ?= $(STAGES)/6_final.def
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/mousebird_pca/parasitics
+CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
+SKEW_BUDGET ?= 0.6
+CHECK_TIME_LIMIT = 1800
+CELL_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM_MASTER).v
+SLOW_CORNER = ss_100C_1v60
+FAST_CORNER = ff_n40C_1v95
+
+include tools/fourstate.mk
+
+.PHONY: own-checks own-faults own-netlist clock-report clock-report-fault passthrough passthrough-fault \
+  scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault
+
+own-checks: clock-report passthrough scan-shift fourstate switchover switchover-bench switchover-netlist own-faults
+
+own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault switchover-fault \
+  switchover-netlist-fault
+
+# Write a stage's netlist for the checks below: make own-netlist STAGE=4_cts
+own-netlist: NUM_CORES = 4
+own-netlist:
+	mkdir -p $(OWN_BUILD)/netlist
+	STAGE_DB=$(RESULTS)/$(STAGE).odb NETLIST=$(OWN_BUILD)/netlist/$(STAGE).v \
+	  $(call pnr_run,$(PROJECT_DIR)/scripts/write_netlist.tcl) > $(OWN_BUILD)/netlist/$(STAGE).log 2>&1 \
+	  || (tail -5 $(OWN_BUILD)/netlist/$(STAGE).log; exit 1)
+	@echo "own-netlist: wrote $(OWN_BUILD)/netlist/$(STAGE).v"
+
+# Clock insertion, skew and duty cycle in one mode and corner:
+# $(call clock_run,MODE,CORNER,CONSTRAINTS_DIR,INSERTION_LIMIT,FOLDER)
+clock_run = MODE=$(1) CORNER=$(2) CONSTRAINTS_DIR=$(3) INSERTION_LIMIT=$(4) SKEW_LIMIT=$(SKEW_BUDGET) \
+  CORNER_LIBS="$(if $(filter $(FAST_CORNER),$(2)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES))" \
+  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEFS="$(CELL_LEFS) $(ADDITIONAL_LEFS)" \
+  SPEF=$(if $(FINAL_SPEF_DIR),$(FINAL_SPEF_DIR)/$(2).spef) \
+  RC_SCRIPT=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl REPORT=$(5)/$(1).$(2).rpt \
+  timeout 900 $(call pnr_run,$(PROJECT_DIR)/scripts/clock_report.tcl) > $(5)/$(1).$(2).log 2>&1
+
+# Insertion delay and skew per domain, mode and corner, on the final layout
+clock-report: NUM_CORES = 4
+clock-report: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+	@mkdir -p $(OWN_BUILD)/clock
+	@status=0; \
+	for mode in $(MODES); do \
+	  echo "clock-report: $$mode at $(SLOW_CORNER)"; \
+	  $(call clock_run,$$mode,$(SLOW_CORNER),$(CONSTRAINTS_DIR),$(INSERTION_BUDGET),$(OWN_BUILD)/clock) || status=1; \
+	  grep -E '^(clock|duty|slew|PASS|FAIL|Error)' $(OWN_BUILD)/clock/$$mode.$(SLOW_CORNER).log || status=1; \
+	  echo "clock-report: $$mode at $(FAST_CORNER)"; \
+	  $(call clock_run,$$mode,$(FAST_CORNER),$(CONSTRAINTS_DIR),$(INSERTION_BUDGET),$(OWN_BUILD)/clock) || status=1; \
+	  grep -E '^(clock|duty|slew|PASS|FAIL|Error)' $(OWN_BUILD)/clock/$$mode.$(FAST_CORNER).log || status=1; \
+	done; \
+	exit $$status
+
+# The same with a clock-path slew limit that no clock pin meets, and with
+# a 1 ns insertion limit, both at the fast corner: each must fail
+clock-report-fault: NUM_CORES = 4
+clock-report-fault: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+	rm -rf $(OWN_BUILD)/clock_fault
+	mkdir -p $(OWN_BUILD)/clock_fault/constraints
+	cp $(CONSTRAINTS_DIR)/*.sdc $(OWN_BUILD)/clock_fault/constraints/
+	echo 'set_max_transition -clock_path 0.05 [all_clocks]' >> $(OWN_BUILD)/clock_fault/constraints/common.sdc
+	! $(call clock_run,func_hi,$(FAST_CORNER),$(OWN_BUILD)/clock_fault/constraints,$(INSERTION_BUDGET),$(OWN_BUILD)/clock_fault)
+	grep -E '^FAIL clock func_hi .* clock pins over their slew limit' $(OWN_BUILD)/clock_fault/func_hi.$(FAST_CORNER).log
+	mkdir -p $(OWN_BUILD)/clock_fault/limit
+	! $(call clock_run,func_hi,$(FAST_CORNER),$(CONSTRAINTS_DIR),1.0,$(OWN_BUILD)/clock_fault/limit)
+	grep -E '^FAIL clock func_hi .*clk_core insertion' $(OWN_BUILD)/clock_fault/limit/func_hi.$(FAST_CORNER).log
+	@echo "clock-report-fault: the report fails on a slew limit and on an insertion limit, as it must"
+
+# Two clk_sys register stages on every pass-through bit, and once with the
+# second stage of bit 5 fed from pt_in, which must fail
+passthrough: $(ADDITIONAL_LIBS)
+	timeout $(CHECK_TIME_LIMIT) $(PYTHON) scripts/check_passthrough.py --netlist $(FINAL_NETLIST) \
+	  --liberty $(SLOW_LIB_FILES)
+
+passthrough-fault: $(ADDITIONAL_LIBS)
+	mkdir -p $(OWN_BUILD)/passthrough_fault
+	$(PYTHON) scripts/plant_fault.py $(FINAL_NETLIST) $(OWN_BUILD)/passthrough_fault/netlist.v \
+	  '(.D(\u_passthrough.south_q[5] )' '(.D(pt_in[5])'
+	! $(PYTHON) scripts/check_passthrough.py --netlist $(OWN_BUILD)/passthrough_fault/netlist.v \
+	  --liberty $(SLOW_LIB_FILES)
+	@echo "passthrough-fault: the check fails with one stage on bit 5, as it must"
+
+# Shift a pattern through every chain of the final netlist
+scan-shift: $(ADDITIONAL_LIBS)
+	mkdir -p $(OWN_BUILD)/scan
+	timeout $(CHECK_TIME_LIMIT) $(PYTHON) scripts/scan_chains.py --netlist $(FINAL_NETLIST) \
+	  --liberty $(SLOW_LIB_FILES) --flow-report $(CHAIN_REPORT) --plusargs $(OWN_BUILD)/scan/chains.args
+	NETLIST=$(FINAL_NETLIST) CHAIN_ARGS=$(OWN_BUILD)/scan/chains.args BUILD_DIR=$(OWN_BUILD)/scan \
+	  TIME_LIMIT=$(CHECK_TIME_LIMIT) tests/scan/run.sh
+
+# Trace a netlist whose chain 15 starts from scan_in[14], and shift with
+# one chain's length off by one: both must fail
+scan-shift-fault: scan-shift
+	mkdir -p $(OWN_BUILD)/scan_fault
+	$(PYTHON) scripts/plant_fault.py $(FINAL_NETLIST) $(OWN_BUILD)/scan_fault/netlist.v \
+	  '.A(scan_in[15])' '.A(scan_in[14])'
+	! $(PYTHON) scripts/scan_chains.py --netlist $(OWN_BUILD)/scan_fault/netlist.v --liberty $(SLOW_LIB_FILES) \
+	  --plusargs $(OWN_BUILD)/scan_fault/chains.args
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  open(sys.argv[2], 'w').write(re.sub(r'\+length3=(\d+)', lambda m: f'+length3={int(m[1]) + 1}', text))" \
+	  $(OWN_BUILD)/scan/chains.args $(OWN_BUILD)/scan_fault/longer.args
+	! NETLIST=$(FINAL_NETLIST) CHAIN_ARGS=$(OWN_BUILD)/scan_fault/longer.args BUILD_DIR=$(OWN_BUILD)/scan \
+	  TIME_LIMIT=$(CHECK_TIME_LIMIT) tests/scan/run.sh
+	@echo "scan-shift-fault: the trace fails on a miswired chain and the shift on a wrong length, as they must"
+
+# The testbench's switch case on the RTL and on the final netlist, with
+# every phase of clk_core measured
+switchover-bench:
+	BUILD_DIR=$(OWN_BUILD)/switch_rtl tests/switchover/bench.sh
+
+# Netlist runs go through the team simulator's hook, because Verilator
+# with the kit's cell models clocks the flops behind a clock gate late and
+# puts every readout word one FIFO slot too far
+SWITCHOVER_PROBES = CLK_CORE_PROBE=u_dut.clk_core LEG_HI_PROBE=u_dut.leg_hi_on LEG_LO_PROBE=u_dut.leg_lo_on \
+  RESTART_PROBE=u_dut.tracker_restart
+SWITCHOVER_NETLIST = SIM=$(SIM) SIM_HOOK=$(PROJECT_DIR)/tools/sim_hook.sh TIME_LIMIT=$(CHECK_TIME_LIMIT) \
+  DUT_MODULE=switchover_netlist DUT_FILES="$(SRAM_MODEL) $(FINAL_NETLIST) tests/switchover/switchover_netlist.sv"
+
+switchover-netlist:
+	$(SWITCHOVER_NETLIST) DEFINES="$(SWITCHOVER_PROBES)" BUILD_DIR=$(OWN_BUILD)/switchover_netlist \
+	  tests/switchover/run.sh --simulator hook
+	SIM=$(SIM) SIM_HOOK=$(PROJECT_DIR)/tools/sim_hook.sh TIME_LIMIT=$(CHECK_TIME_LIMIT) \
+	  DUT_FILES="$(SRAM_MODEL) $(FINAL_NETLIST)" DEFINES=NETLIST BUILD_DIR=$(OWN_BUILD)/switch_netlist \
+	  tests/switchover/bench.sh --simulator hook
+
+# Force the netlist's interlock and settle counts away: must fail
+switchover-netlist-fault:
+	! $(SWITCHOVER_NETLIST) DEFINES="$(SWITCHOVER_PROBES) NETLIST_NO_INTERLOCK" \
+	  BUILD_DIR=$(OWN_BUILD)/switchover_netlist_fault tests/switchover/run.sh --simulator hook
+	grep -q '^ERROR .*both legs on' $(OWN_BUILD)/switchover_netlist_fault/switchover.log
+	@echo "switchover-netlist-fault: the netlist run fails without the interlock, as it must"
