@@ -32,7 +32,7 @@ decided something are beside this file.
      - 27,968
      - 2,577,353
    * - synth-taps6
-     - (this commit)
+     - 7e3329a
      - synthesis
      - -0.38 (estimate)
      -
@@ -54,7 +54,7 @@ decided something are beside this file.
      -
      -
    * - pd-clock-tree
-     - (this commit)
+     - fc62d8e
      - clock tree and repair
      - 0.733
      - 0.000
@@ -65,7 +65,7 @@ decided something are beside this file.
      -
      -
    * - pd-route run 1
-     - (this commit)
+     - fc62d8e
      - global route
      - 0.331
      - 0.000
@@ -76,7 +76,7 @@ decided something are beside this file.
      -
      -
    * - pd-route run 6
-     - (this commit)
+     - fc62d8e
      - global route
      - 0.859
      - 0.000
@@ -87,7 +87,7 @@ decided something are beside this file.
      -
      -
    * - pd-route final
-     - (this commit)
+     - fc62d8e
      - GDS (extracted)
      - 0.624
      - 0.000
@@ -98,7 +98,7 @@ decided something are beside this file.
      - 42,727
      - 2,731,765
    * - pd-eco
-     - (this commit)
+     - fc62d8e
      - ECO, GDS (extracted)
      - 0.617
      - 0.000
