@@ -1,8 +1,8 @@
 # Outline from the synthesized netlist
 
-# Freeze the outline at RTL freeze by setting these to the printed core size
-set frozen_core_width ""
-set frozen_core_height ""
+# Outline frozen at RTL freeze, from the netlist at TAPS = 6
+set frozen_core_width 2831.76
+set frozen_core_height 2023.68
 
 set target_utilization 0.46
 set aspect 1.4

@@ -11,7 +11,9 @@ module pca_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage_q [STAGES];
+  // Number the stages downward so that every reader flattens stage_q[0]
+  // to bit 0 and the first stage keeps its name in register checks.
+  logic [WIDTH-1:0] stage_q [STAGES-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
