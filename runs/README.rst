@@ -108,3 +108,11 @@ decided something are beside this file.
      - 0
      -
      -
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 4550999, after the first whole sign-off run.
+From then on an RTL change needs a reason from a report, a review or a
+failing test. The outline is fixed at that commit's core of
+2,831.76 x 2,023.68 um in ``flow/floorplan.tcl``.
