@@ -239,3 +239,10 @@ switchover-netlist-fault:
 	  BUILD_DIR=$(OWN_BUILD)/switchover_netlist_fault tests/switchover/run.sh --simulator hook
 	grep -q '^ERROR .*both legs on' $(OWN_BUILD)/switchover_netlist_fault/switchover.log
 	@echo "switchover-netlist-fault: the netlist run fails without the interlock, as it must"
+
+# Sign-off from a clean checkout: the routed layout, the whole sign-off
+# run, then the project's own checks on its parasitics
+.PHONY: signoff
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory -k own-checks

@@ -145,8 +145,11 @@ Second review
        released.
      - medium
      - rate_sel must be stable from core_rst_n assertion until core_ready
-       rises, and the legs take one synchronized select.
-     - bench assertion on the front-end rule, switchover simulation
+       rises, the legs take one select, and a leg turns on only after its
+       synchronized select has named it on eight falling edges in a row.
+     - bench assertion on the front-end rule, switchover simulation with
+       rate_sel moved at the release of core reset, and its fault run
+       without the settle count
    * - SR-6
      - With short frames a configuration change misses its frame boundary
        while it waits for the previous change.
