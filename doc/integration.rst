@@ -3,8 +3,7 @@ Integration notes
 
 These notes are for the chip team that places ``mousebird_pca`` in the
 spectrometer ASIC. The function and the port timing are in the
-specification (:doc:`spec`) and the interface specification
-(:doc:`interface`).
+specification and the interface specification.
 
 Hand-off views
 --------------

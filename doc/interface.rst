@@ -3,7 +3,7 @@ Mousebird-PCA interface
 
 This document gives what is seen at the ports and in the configuration
 registers of ``mousebird_pca``, fully enough to verify the block from. The
-function behind it is in the specification (:doc:`spec`).
+function behind it is in the specification (Mousebird-PCA specification).
 
 Ports
 -----
@@ -48,18 +48,18 @@ stream has no back-pressure. A word offered while core_ready is low is
 dropped. If clk_core is running and out of reset, it is counted in the run
 status.
 
-==== ======== ==================================================
-bits field    meaning (sample word, bit 81 low)
-==== ======== ==================================================
-15:0 sig_i    signal I, signed
-31:16 sig_q   signal Q, signed
-43:32 b1_i    beat note 1 I, signed
-55:44 b1_q    beat note 1 Q, signed
-67:56 b2_i    beat note 2 I, signed
-79:68 b2_q    beat note 2 Q, signed
-80   frame    frame start
-81   config   0
-==== ======== ==================================================
+===== ======== ==================================================
+bits  field    meaning (sample word, bit 81 low)
+===== ======== ==================================================
+15:0  sig_i    signal I, signed
+31:16 sig_q    signal Q, signed
+43:32 b1_i     beat note 1 I, signed
+55:44 b1_q     beat note 1 Q, signed
+67:56 b2_i     beat note 2 I, signed
+79:68 b2_q     beat note 2 Q, signed
+80    frame    frame start
+81    config   0
+===== ======== ==================================================
 
 A configuration word has bit 81 high, the register address in bits 71:64
 and the data in bits 19:0. Other bits are not read. An address outside

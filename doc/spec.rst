@@ -13,7 +13,7 @@ edge to the north edge on the fabric clock.
 
 The ports, the configuration registers, the readout format and the rules
 for requests that meet are in the interface specification
-(:doc:`interface`). This document gives the function, the arithmetic, the
+(Mousebird-PCA interface). This document gives the function, the arithmetic, the
 clocking, the floorplan and the budgets that the implementation follows.
 
 Clocks and modes
@@ -195,10 +195,26 @@ stages::
 z is taken modulo 65,536 and theta = z after the last iteration. A[i] is
 round(65536 * atan(2^-i) / (2*pi)), half up:
 
-=== ==== ==== ==== ==== === === === == == == == = = = = =
-i   0    1    2    3    4   5   6   7  8  9  10 11 12 13 14 15
-A   8192 4836 2555 1297 651 326 163 81 41 20 10 5  3  1  1  0
-=== ==== ==== ==== ==== === === === == == == == = = = = =
+===== ======
+i     A[i]
+===== ======
+0     8192
+1     4836
+2     2555
+3     1297
+4     651
+5     326
+6     163
+7     81
+8     41
+9     20
+10    10
+11    5
+12    3
+13    1
+14    1
+15    0
+===== ======
 
 Phase tracker
 ~~~~~~~~~~~~~
@@ -404,7 +420,7 @@ west SRAM column    744 to 1,427     I banks 0 to 3, rows 476 um apart
 central channel     1,427 to 1,587   averager control, FIFO, readout,
                                      pass-through, clock trunk
 east SRAM column    1,587 to 2,271   Q banks 0 to 3
-east strip          2,271 to 2,842   rd_ port wiring to the east pins
+east strip          2,271 to 2,842   wiring of the readout port to the east pins
 =================== ================ =======================================
 
 The SRAM rows sit at y = 108.8, 584.8, 1,060.8 and 1,536.8 um, which

@@ -28,16 +28,16 @@ Runs
 
 Each run was judged at global route, from placement on.
 
-=== ============================================ ======== ===================== ==============
-run change                                       overflow where                 clk_core (ns)
-=== ============================================ ======== ===================== ==============
-1   none                                         9,762    channel, vertical     3.33
-2   soft blockage over the whole channel         6,039    middle row gap, horiz. 3.38
-3   channel 200 um wide                          14,195   row gap ends, horiz.  3.34
-4   adjustments 0.30, 0.20, 0.10, 0.05           2,524    channel, vertical     3.33
-5   as 4, density capped at 15% in the channel   1,597    middle row gap, horiz. 3.60
-6   as 4, channel 160 um, capped at 25%          1        one gcell at SRAM i2  3.28
-=== ============================================ ======== ===================== ==============
+=== ============================================ ======== ====================== ==============
+run change                                       overflow where                  clk_core (ns)
+=== ============================================ ======== ====================== ==============
+1   none                                         9,762    channel, vertical      3.33
+2   soft blockage over the whole channel         6,039    middle row gap, horiz.  3.38
+3   channel 200 um wide                          14,195   row gap ends, horiz.   3.34
+4   adjustments 0.30, 0.20, 0.10, 0.05           2,524    channel, vertical      3.33
+5   as 4, density capped at 15% in the channel   1,597    middle row gap, horiz.  3.60
+6   as 4, channel 160 um, capped at 25%          1        one gcell at SRAM i2   3.28
+=== ============================================ ======== ====================== ==============
 
 Blocking the channel outright (run 2) moved the FIFO and the readout to
 both sides of the field, so their wires crossed the columns through the
@@ -75,13 +75,13 @@ router (``build/flow/stages/6_final.timing.*.rpt``)::
     timing: func_hi ff setup WNS 4.221 TNS 0.000, hold WNS 0.146 TNS 0.000
     [INFO DRT-0199]   Number of violations = 0.
 
-====================== ========= ========= ========= ========= ========= =========
-figure                 func_hi   func_lo   scan_shift func_hi  func_lo   scan_shift
-                       ss        ss        ss        ff        ff        ff
-====================== ========= ========= ========= ========= ========= =========
-setup WNS (ns)         0.624     3.013     3.013     4.221     4.629     4.629
-hold WNS (ns)          0.579     0.579     0.605     0.146     0.146     0.146
-====================== ========= ========= ========= ========= ========= =========
+====================== ========== ========== ========== ========== ========== ==========
+figure                 func_hi    func_lo    scan_shift func_hi    func_lo    scan_shift
+                       ss         ss         ss         ff         ff         ff
+====================== ========== ========== ========== ========== ========== ==========
+setup WNS (ns)         0.624      3.013      3.013      4.221      4.629      4.629
+hold WNS (ns)          0.579      0.579      0.605      0.146      0.146      0.146
+====================== ========== ========== ========== ========== ========== ==========
 
 TNS is 0 in every mode and corner. Global route overflow is 1 track on one
 gcell edge, router violations 0, antenna violations 0. The block has
