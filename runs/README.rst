@@ -108,6 +108,28 @@ decided something are beside this file.
      - 0
      -
      -
+   * - signoff-1
+     - fc62d8e
+     - sign-off (FAIL: crossings, rtl)
+     - 0.633
+     - 0.000
+     - 3.030
+     - 0.134 (ff)
+     - 1
+     - 0
+     - 42,727
+     - 2,731,765
+   * - signoff-2
+     - 4550999
+     - sign-off (PASS)
+     - 0.633
+     - 0.000
+     - 3.030
+     - 0.134 (ff)
+     - 1
+     - 0
+     - 42,727
+     - 2,731,765
 
 RTL freeze
 ----------
