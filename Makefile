@@ -5,6 +5,7 @@ PROJECT_DIR := $(abspath .)
 CONFIG := signoff/mousebird_pca.toml
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
+.DEFAULT_GOAL := ci
 
 include tools/tools.mk
 include flow/flow.mk
