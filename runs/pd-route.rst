@@ -17,7 +17,10 @@ adjustments of 0.45, 0.35, 0.15 and 0.10 on met1 to met4 took a third of
 the channel's met2 away on top of that::
 
     met2            575367        128148           22.27%             0 /  6 / 8013
-    [INFO GRT-9011] Tightest area (1545.6, 1062.6) (1573.2, 1090.2) um: 171% of what detailed routing can fill
+
+The tightest area lay in the channel at (1,545.6, 1,062.6) to
+(1,573.2, 1,090.2) um and needed 171% of the tracks that detailed routing
+can fill.
 
 The SRAM top edges lie 0.64 to 0.94 um above a multiple of 6.9 um, as
 ``flow/macros.tcl`` intends, and the row gaps were already soft-blocked,
