@@ -80,7 +80,8 @@
       "+test=bothreset",
       "+test=backpressure",
       "+test=lowrate",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=resetsweep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -578,8 +578,82 @@ def case_passthrough():
                   "on every case, this one included.")
 
 
+def case_resetsweep():
+    delays = range(0, 82, 3)
+    case = Case("resetsweep", 1212, "Each reset swept across the transfer of a readout word to clk_sys",
+                readouts=4 * len(delays))
+    case.source = Source(case.rng, signal=13000, tone=0.047, offset=520.0)
+    words = 13
+    taken = 0
+    ended = 0
+
+    # one run of 12 points, read out only when the host is released
+    def held_run():
+        case.config(frame_points=words - 2, run_frames=0, step=0x10000, drift_gain=0x0080)
+        case.op(pm.READY, 1)
+        case.start_run()
+        case.frame(words - 1)
+        case.idle(40)
+        case.op(pm.WAIT_NS, 500)
+
+    # take a few words, then reset while the next word is on its way
+    # The FIFO holds 8 words, so after taking up to 5 of 13 the readout still has a word to push.
+    def cut(reset, delay):
+        nonlocal taken
+        count = case.rng.randint(1, 5)
+        taken += count
+        case.op(pm.READY, 0)
+        case.op(pm.WAIT_WORDS, taken)
+        case.op(pm.WAIT_NS, delay)
+        case.op(reset, 400)
+        return count
+
+    # let the host take the restarted readout in full
+    def read_all():
+        nonlocal taken, ended
+        taken += words
+        ended += 1
+        case.op(pm.READY, 0)
+        case.op(pm.WAIT_READOUTS, ended)
+
+    plan = []
+    for delay in delays:
+        held_run()
+        core = cut(pm.CORE_RESET, delay)
+
+        held_run()
+        first = cut(pm.SYS_RESET, delay)
+        case.op(pm.WAIT_NS, 1000)
+        second = cut(pm.SYS_RESET, delay)
+        read_all()
+
+        held_run()
+        both = cut(pm.BOTH_RESET, delay)
+
+        held_run()
+        third = cut(pm.SYS_RESET, delay)
+        read_all()
+        plan.append(f"{delay} ns: core {core}, sys {first} and {second}, both {both}, sys {third}")
+
+    case.end()
+    if taken != len(pm.expected_words(case.items)[0]):
+        raise SystemExit("resetsweep: words taken do not add up to the model's count")
+    return case, ("Every run has one frame of 12 points, so its readout is 13 words, and the host "
+                  "holds rd_ready low until the FIFO is full. The host then takes 1 to 5 words, "
+                  "which leaves the readout a word to push, and holds rd_ready low again. A reset of "
+                  "400 ns follows d ns after the clk_sys edge that comes after the last word taken. "
+                  "d steps from 0 to 81 ns by 3 ns, so the assertion falls in every phase of clk_sys "
+                  "and clk_core while the freed slot is reported to clk_core, the next word is "
+                  "pushed and the write pointer crosses back. For each "
+                  "d a core reset abandons one readout, two clk_sys resets cut the next one twice "
+                  "before it is read out in full from its header, both resets together abandon a "
+                  "third, and one more clk_sys reset cuts a fourth that is then read out in full. "
+                  "Words taken per point (d: counts): " + "; ".join(plan) + ".")
+
+
 CASES = [case_workload, case_config, case_clamp, case_shortframe, case_switch, case_corereset,
-         case_sysreset, case_bothreset, case_backpressure, case_lowrate, case_passthrough]
+         case_sysreset, case_bothreset, case_backpressure, case_lowrate, case_passthrough,
+         case_resetsweep]
 
 
 def stream_words(items):
