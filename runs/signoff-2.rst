@@ -79,3 +79,8 @@ cores, and gave the same figures::
     SIGNOFF PASS mousebird_pca: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Every own check passed, and every fault target failed as it must.
+
+After the twelfth bench run (resetsweep) was added, ``make signoff`` was
+run again in a fresh clone of commit 2ae3224. It gave SIGNOFF PASS with
+30 checks passed, the bench with 18 of 18 items and the gate simulation
+with 24 of 24, and every own check passed, in 30 minutes 9 seconds.
