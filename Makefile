@@ -9,6 +9,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: ci ci-programs model cases-check bench function place-checks place-checks-fault early floorplan-check switchover \
   switchover-fault
@@ -85,22 +86,6 @@ switchover:
 switchover-fault:
 	! tests/switchover/run.sh --simulator verilator --fault interlock
 	@echo "switchover-fault: the check fails without the interlock, as it must"
-
-# Hand-off views of the final layout, each timing view in a session of its own
-HANDOFF = build/handoff
-.PHONY: handoff
-handoff: $(STAGES)/6_final.def
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  echo "handoff: views at the $$corner corner"; \
-	  HANDOFF_DEF=$(STAGES)/6_final.def HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) \
-	  openroad -exit -no_init -threads 4 flow/handoff.tcl > $(HANDOFF)/handoff.$$corner.log 2>&1 || { tail -20 $(HANDOFF)/handoff.$$corner.log; exit 1; }; \
-	  grep '^handoff:' $(HANDOFF)/handoff.$$corner.log; \
-	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/mousebird_pca.gds
-	cp constraints/*.sdc $(HANDOFF)/
-	@echo "handoff: views in $(HANDOFF)"
 
 # Own sign-off scripts
 # They judge the final layout and netlist. Point FINAL_DEF, FINAL_NETLIST
