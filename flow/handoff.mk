@@ -46,17 +46,19 @@ $(HANDOFF)/mousebird_pca.%.sdc: $(HANDOFF)/mousebird_pca.v $(HANDOFF)/mousebird_
 	grep '^handoff:' $(HANDOFF)/handoff_sdc.$*.log
 
 # Write the timing view of each mode and corner in a session of its own
+$(HANDOFF_LIBS): NUM_CORES = 2
 define handoff_lib_rule
 $(HANDOFF)/mousebird_pca.$(1).$(2).lib: $(HANDOFF)/mousebird_pca.$(1).sdc $(HANDOFF)/mousebird_pca.$(2).spef
 	HANDOFF_OUT=$(HANDOFF) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
 	  HANDOFF_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib $(ADDITIONAL_LIBS)" \
-	  $(STA) -no_init -exit flow/handoff_lib.tcl > $(HANDOFF)/handoff_lib.$(1).$(2).log 2>&1 || { tail -20 $(HANDOFF)/handoff_lib.$(1).$(2).log; exit 1; }
+	  $(call pnr_run,flow/handoff_lib.tcl) > $(HANDOFF)/handoff_lib.$(1).$(2).log 2>&1 || { tail -20 $(HANDOFF)/handoff_lib.$(1).$(2).log; exit 1; }
 	grep '^handoff:' $(HANDOFF)/handoff_lib.$(1).$(2).log
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rule,$(mode),$(corner)))))
 
-# Check that the constraints read without a warning and give the project's slack
-$(HANDOFF)/timing_check.txt: $(HANDOFF_SDCS)
+# Check that the constraints read without a warning and give the project's
+# slack, and that each timing view reads without a warning
+$(HANDOFF)/timing_check.txt: $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --constraints constraints --modes $(MODES) \
 	  --cell-lib $(HANDOFF_CELL_LIBS) --macro-lib $(ADDITIONAL_LIBS) --timer $(STA) --jobs $(HANDOFF_JOBS)
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off constraints against the project's own, mode by mode and corner by corner."""
+"""Hand-off constraints against the project's own, mode by mode and corner by corner, and the timing views."""
 
 import argparse
 import concurrent.futures
@@ -81,6 +81,18 @@ def main():
             lines.append(f"{mode:<11} {corner:<13} {cells[0]:>16} {cells[1]:>15} {cells[2]:>15} {cells[3]:>14}  "
                          + ("PASS" if not problems else "FAIL"))
             failures += [f"{mode} {corner}: {problem}" for problem in problems]
+
+    # Read each timing view alone
+    for liberty in sorted(Path(args.handoff).glob("mousebird_pca.*.*.lib")):
+        script = Path(args.handoff) / "check" / f"{liberty.stem}.read.tcl"
+        script.write_text(f"read_liberty {liberty.resolve()}\n")
+        result = subprocess.run([args.timer, "-no_init", "-exit", str(script)], capture_output=True, text=True,
+                                timeout=args.time_limit)
+        text = result.stdout + result.stderr
+        warnings = [line for line in text.splitlines() if re.match(r"\s*(Warning|Error)\b", line)]
+        if result.returncode != 0 or warnings:
+            failures.append(f"{liberty.name} does not read cleanly: {(warnings or ['exit %d' % result.returncode])[0]}")
+        lines.append(f"{liberty.name} read " + ("with no warning" if not warnings else f"with {len(warnings)} warnings"))
 
     table = "\n".join(lines) + "\n"
     (Path(args.handoff) / "timing_check.txt").write_text(table)
