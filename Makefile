@@ -106,14 +106,16 @@ FAST_CORNER = ff_n40C_1v95
 
 include tools/fourstate.mk
 include formal/mutants.mk
+include tests/switchover/timed.mk
 
 .PHONY: own-checks own-faults own-netlist clock-report clock-report-fault clock-stages port-budgets passthrough passthrough-fault \
   scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault
 
-own-checks: clock-report passthrough scan-shift fourstate switchover switchover-bench switchover-netlist own-faults
+own-checks: clock-report passthrough scan-shift fourstate switchover switchover-bench switchover-netlist switchover-timed \
+  handoff own-faults
 
 own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault switchover-fault \
-  switchover-netlist-fault
+  switchover-netlist-fault switchover-timed-fault handoff-fault
 
 # Write a stage's netlist for the checks below: make own-netlist STAGE=4_cts
 own-netlist: NUM_CORES = 4
