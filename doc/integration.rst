@@ -1,37 +1,112 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``mousebird_pca`` in the
-spectrometer ASIC. The function and the port timing are in the
-specification and the interface specification.
+``mousebird_pca`` is the phase-correction and averaging engine of the
+spectrometer ASIC, a flat sky130_fd_sc_hd block of about 42,000 placed
+cells with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. These notes are
+for the chip team that places it. The function and the port timing are in
+the specification and the interface specification, and they are not
+repeated here.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. None of them is committed.
+``make handoff`` builds every view from the final layout into
+``build/handoff/`` and checks them. None of them is committed, because
+they are rebuilt from the repository.
 
-================== ===================================================
-view               content
-================== ===================================================
-GDS                the routed block with fill, SRAMs referenced
-LEF                the block's abstract, pins on met2 and met3, power
-                   on met4 and met5
-Liberty            timing views at ss_100C_1v60 and ff_n40C_1v95, each
-                   written in a session with one corner loaded
-netlist            the final Verilog netlist with scan stitched
-SPEF               extracted parasitics at each corner
-SDC                constraints/func_hi.sdc, func_lo.sdc, scan_shift.sdc
-                   and the shared constraints/common.sdc
-pin order          build/handoff/pin_order.txt, read from the final DEF
-================== ===================================================
+============================================ ===================================
+file                                         content
+============================================ ===================================
+mousebird_pca.gds                            the routed block with fill, the
+                                             SRAMs referenced by name
+mousebird_pca.lef                            the abstract: outline, pins,
+                                             obstructions on li1 to met5
+mousebird_pca.v                              the final netlist for timing and
+                                             simulation, scan stitched, without
+                                             fill and tap cells and supplies
+mousebird_pca.supply.v                       the same with VPWR and VGND and
+                                             every cell, for layout versus
+                                             schematic
+mousebird_pca.ss_100C_1v60.spef              parasitics at maximum RC
+mousebird_pca.ff_n40C_1v95.spef              parasitics at minimum RC
+mousebird_pca.MODE.sdc                       the constraints of one mode
+                                             (func_hi, func_lo, scan_shift),
+                                             complete in one file
+mousebird_pca.MODE.CORNER.lib                timing view of one mode at one
+                                             corner, six in all
+pin_order.txt                                every pin shape with its edge,
+                                             position and layer
+timing_check.txt, views_check.txt            the results of the two checks
+                                             below
+============================================ ===================================
 
-Outline and pins
-----------------
+The constraints of each mode are written from the project's own
+(``constraints/``) with every value resolved: the clocks, clk_core as a
+generated clock on the mux output, uncertainty, derates, case analysis,
+drivers and loads, the port budgets and every exception with its reason as
+a comment. The project states its port budgets against the mean clock
+arrival at the registers, so each input and output delay names the
+register clock pin that lies nearest that mean at both corners as its
+``-reference_pin``. The file's header gives that pin and the mean arrival
+at each corner.
+
+To time the block flat, read the cell Liberty of the corner, the SRAM's
+Liberty, ``mousebird_pca.v``, the SPEF of that corner and the SDC of the
+mode. To time the chip with the block as a cell, read the Liberty view of
+the mode and corner instead. Use the ss_100C_1v60 views for setup and the
+ff_n40C_1v95 views for hold, and the func_hi, func_lo or scan_shift view
+as the chip's own mode selects the clk_core leg. The Liberty views are
+written without input drivers, because the model would otherwise count a
+driving cell into every arc from an input.
+
+``make handoff`` fails unless both checks pass:
+
+* The timer (OpenSTA) reads each hand-off SDC on the hand-off netlist and
+  SPEF with no warning, and gives the same worst setup and hold slack as
+  the project's constraints in that mode and corner.
+* Every Liberty view and the timing netlist have exactly the signal pins of
+  the LEF, with the same directions. The netlist with supplies has the
+  LEF's supply pins as well. The pin order read from the layout equals the
+  committed table ``doc/pin_order.txt``.
+
+``make handoff-fault`` runs both checks on changed copies (a pin moved by
+one track in the committed table, a timing view with a renamed pin, and
+the func_hi constraints without the clk_core setup uncertainty), and
+passes only when each of them fails.
+
+================ ============== ================ ================ ==========
+mode             corner         worst setup (ns) worst hold (ns)  checked
+================ ============== ================ ================ ==========
+func_hi          ss_100C_1v60   +0.980           +0.567           equal
+func_hi          ff_n40C_1v95   +4.294           +0.151           equal
+func_lo          ss_100C_1v60   +2.640           +0.567           equal
+func_lo          ff_n40C_1v95   +4.510           +0.151           equal
+scan_shift       ss_100C_1v60   +2.640           +0.567           equal
+scan_shift       ff_n40C_1v95   +4.510           +0.151           equal
+================ ============== ================ ================ ==========
+
+These slacks come from ``make handoff`` on the layout of commit c8b970c
+with the hand-off parasitics. The hand-off extraction uses the kit's
+extraction rules and the nominal via resistances of the kit's technology
+LEF, and reads func_hi setup 0.09 ns below the whole sign-off run
+(signoff-4 in ``runs/``, +1.070 ns), whose own extraction is the one that
+signs the block off.
+
+The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C), which the
+constraints derate by 10% at both corners. Every arc of the Liberty views
+that passes through an SRAM, the clock latency into the SRAMs and the SRAM
+power are therefore estimates, and each Liberty view says so in its
+header.
+
+Outline, pins and layers
+------------------------
 
 The core is 2,831.76 x 2,023.68 um (5.73 mm2) inside a die of
 2,852.00 x 2,045.44 um. It was sized from the synthesized netlist at 46%
 starting utilization and an aspect of 1.4, and is fixed at RTL freeze.
+Signals are routed on met1 to met4, and the supply grid uses met4 and
+met5.
 
 ======== ======= ===========================================================
 edge     layer   pins, in order along the edge
@@ -46,10 +121,15 @@ east     met3    rd_data[0:63], rd_last, rd_ready, rd_valid, centred on
                  mid-height
 south    met2    pt_in[0:71] at 1.67 um pitch under the central channel
 north    met2    pt_out[0:71] at 1.67 um pitch above the central channel
+west,    met5    VPWR and VGND, one pin at each end of every met5 strap
+east
 ======== ======= ===========================================================
 
-The west and east pins lie at 3.4 um pitch. The pin order file gives the
-exact coordinates of each pin.
+The west and east signal pins lie at 3.4 um pitch. ``doc/pin_order.txt``
+gives each of the 633 pin shapes (337 signal pins and 296 supply pins)
+with its edge, position along the edge, layer, centre and size. It is
+generated by ``flow/handoff.tcl`` from the final layout, and ``make
+pin-order`` copies a new one there after a change of the pin placement.
 
 Clocks
 ------
@@ -61,19 +141,130 @@ generated clock of the leg that the mode selects. In scan_shift the chip's
 clock controller must put the tester clock on clk_sys as well as on
 scan_clk.
 
+The insertion delay from each clock pin to the registers and SRAM clock
+pins is given below, as the earliest early arrival and the latest late
+arrival, so that the chip's tree can be balanced against it. The clk_core
+figures run from the pin of the leg that the mode selects (clk_hi in
+func_hi, clk_lo in func_lo, scan_clk in scan_shift) through the mux. The
+legs' own ten flops each on clk_hi and clk_lo are given apart.
+
+=========== ============= ========= ========================= =========================
+mode        pin           sinks     ss_100C_1v60 (ns)         ff_n40C_1v95 (ns)
+=========== ============= ========= ========================= =========================
+func_hi     clk_hi        5,814     2.260 to 2.971            0.870 to 1.118
+func_lo     clk_lo        5,814     2.247 to 2.959            0.869 to 1.120
+scan_shift  scan_clk      5,814     2.018 to 2.703            0.789 to 1.028
+every mode  clk_sys       232       1.718 to 2.052            0.671 to 0.815
+every mode  clk_hi leg    10        0.153 to 0.448            0.061 to 0.166
+every mode  clk_lo leg    10        0.138 to 0.430            0.056 to 0.160
+=========== ============= ========= ========================= =========================
+
+The figures come from ``make clock-report`` on the sign-off parasitics of
+signoff-4 (layout of commit c8b970c). Skew within clk_core is 0.473 ns at ss and
+0.156 ns at ff, within clk_sys 0.154 ns and 0.074 ns.
+
+Duty cycle and pulse width
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The NAND cells of the mux pass the falling edge of a leg a little faster
+than the rising edge, so the high phase of clk_core is shorter than that
+of its source pin. The tree after the mux gives part of it back. The
+timed switchover on the final netlist with the routed delays measured
+these phases from ideal clocks of 50% duty cycle at the pins:
+
+=========== ====== ======================= =======================
+corner      leg    mux output, high / low  latest leaf, high / low
+=========== ====== ======================= =======================
+ss_100C     clk_hi 5.508 / 5.604 ns        5.545 / 5.566 ns
+ss_100C     clk_lo 8.292 / 8.375 ns        8.330 / 8.337 ns
+ff_n40C     clk_hi 5.542 / 5.570 ns        5.579 / 5.532 ns
+ff_n40C     clk_lo 8.319 / 8.348 ns        8.356 / 8.311 ns
+=========== ====== ======================= =======================
+
+The figures come from ``make switchover-timed`` (runs/switchover.rst,
+layout of commit c8b970c). A switch between the legs adds no phase
+shorter than these. The clk_hi high phase at the mux output is 48 ps below
+half a clk_hi period at ss, which the requirement for the switchover asks
+as its floor. That is the mux's own duty-cycle distortion in the steady
+state, and it is open.
+
+The flops need far less. The leaf's scan flop (sdfxtp_1) asks for a
+minimum pulse width of 0.476 ns high and 0.650 ns low at its clock slew at
+ss, so the block needs at least 0.49 ns high and 0.64 ns low at the clk_hi
+and clk_lo pins (0.10 ns and 0.19 ns at ff). Give clk_hi and clk_lo a duty
+cycle of 50% within the front end's own tolerance. scan_clk passes only
+the second stage of the mux, which shortens its high phase by 27 ps at ss
+in ``make clock-report``, and clk_sys passes no mux. Neither was simulated
+with delays.
+
+Sample timing
+~~~~~~~~~~~~~
+
 The sample inputs are timed against the clock that the selected leg takes
 at its pin, not against the mean arrival at the registers. The front end
 must therefore launch smp_valid and smp_data from the same clock edge that
-it sends to clk_hi or clk_lo.
+it sends to clk_hi or clk_lo. The hold margin on these inputs is the
+front end's minimum delay of 1.5 ns less the insertion delay of clk_core
+at the fast corner.
+
+Resets
+------
+
+core_rst_n and sys_rst_n are active low and asynchronous. Each is asserted
+at once and released through a synchronizer in its own domain. Hold each
+for at least 400 ns, alone or together, with clk_hi, clk_lo and clk_sys
+running. That length covers four cycles of clk_sys on each side of a
+synchronizer and the longest stop of clk_core during a switch.
+
+======== ========== ======================================================
+reset    min length effect
+======== ========== ======================================================
+core     400 ns     clk_core stops and everything on clk_core and the mux
+                    legs is cleared. The FIFO's read side is cleared, so
+                    rd_valid falls. A run, a readout or a switch in
+                    progress is abandoned. clk_core restarts on the leg
+                    that rate_sel names, and core_ready rises once the
+                    reset synchronizer has released.
+sys      400 ns     the FIFO, rd_valid and the pass-through registers are
+                    cleared and a readout in progress is aborted. It
+                    starts again from its header, because the sums stay
+                    in the SRAMs. pt_out is 0 until the sixth rising edge
+                    of clk_sys after the release.
+======== ========== ======================================================
+
+In test_mode the reset synchronizers are bypassed, so core_rst_n and
+sys_rst_n act directly on their flops.
+
+Rate switch
+-----------
+
+The front end selects the sample clock with rate_sel (0 for clk_hi, 1 for
+clk_lo), and the block reports the leg in effect on rate_ack. Both are
+levels, which the front end samples through its own synchronizers. To
+change the rate:
+
+#. Wait until rate_ack equals rate_sel, then change rate_sel.
+#. Stop sending words (smp_valid low). The block drops and counts words
+   while core_ready is low.
+#. Keep clk_hi and clk_lo running. After 64 clk_core cycles without a
+   word the block switches, and clk_core stops for about 140 to 160 ns.
+#. Wait until rate_ack equals the new rate_sel and core_ready is high,
+   then send words from the new clock.
+
+rate_sel must stay stable from the assertion of core_rst_n until
+core_ready rises after its release, because clk_core restarts on the leg
+that rate_sel names. A run in progress continues across a switch.
 
 Scan
 ----
 
-The block has 16 chains. scan_in[0] to scan_in[14] and scan_out[0] to
-scan_out[14] belong to clk_core chains, which are clocked by scan_clk
-through the mux in test_mode. scan_in[15] and scan_out[15] belong to the
-clk_sys chain. No chain holds more than 400 flops or ends on the first
-stage of a synchronizer.
+The block has 16 chains. Chains 0 to 14 hold the clk_core flops (386 or
+387 each) and are clocked by scan_clk through the mux in test_mode. Chain
+15 holds the 232 clk_sys flops and is clocked from the clk_sys pin. No
+chain ends on the first stage of a synchronizer. To shift, hold test_mode
+and scan_en high, drive the tester clock on both scan_clk and clk_sys at
+40 ns, drive scan_in within 30% of the period after the clock edge and
+strobe scan_out at the same budget. clk_hi and clk_lo may be idle.
 
 The 20 flops of the clock mux that run on the raw clk_hi and clk_lo are
 not scanned, because no tester clock drives them in scan_shift:
@@ -93,9 +284,7 @@ lo_settle_count[2:0]                      clk_lo   falling     3
 lo_enable                                 clk_lo   falling     1
 ========================================= ======== =========== ======
 
-Hold test_mode and scan_en low in functional operation. In test_mode the
-reset synchronizers are bypassed, so core_rst_n and sys_rst_n act directly
-on their flops.
+Hold test_mode and scan_en low in functional operation.
 
 Power
 -----
@@ -124,19 +313,23 @@ These figures come from the whole sign-off run on the layout of commit
 c8b970c (signoff-4 in ``runs/``, ir check), in func_hi at tt_025C_1v80.
 Each SRAM is counted at its Liberty power plus 5 mW, about 10 mW, which
 bounds the required 5 mW at 90 MHz from above. Because the SRAMs have a
-typical view only, their power and the drop are estimates.
+typical view only, their power and the drop are estimates. The block
+draws 128.4 mW in that run, on the activity of the sustained workload at
+tt_025C_1v80.
 
 The specification allows 3% of 1.8 V (54 mV) on each rail for the chip as
 a whole, and the drops of the chip and the block add. The block takes at
 most 4.1 mV, 7.6% of that budget, and leaves about 50 mV to the chip's
 ring, straps and bumps up to the block's pins.
 
-Memories
---------
+What rests on the SRAMs' typical view
+-------------------------------------
 
 The SRAMs are sky130_sram_2kbyte_1rw1r_32x512_8, which has a typical
-Liberty view only. Every timing figure that rests on the SRAMs is an
-estimate, and the constraints derate them by 10%.
+Liberty view only. These figures are estimates for that reason: every
+timing arc through an SRAM in the Liberty views and in sign-off (derated
+by 10%), the SRAM clock pins' share of the clk_core insertion delay, the
+block's power and its IR drop.
 
 Hierarchy
 ---------
