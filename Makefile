@@ -112,7 +112,7 @@ include tests/switchover/timed.mk
   scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault
 
 own-checks: clock-report passthrough scan-shift fourstate switchover switchover-bench switchover-netlist switchover-timed \
-  handoff own-faults
+  own-faults
 
 own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault switchover-fault \
   switchover-netlist-fault switchover-timed-fault handoff-fault
@@ -249,9 +249,14 @@ switchover-netlist-fault:
 	grep -q '^ERROR .*both legs on' $(OWN_BUILD)/switchover_netlist_fault/switchover.log
 	@echo "switchover-netlist-fault: the netlist run fails without the interlock, as it must"
 
-# Sign-off from a clean checkout: the routed layout, the whole sign-off
-# run, then the project's own checks on its parasitics
+# Sign-off from a clean checkout: the routed layout, the hand-off views
+# (the sign-off run compares their pin order with the committed one), the
+# whole sign-off run, then the project's own checks on its parasitics.
+# Each step runs even when an earlier one fails, and any failure fails.
 .PHONY: signoff
 signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory -k own-checks
+	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status

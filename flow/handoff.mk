@@ -28,6 +28,7 @@ $(HANDOFF)/mousebird_pca.ss_100C_1v60.spef: HANDOFF_CORNER = slow
 $(HANDOFF)/mousebird_pca.ff_n40C_1v95.spef: HANDOFF_CORNER = fast
 $(HANDOFF)/mousebird_pca.%.spef: NUM_CORES = 4
 $(HANDOFF)/mousebird_pca.%.spef: $(STAGES)/6_final.def
+	@mkdir -p $(HANDOFF)
 	@echo "handoff: layout views at $*"
 	HANDOFF_DEF=$(STAGES)/6_final.def HANDOFF_CORNER=$(HANDOFF_CORNER) HANDOFF_OUT=$(HANDOFF) \
 	  $(call pnr_run,flow/handoff.tcl) > $(HANDOFF)/handoff.$*.log 2>&1 || { tail -20 $(HANDOFF)/handoff.$*.log; exit 1; }
@@ -76,7 +77,7 @@ pin-order: $(HANDOFF)/pin_order.txt
 
 # The same checks on changed copies, each of which must fail
 HANDOFF_FAULT = build/handoff_fault
-handoff-fault:
+handoff-fault: $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt
 	rm -rf $(HANDOFF_FAULT)
 	mkdir -p $(HANDOFF_FAULT)
 	@echo "handoff-fault: a pin of the committed table moved by one track"

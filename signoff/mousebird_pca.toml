@@ -6,6 +6,11 @@ synth = "build/flow/synth/mousebird_pca.v"
 def = "build/flow/stages/6_final.def"
 gds = "build/flow/results/sky130hd/mousebird_pca/base/6_final.gds"
 
+# the pin order, a deliverable, as make handoff reads it from the layout
+[[rebuilt]]
+committed = "doc/pin_order.txt"
+built = "build/handoff/pin_order.txt"
+
 [[mode]]
 name = "func_hi"
 sdc = ["constraints/func_hi.sdc"]
