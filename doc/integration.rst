@@ -188,14 +188,31 @@ half a clk_hi period at ss, which the requirement for the switchover asks
 as its floor. That is the mux's own duty-cycle distortion in the steady
 state, and it is open.
 
-The flops need far less. The leaf's scan flop (sdfxtp_1) asks for a
-minimum pulse width of 0.476 ns high and 0.650 ns low at its clock slew at
-ss, so the block needs at least 0.49 ns high and 0.64 ns low at the clk_hi
-and clk_lo pins (0.10 ns and 0.19 ns at ff). Give clk_hi and clk_lo a duty
-cycle of 50% within the front end's own tolerance. scan_clk passes only
-the second stage of the mux, which shortens its high phase by 27 ps at ss
-in ``make clock-report``, and clk_sys passes no mux. Neither was simulated
-with delays.
+The block needs far shorter pulses than that. Each timing view carries a
+minimum pulse width on every clock pin, which the timer derives from the
+limits of the sinks (among them the SRAMs' 0.978 ns at typical, derated
+by 10%), the tree's distortion and the derates. The worst over the view's input
+slews is:
+
+=========== ============================ ============================
+pin         ss_100C_1v60, high / low     ff_n40C_1v95, high / low
+=========== ============================ ============================
+clk_hi      1.90 / 1.36 ns (func_hi)     1.20 / 1.27 ns (func_hi)
+clk_lo      1.90 / 1.35 ns (func_lo)     1.20 / 1.26 ns (func_lo)
+scan_clk    1.86 / 1.29 ns (scan_shift)  1.19 / 1.22 ns (scan_shift)
+clk_sys     0.70 / 1.08 ns (every mode)  0.22 / 0.47 ns (every mode)
+=========== ============================ ============================
+
+A leg that the mode does not select asks only for its ten flops (about
+1.03 ns high and 0.71 ns low at ss). Any 50% clock at the specified
+periods gives several times these widths, so no duty-cycle limit beyond
+the front end's own tolerance applies. The figures come from the Liberty
+views that ``make handoff`` wrote from the layout of commit c8b970c. They
+rest on the SRAMs' typical view and are estimates.
+
+scan_clk passes only the second stage of the mux, which shortens its high
+phase by 27 ps at ss in ``make clock-report``, and clk_sys passes no mux.
+Neither was simulated with delays.
 
 Sample timing
 ~~~~~~~~~~~~~

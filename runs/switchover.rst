@@ -52,8 +52,8 @@ Timed switchover
 
 The switchover was run once more on the final netlist with the routed
 delays, at ss_100C_1v60 and ff_n40C_1v95, by ``make switchover-timed``.
-The layout is that of commit c8b970c, and the bench ran on the working
-tree of commit feb4fbc with the timed run's files added. The router wrote
+The layout is that of commit c8b970c, and the bench is that of commit
+232900b, which added it. The router wrote
 one SDF per corner from the final DEF, that corner's Liberty and
 sign-off's SPEF, with only the clocks, the driving cells and the loads
 set, so that both legs keep their arcs. scripts/cut_netlist.py cut 222
@@ -222,8 +222,12 @@ The leaf's minimum pulse width is the Liberty's min_pulse_width of
 sdfxtp_1 at the leaf's clock slew, as the SDF holds it: 0.476 ns high and
 0.650 ns low at ss, 0.115 ns and 0.167 ns at ff. At 10 ps of slew the
 Liberty gives 0.374 and 0.507 ns at ss for sdfxtp_1, and 0.375 and 0.454 ns
-for dfxtp_1. Every clock that meets its period at 90 or 60 MHz gives far
-more. Half a clk_hi period at the mux output is another matter. At ss
+for dfxtp_1. These are the leaf's own limits. The whole block's minimum
+pulse widths, which the timing views of ``make handoff`` carry on each
+clock pin, are longer (1.90 ns high and 1.36 ns low on clk_hi in func_hi
+at ss, bound by the sinks with the largest limits, the SRAMs among them),
+and the integration notes give them. Every clock that meets its period at
+90 or 60 MHz gives far more. Half a clk_hi period at the mux output is another matter. At ss
 alone, clk_hi must be high for at least 5.604 ns and low for 5.508 ns,
 exactly its period, which is a duty cycle of 50.4%. Over both corners it
 must be high for 5.604 ns and low for 5.542 ns, 11.145 ns in all, 34 ps
