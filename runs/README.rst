@@ -174,6 +174,17 @@ decided something are beside this file.
      - 0
      - 42,211
      - 2,743,587
+   * - release-1.0
+     - b442337
+     - clean clone, sign-off and release bars (PASS)
+     - 1.070
+     - 0.000
+     - 2.690
+     - 0.132 (ff)
+     - 3
+     - 0
+     - 42,211
+     - 2,743,587
 
 RTL freeze
 ----------
