@@ -160,7 +160,8 @@ every mode  clk_lo leg    10        0.138 to 0.430            0.056 to 0.160
 =========== ============= ========= ========================= =========================
 
 The figures come from ``make clock-report`` on the sign-off parasitics of
-signoff-4 (layout of commit c8b970c). Skew within clk_core is 0.473 ns at ss and
+signoff-4 (layout of commit c8b970c), and release-1.0 repeated them
+unchanged. Skew within clk_core is 0.473 ns at ss and
 0.156 ns at ff, within clk_sys 0.154 ns and 0.074 ns.
 
 Duty cycle and pulse width
@@ -182,7 +183,7 @@ ff_n40C     clk_lo 8.319 / 8.348 ns        8.356 / 8.311 ns
 =========== ====== ======================= =======================
 
 The figures come from ``make switchover-timed`` (runs/switchover.rst,
-layout of commit c8b970c). A switch between the legs adds no phase
+layout of commit c8b970c), and release-1.0 repeated them. A switch between the legs adds no phase
 shorter than these. The clk_hi high phase at the mux output is 48 ps below
 half a clk_hi period at ss, which the requirement for the switchover asks
 as its floor. That is the mux's own duty-cycle distortion in the steady

@@ -53,7 +53,8 @@ Timed switchover
 The switchover was run once more on the final netlist with the routed
 delays, at ss_100C_1v60 and ff_n40C_1v95, by ``make switchover-timed``.
 The layout is that of commit c8b970c, and the bench is that of commit
-232900b, which added it. The router wrote
+232900b, which added it. ``make signoff`` from a clean clone of commit
+b442337 (release-1.0) repeated both corners with the same phases. The router wrote
 one SDF per corner from the final DEF, that corner's Liberty and
 sign-off's SPEF, with only the clocks, the driving cells and the loads
 set, so that both legs keep their arcs. scripts/cut_netlist.py cut 222
