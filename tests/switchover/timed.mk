@@ -42,9 +42,10 @@ timed_cut = mkdir -p $(1) && \
   || { tail -20 $(1)/cut.log; exit 1; }; \
   grep -v -E '^cut_netlist: side_data' $(1)/cut.log
 
-# Run the bench on the cut at one corner and require its single pass line:
-# $(call timed_run,FOLDER,CORNER,DEFINES)
-timed_run = mkdir -p $(1)/$(2) && \
+# Run the bench on the cut at one corner, keep its single PASS, OPEN or
+# FAIL line in FOLDER/CORNER/verdict, and return 0, 2 or 1 for them. The
+# simulator itself exits 0 on OPEN. $(call timed_run,FOLDER,CORNER,DEFINES)
+timed_run = rm -f $(1)/$(2)/verdict; mkdir -p $(1)/$(2) && \
   { printf '%s\n' +define+UNIT_DELAY= $(foreach define,$(3),+define+$(define)) \
       $(TIMED_CELL_MODELS)/primitives.v $(TIMED_CELL_MODELS)/sky130_fd_sc_hd.v $(1)/cut.v \
       $(PROJECT_DIR)/tests/switchover/timed_tb.sv > $(1)/$(2)/files.f; } && \
@@ -54,19 +55,46 @@ timed_run = mkdir -p $(1)/$(2) && \
     SDF_SIDE=$(call timed_side,$(2)) SDF_EMPTY_VALUES=$$empty \
     tools/timed_sim.sh $(1)/$(2)/files.f timed_tb $(1)/$(2) +corner=$(2) +seed=$(TIMED_SEED) \
     +switches=$(TIMED_SWITCHES) $$(cat $(1)/$(2).args) > $(1)/$(2)/timed.log 2>&1; run_status=$$?; \
-    grep -E '^(timed|delay|steady|switch|duty|pins|leaf|ERROR|PASS|FAIL)' $(1)/$(2)/timed.log; \
-    [ $$run_status = 0 ] && [ "$$(grep -c -E '^(PASS|FAIL) timed switchover' $(1)/$(2)/timed.log)" = 1 ] \
-      && grep -q '^PASS timed switchover $(2)' $(1)/$(2)/timed.log; }
+    grep -E '^(timed|delay|steady|switch|duty|pins|leaf|phase|ERROR|PASS|OPEN|FAIL)' $(1)/$(2)/timed.log; \
+    verdict=FAIL; \
+    if [ $$run_status = 0 ] && [ "$$(grep -c -E '^(PASS|OPEN|FAIL) timed switchover' $(1)/$(2)/timed.log)" = 1 ] \
+      && grep -q -E '^(PASS|OPEN) timed switchover $(2):' $(1)/$(2)/timed.log; then \
+      verdict=$$(sed -n -E 's/^(PASS|OPEN) timed switchover .*/\1/p' $(1)/$(2)/timed.log); \
+    fi; \
+    echo $$verdict > $(1)/$(2)/verdict; \
+    case $$verdict in PASS) true ;; OPEN) (exit 2) ;; *) false ;; esac; }
 
-# Both corners, each of which must pass
+# The project's list of open items, whose switchover_phase row lets a
+# corner end OPEN
+PENDING_FILE ?= signoff/pending
+
+# Judge both corners' verdicts against the list: $(call timed_verdict,FOLDER,PENDING)
+timed_verdict = opens=0; fails=0; \
+  for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+    verdict=$$(cat $(1)/$$corner/verdict 2> /dev/null); \
+    case "$$verdict" in \
+      PASS) ;; \
+      OPEN) opens=$$((opens + 1)) ;; \
+      *) fails=$$((fails + 1)); echo "switchover-timed: $$corner ended $${verdict:-with no verdict}" ;; \
+    esac; \
+  done; \
+  listed=0; \
+  if [ -f $(2) ] && awk '$$1 == "switchover_phase" && NF > 1 { found = 1 } END { exit !found }' $(2); then listed=1; fi; \
+  if [ $$fails != 0 ]; then echo "switchover-timed: FAILED"; false; \
+  elif [ $$opens != 0 ] && [ $$listed = 1 ]; then echo "switchover-timed: OPEN, switchover_phase is on the pending list"; \
+  elif [ $$opens != 0 ]; then \
+    echo "switchover-timed: FAILED, OPEN at $$opens corners and switchover_phase is not on the pending list ($(2))"; false; \
+  elif [ $$listed = 1 ]; then \
+    echo "switchover-timed: FAILED, both corners pass, so the switchover_phase row must be removed from $(2)"; false; \
+  else echo "switchover-timed: both corners pass"; fi
+
+# Both corners, each of which must pass, or end OPEN while the list holds
+# the switchover_phase row
 switchover-timed: switchover-sdf
 	@$(call timed_cut,$(TIMED_BUILD))
-	@status=0; \
-	$(call timed_run,$(TIMED_BUILD),$(SLOW_CORNER),) || status=1; \
-	$(call timed_run,$(TIMED_BUILD),$(FAST_CORNER),) || status=1; \
-	if [ $$status = 0 ]; then echo "switchover-timed: both corners pass"; \
-	else echo "switchover-timed: FAILED"; fi; \
-	exit $$status
+	@$(call timed_run,$(TIMED_BUILD),$(SLOW_CORNER),); \
+	$(call timed_run,$(TIMED_BUILD),$(FAST_CORNER),); \
+	$(call timed_verdict,$(TIMED_BUILD),$(PENDING_FILE))
 
 # The interlock and settle counts forced away in the cut at ss: the run
 # must fail, and on the phase check at the mux output
@@ -77,3 +105,4 @@ switchover-timed-fault: switchover-sdf
 	@grep -q '^ERROR .*a phase at the mux shorter than the steady ones' $(TIMED_BUILD)/fault/$(SLOW_CORNER)/timed.log \
 	  || { echo "switchover-timed-fault: the run failed, but not on a short phase"; exit 1; }
 	@echo "switchover-timed-fault: the timed run fails on short phases without the interlock, as it must"
+

@@ -97,6 +97,13 @@ module timed_tb;
   int switches_done[2];
   int leaf_short = 0;
 
+  // shortest phases over the whole run per point and leg, and in the switches per point
+  longint run_high_min[2][2];
+  longint run_low_min[2][2];
+  longint switches_high_min[2];
+  longint switches_low_min[2];
+  int running_leg = -1;
+
   // measured delays from the clock pins, per point, leg and edge
   longint delay_min[2][2][2];
   longint delay_max[2][2][2];
@@ -117,6 +124,20 @@ module timed_tb;
     longint value;
     value = units < 0 ? -units : units;
     return $sformatf("%s%0d.%0d", units < 0 ? "-" : "", value / 10, value % 10);
+  endfunction
+
+  // a pair of shortest phases against half a clk_hi period
+  function automatic string against_half(longint high, longint low);
+    string limit;
+    limit = $sformatf("half a clk_hi period (%s ps)", ps(HI_HALF));
+    if (high < HI_HALF && low < HI_HALF) begin
+      return $sformatf("high and low under %s by %s and %s ps", limit, ps(HI_HALF - high), ps(HI_HALF - low));
+    end else if (high < HI_HALF) begin
+      return $sformatf("high under %s by %s ps", limit, ps(HI_HALF - high));
+    end else if (low < HI_HALF) begin
+      return $sformatf("low under %s by %s ps", limit, ps(HI_HALF - low));
+    end
+    return $sformatf("not under %s", limit);
   endfunction
 
   function automatic longint plusarg_number(string name);
@@ -155,10 +176,29 @@ module timed_tb;
     end
   endtask
 
+  // keep the shortest phase of a kind
+  function automatic void keep_shortest(ref longint shortest, input longint length);
+    if (shortest == 0 || length < shortest) begin
+      shortest = length;
+    end
+  endfunction
+
   // measure every phase at a point
   task automatic note_phase(int point, bit level_after, longint length);
     int leg;
+    if (running_leg < 0) begin
+      error($sformatf("a phase at the %s before any leg was on", point_names[point]));
+    end else if (level_after) begin
+      keep_shortest(run_low_min[point][running_leg], length);
+    end else begin
+      keep_shortest(run_high_min[point][running_leg], length);
+    end
     if (window >= 0) begin
+      if (level_after) begin
+        keep_shortest(switches_low_min[point], length);
+      end else begin
+        keep_shortest(switches_high_min[point], length);
+      end
       window_phases[window][point]++;
       if (point == MUX && level_after && length > window_stop[window]) begin
         window_stop[window] = length;
@@ -274,6 +314,17 @@ module timed_tb;
     end
   end
 
+  // Count each phase for the leg whose enable rose last before the phase
+  // ended. The old leg's enable can fall before its last edge reaches the
+  // mux output, so a falling enable changes nothing here.
+  always @(posedge leg_hi) begin
+    running_leg = HI;
+  end
+
+  always @(posedge leg_lo) begin
+    running_leg = LO;
+  end
+
   // drive the stream against the mux output while the engine takes words
   always @(posedge clk_core) begin
     #(INPUT_DELAY);
@@ -359,6 +410,8 @@ module timed_tb;
     longint change;
     longint need_high;
     longint need_low;
+    longint point_high[2];
+    longint point_low[2];
     $display("timed: corner %s, SDF %s values, seed %0d", corner, sdf_side, first_seed);
 
     // delays from the clock pins, against the SDF
@@ -460,7 +513,48 @@ module timed_tb;
     $display("leaf: minimum pulse width %s ps high, %s ps low, %0d phases under it", ps(leaf_width_high / 100),
              ps(leaf_width_low / 100), leaf_short);
 
-    if (errors == 0) begin
+    // Every phase of the run, steady and in the switches, against half a
+    // clk_hi period. The requirement is judged at the mux output, and the
+    // leaf is only reported.
+    for (int point = 0; point < 2; point++) begin
+      string judged;
+      judged = point == MUX ? "" : ", not judged";
+      point_high[point] = 0;
+      point_low[point] = 0;
+      for (int leg = 0; leg < 2; leg++) begin
+        if (run_high_min[point][leg] == 0 || run_low_min[point][leg] == 0) begin
+          error($sformatf("no phases of %s at the %s over the run", leg_names[leg], point_names[point]));
+          continue;
+        end
+        $display("phase: %s at %s over the run, shortest high %s ps and low %s ps, %s%s", leg_names[leg],
+                 point_names[point], ps(run_high_min[point][leg]), ps(run_low_min[point][leg]),
+                 against_half(run_high_min[point][leg], run_low_min[point][leg]), judged);
+        keep_shortest(point_high[point], run_high_min[point][leg]);
+        keep_shortest(point_low[point], run_low_min[point][leg]);
+      end
+      if (switches_high_min[point] == 0 || switches_low_min[point] == 0) begin
+        error($sformatf("no phases in the switches at the %s", point_names[point]));
+        continue;
+      end
+      $display("phase: %s in the %0d switches, shortest high %s ps and low %s ps, %s%s", point_names[point], switches,
+               ps(switches_high_min[point]), ps(switches_low_min[point]),
+               against_half(switches_high_min[point], switches_low_min[point]), judged);
+      $display("phase: %s over the run, shortest high %s ps and low %s ps, %s%s",
+               point == MUX ? "mux output" : "leaf", ps(point_high[point]), ps(point_low[point]),
+               against_half(point_high[point], point_low[point]), judged);
+    end
+
+    // A miss of half a clk_hi period at the mux output is an open item of
+    // the design, not an error of the switch, so it ends the run as OPEN.
+    if (errors == 0 && (point_high[MUX] < HI_HALF || point_low[MUX] < HI_HALF)) begin
+      $display("OPEN timed switchover %s: mux output %s under half a clk_hi period (%s ps)", corner,
+               point_high[MUX] < HI_HALF && point_low[MUX] < HI_HALF
+                 ? $sformatf("high %s ps and low %s ps", ps(point_high[MUX]), ps(point_low[MUX]))
+                 : point_high[MUX] < HI_HALF ? $sformatf("high %s ps", ps(point_high[MUX]))
+                 : $sformatf("low %s ps", ps(point_low[MUX])),
+               ps(HI_HALF));
+      $finish(0);
+    end else if (errors == 0) begin
       $display("PASS timed switchover %s: %0d switches to clk_lo, %0d to clk_hi", corner, switches_done[1],
                switches_done[0]);
       $finish(0);
