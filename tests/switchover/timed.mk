@@ -1,6 +1,6 @@
 # Timed clock switchover on the final netlist
 
-.PHONY: switchover-sdf switchover-timed switchover-timed-fault
+.PHONY: switchover-sdf switchover-timed switchover-timed-fault open-items switchover-open-fault
 
 TIMED_BUILD = $(OWN_BUILD)/switchover_timed
 TIMED_SEED ?= 1
@@ -67,6 +67,7 @@ timed_run = rm -f $(1)/$(2)/verdict; mkdir -p $(1)/$(2) && \
 # The project's list of open items, whose switchover_phase row lets a
 # corner end OPEN
 PENDING_FILE ?= signoff/pending
+OPEN_ITEMS_TIMED_DIR ?= $(TIMED_BUILD)
 
 # Judge both corners' verdicts against the list: $(call timed_verdict,FOLDER,PENDING)
 timed_verdict = opens=0; fails=0; \
@@ -106,3 +107,77 @@ switchover-timed-fault: switchover-sdf
 	  || { echo "switchover-timed-fault: the run failed, but not on a short phase"; exit 1; }
 	@echo "switchover-timed-fault: the timed run fails on short phases without the interlock, as it must"
 
+# Show every project row of the list open, on its evidence
+open-items:
+	@$(PYTHON) scripts/open_items.py --pending $(PENDING_FILE) --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
+	  --corners $(SLOW_CORNER) $(FAST_CORNER)
+
+# Each must fail: the corners' last OPEN verdicts judged against a list
+# without the switchover_phase row, two passing verdicts against the list
+# with it, and open-items on a made-up row, on logs whose OPEN line reads
+# PASS or gives no figure, and on a folder with no logs
+OPEN_FAULT = $(TIMED_BUILD)/open_fault
+switchover-open-fault:
+	@rm -rf $(OPEN_FAULT) && mkdir -p $(OPEN_FAULT)
+	@grep -l -x OPEN $(TIMED_BUILD)/$(SLOW_CORNER)/verdict $(TIMED_BUILD)/$(FAST_CORNER)/verdict > /dev/null \
+	  || { echo "switchover-open-fault: no OPEN corner, or no verdict, from the last make switchover-timed"; exit 1; }
+
+	@echo "switchover-open-fault: the timed verdicts without the switchover_phase row"
+	@awk '$$1 != "switchover_phase"' $(PENDING_FILE) > $(OPEN_FAULT)/without_row
+	@! cmp -s $(PENDING_FILE) $(OPEN_FAULT)/without_row \
+	  || { echo "switchover-open-fault: $(PENDING_FILE) has no switchover_phase row to take out"; exit 1; }
+	@if ($(call timed_verdict,$(TIMED_BUILD),$(OPEN_FAULT)/without_row)) > $(OPEN_FAULT)/without_row.log; then \
+	  cat $(OPEN_FAULT)/without_row.log; echo "switchover-open-fault: OPEN passed without the row"; exit 1; fi
+	@cat $(OPEN_FAULT)/without_row.log
+	@grep -q 'switchover_phase is not on the pending list' $(OPEN_FAULT)/without_row.log \
+	  || { echo "switchover-open-fault: the verdict failed, but not on the missing row"; exit 1; }
+
+	@echo "switchover-open-fault: both corners passing while the switchover_phase row stands"
+	@for corner in $(SLOW_CORNER) $(FAST_CORNER); do mkdir -p $(OPEN_FAULT)/passed/$$corner; \
+	  echo PASS > $(OPEN_FAULT)/passed/$$corner/verdict; done
+	@if ($(call timed_verdict,$(OPEN_FAULT)/passed,$(PENDING_FILE))) > $(OPEN_FAULT)/passed_row.log; then \
+	  cat $(OPEN_FAULT)/passed_row.log; echo "switchover-open-fault: the stale row passed"; exit 1; fi
+	@cat $(OPEN_FAULT)/passed_row.log
+	@grep -q 'the switchover_phase row must be removed' $(OPEN_FAULT)/passed_row.log \
+	  || { echo "switchover-open-fault: the verdict failed, but not on the stale row"; exit 1; }
+
+	@echo "switchover-open-fault: open-items with a made-up project row"
+	@{ cat $(PENDING_FILE); echo "spare_margin  a made-up row that no evidence stands behind"; } > $(OPEN_FAULT)/made_up
+	@$(PYTHON) scripts/open_items.py --pending $(OPEN_FAULT)/made_up --timed-dir $(TIMED_BUILD) \
+	  --corners $(SLOW_CORNER) $(FAST_CORNER) > $(OPEN_FAULT)/made_up.log; status=$$?; \
+	cat $(OPEN_FAULT)/made_up.log; [ $$status != 0 ] || { echo "switchover-open-fault: open-items passed"; exit 1; }
+	@grep -q '^spare_margin: FAILED, no evidence' $(OPEN_FAULT)/made_up.log \
+	  || { echo "switchover-open-fault: open-items did not fail on the made-up row"; exit 1; }
+
+	@echo "switchover-open-fault: open-items on logs whose OPEN line reads PASS"
+	@for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	  mkdir -p $(OPEN_FAULT)/passed/$$corner; \
+	  sed -E 's/^OPEN timed switchover ([^:]*):.*/PASS timed switchover \1: 4 switches to clk_lo, 4 to clk_hi/' \
+	    $(TIMED_BUILD)/$$corner/timed.log > $(OPEN_FAULT)/passed/$$corner/timed.log; \
+	done
+	@$(PYTHON) scripts/open_items.py --pending $(PENDING_FILE) --timed-dir $(OPEN_FAULT)/passed \
+	  --corners $(SLOW_CORNER) $(FAST_CORNER) > $(OPEN_FAULT)/passed.log; status=$$?; \
+	cat $(OPEN_FAULT)/passed.log; [ $$status != 0 ] || { echo "switchover-open-fault: open-items passed"; exit 1; }
+	@grep -q '^switchover_phase: FAILED, the mux output meets' $(OPEN_FAULT)/passed.log \
+	  || { echo "switchover-open-fault: open-items did not fail on the passing logs"; exit 1; }
+
+	@echo "switchover-open-fault: open-items on a log whose OPEN line gives no figure"
+	@for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	  mkdir -p $(OPEN_FAULT)/unparsed/$$corner; \
+	  sed -E 's/^(OPEN timed switchover [^:]*):.*/\1: mux output under half a clk_hi period/' \
+	    $(TIMED_BUILD)/$$corner/timed.log > $(OPEN_FAULT)/unparsed/$$corner/timed.log; \
+	done
+	@$(PYTHON) scripts/open_items.py --pending $(PENDING_FILE) --timed-dir $(OPEN_FAULT)/unparsed \
+	  --corners $(SLOW_CORNER) $(FAST_CORNER) > $(OPEN_FAULT)/unparsed.log; status=$$?; \
+	cat $(OPEN_FAULT)/unparsed.log; [ $$status != 0 ] || { echo "switchover-open-fault: open-items passed"; exit 1; }
+	@grep -q '^switchover_phase: FAILED, .*unparsed OPEN line' $(OPEN_FAULT)/unparsed.log \
+	  || { echo "switchover-open-fault: open-items did not fail on the unparsed line"; exit 1; }
+
+	@echo "switchover-open-fault: open-items on a folder with no logs"
+	@mkdir -p $(OPEN_FAULT)/empty
+	@$(PYTHON) scripts/open_items.py --pending $(PENDING_FILE) --timed-dir $(OPEN_FAULT)/empty \
+	  --corners $(SLOW_CORNER) $(FAST_CORNER) > $(OPEN_FAULT)/empty.log; status=$$?; \
+	cat $(OPEN_FAULT)/empty.log; [ $$status != 0 ] || { echo "switchover-open-fault: open-items passed"; exit 1; }
+	@grep -q '^switchover_phase: FAILED, no timed switchover log' $(OPEN_FAULT)/empty.log \
+	  || { echo "switchover-open-fault: open-items did not fail on the missing logs"; exit 1; }
+	@echo "switchover-open-fault: each fails, as it must"
