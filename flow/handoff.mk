@@ -1,46 +1,81 @@
-# Hand-off views of the final layout
+# Hand-off views of a routed layout
+
+# The layout and the sign-off run that timed it
+HANDOFF_NAME ?= mousebird_pca
+HANDOFF_DEF ?= $(STAGES)/6_final.def
+HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_SIGNOFF ?= build/signoff/$(HANDOFF_NAME)
 
 HANDOFF = build/handoff
 HANDOFF_CORNERS = ss_100C_1v60 ff_n40C_1v95
 HANDOFF_CELL_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+HANDOFF_LAYOUT = $(HANDOFF)/mousebird_pca.gds $(HANDOFF)/mousebird_pca.lef $(HANDOFF)/mousebird_pca.v \
+  $(HANDOFF)/mousebird_pca.supply.v $(HANDOFF)/pin_order.txt
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mousebird_pca.$(corner).spef)
 HANDOFF_LIBS = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mousebird_pca.$(mode).$(corner).lib))
 HANDOFF_SDCS = $(foreach mode,$(MODES),$(HANDOFF)/mousebird_pca.$(mode).sdc)
+HANDOFF_REPORT = $(HANDOFF)/check/signoff_report.json
 HANDOFF_JOBS ?= 6
 STA ?= sta
 PIN_ORDER = doc/pin_order.txt
 
-.PHONY: handoff handoff-views handoff-fault pin-order
+# Replace a file only when its content changes: $(call handoff_update,FILE)
+# Make then rebuilds what depends on it exactly when the source or its
+# content has changed, and a copy from another source is never kept.
+handoff_update = { cmp -s $(1).tmp $(1) && rm $(1).tmp; } || mv $(1).tmp $(1)
 
-# Build every view from the final layout, then check them
-handoff: $(STAGES)/6_final.def
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+.PHONY: handoff handoff-layout handoff-views handoff-fault pin-order handoff-always
+
+# Build every view, then check them
+# The layout views come first, so that the sign-off run can compare the
+# pin order before the rest of the hand-off reads its parasitics.
+handoff:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
-	@echo "handoff: views in $(HANDOFF)"
+	@echo "handoff: views in $(HANDOFF) from $(HANDOFF_DEF) and the sign-off run in $(HANDOFF_SIGNOFF)"
 
-handoff-views: $(HANDOFF)/mousebird_pca.gds $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt
+handoff-layout: $(HANDOFF_LAYOUT)
+	@echo "handoff-layout: layout views in $(HANDOFF) from $(HANDOFF_DEF)"
 
-$(HANDOFF)/mousebird_pca.gds: $(RESULTS)/6_final.gds
-	cp $< $@
+handoff-views: $(HANDOFF_LAYOUT) $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt
 
-# Write the layout views and parasitics, one corner a session
-$(HANDOFF)/mousebird_pca.ss_100C_1v60.spef: HANDOFF_CORNER = slow
-$(HANDOFF)/mousebird_pca.ff_n40C_1v95.spef: HANDOFF_CORNER = fast
-$(HANDOFF)/mousebird_pca.%.spef: NUM_CORES = 4
-$(HANDOFF)/mousebird_pca.%.spef: $(STAGES)/6_final.def
+# Record the layout's source
+$(HANDOFF)/layout_source.txt: handoff-always
 	@mkdir -p $(HANDOFF)
-	@echo "handoff: layout views at $*"
-	HANDOFF_DEF=$(STAGES)/6_final.def HANDOFF_CORNER=$(HANDOFF_CORNER) HANDOFF_OUT=$(HANDOFF) \
-	  $(call pnr_run,flow/handoff.tcl) > $(HANDOFF)/handoff.$*.log 2>&1 || { tail -20 $(HANDOFF)/handoff.$*.log; exit 1; }
-	grep '^handoff:' $(HANDOFF)/handoff.$*.log
+	@printf 'def %s\ngds %s\n' $(abspath $(HANDOFF_DEF)) $(abspath $(HANDOFF_GDS)) > $@.tmp
+	@$(call handoff_update,$@)
 
-$(HANDOFF)/mousebird_pca.v $(HANDOFF)/mousebird_pca.supply.v $(HANDOFF)/mousebird_pca.lef $(HANDOFF)/pin_order.txt: \
-  $(HANDOFF)/mousebird_pca.ss_100C_1v60.spef
-	test -f $@
+$(HANDOFF)/mousebird_pca.gds: $(HANDOFF_GDS) $(HANDOFF)/layout_source.txt
+	cp $(HANDOFF_GDS) $@
+
+# Write the abstract, the netlists and the pin order in one session
+$(filter-out %.gds,$(HANDOFF_LAYOUT)): NUM_CORES = 4
+$(HANDOFF)/mousebird_pca.lef $(HANDOFF)/mousebird_pca.v $(HANDOFF)/mousebird_pca.supply.v $(HANDOFF)/pin_order.txt &: \
+  $(HANDOFF_DEF) $(HANDOFF)/layout_source.txt flow/handoff.tcl
+	@echo "handoff: layout views of $(HANDOFF_DEF)"
+	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(HANDOFF) \
+	  $(call pnr_run,flow/handoff.tcl) > $(HANDOFF)/handoff_layout.log 2>&1 || { tail -20 $(HANDOFF)/handoff_layout.log; exit 1; }
+	grep '^handoff:' $(HANDOFF)/handoff_layout.log
+
+# Copy the parasitics that the sign-off run timed, one file a corner
+# The copy is made on every call, so that parasitics of another run are
+# never kept. Whether they are the layout's is judged by the timing check.
+$(HANDOFF_SPEFS): $(HANDOFF)/mousebird_pca.%.spef: handoff-always
+	@test -f $(HANDOFF_SIGNOFF)/parasitics/$*.spef || \
+	  { echo "handoff: no $(HANDOFF_SIGNOFF)/parasitics/$*.spef; run the sign-off of $(HANDOFF_NAME) on $(HANDOFF_DEF) first"; exit 1; }
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_SIGNOFF)/parasitics/$*.spef $@.tmp
+	@$(call handoff_update,$@)
+
+$(HANDOFF_REPORT): handoff-always
+	@test -f $(HANDOFF_SIGNOFF)/report.json || \
+	  { echo "handoff: no $(HANDOFF_SIGNOFF)/report.json; run the sign-off of $(HANDOFF_NAME) on $(HANDOFF_DEF) first"; exit 1; }
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_SIGNOFF)/report.json $@.tmp
+	@$(call handoff_update,$@)
 
 # Resolve each mode's constraints to a file of their own
-$(HANDOFF)/mousebird_pca.%.sdc: $(HANDOFF)/mousebird_pca.v $(HANDOFF)/mousebird_pca.ss_100C_1v60.spef \
-  $(HANDOFF)/mousebird_pca.ff_n40C_1v95.spef
+$(HANDOFF)/mousebird_pca.%.sdc: $(HANDOFF)/mousebird_pca.v $(HANDOFF_SPEFS) $(wildcard constraints/*.sdc) \
+  flow/handoff_sdc.tcl $(ADDITIONAL_LIBS)
 	HANDOFF_OUT=$(HANDOFF) HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(PROJECT_DIR)/constraints \
 	  HANDOFF_CELL_LIBS="$(HANDOFF_CELL_LIBS)" HANDOFF_LIBS="$(ADDITIONAL_LIBS)" \
 	  $(STA) -no_init -exit flow/handoff_sdc.tcl > $(HANDOFF)/handoff_sdc.$*.log 2>&1 || { tail -20 $(HANDOFF)/handoff_sdc.$*.log; exit 1; }
@@ -49,23 +84,25 @@ $(HANDOFF)/mousebird_pca.%.sdc: $(HANDOFF)/mousebird_pca.v $(HANDOFF)/mousebird_
 # Write the timing view of each mode and corner in a session of its own
 $(HANDOFF_LIBS): NUM_CORES = 2
 define handoff_lib_rule
-$(HANDOFF)/mousebird_pca.$(1).$(2).lib: $(HANDOFF)/mousebird_pca.$(1).sdc $(HANDOFF)/mousebird_pca.$(2).spef
+$(HANDOFF)/mousebird_pca.$(1).$(2).lib: $(HANDOFF)/mousebird_pca.$(1).sdc $(HANDOFF)/mousebird_pca.$(2).spef flow/handoff_lib.tcl
 	HANDOFF_OUT=$(HANDOFF) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
 	  HANDOFF_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib $(ADDITIONAL_LIBS)" \
-	  $(call pnr_run,flow/handoff_lib.tcl) > $(HANDOFF)/handoff_lib.$(1).$(2).log 2>&1 || { tail -20 $(HANDOFF)/handoff_lib.$(1).$(2).log; exit 1; }
+	  $$(call pnr_run,flow/handoff_lib.tcl) > $(HANDOFF)/handoff_lib.$(1).$(2).log 2>&1 || { tail -20 $(HANDOFF)/handoff_lib.$(1).$(2).log; exit 1; }
 	grep '^handoff:' $(HANDOFF)/handoff_lib.$(1).$(2).log
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rule,$(mode),$(corner)))))
 
-# Check that the constraints read without a warning and give the project's
-# slack, and that each timing view reads without a warning
-$(HANDOFF)/timing_check.txt: $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+# Check that the constraints read without a warning, give the project's
+# slack and sign-off's figures, and that each timing view reads cleanly
+$(HANDOFF)/timing_check.txt: $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_REPORT) scripts/handoff_check.py \
+  scripts/handoff_timing.tcl
 	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --constraints constraints --modes $(MODES) \
-	  --cell-lib $(HANDOFF_CELL_LIBS) --macro-lib $(ADDITIONAL_LIBS) --timer $(STA) --jobs $(HANDOFF_JOBS)
+	  --cell-lib $(HANDOFF_CELL_LIBS) --macro-lib $(ADDITIONAL_LIBS) --signoff-report $(HANDOFF_REPORT) \
+	  --timer $(STA) --jobs $(HANDOFF_JOBS)
 
 # Check the views' pins and the pin order against the committed table
 $(HANDOFF)/views_check.txt: $(HANDOFF_LIBS) $(HANDOFF)/mousebird_pca.lef $(HANDOFF)/mousebird_pca.v \
-  $(HANDOFF)/mousebird_pca.supply.v $(HANDOFF)/pin_order.txt
+  $(HANDOFF)/mousebird_pca.supply.v $(HANDOFF)/pin_order.txt $(PIN_ORDER) scripts/handoff_views.py
 	set -o pipefail; $(PYTHON) scripts/handoff_views.py --lef $(HANDOFF)/mousebird_pca.lef \
 	  --netlist $(HANDOFF)/mousebird_pca.v --supply-netlist $(HANDOFF)/mousebird_pca.supply.v --liberty $(HANDOFF_LIBS) \
 	  --pin-order $(HANDOFF)/pin_order.txt --committed $(PIN_ORDER) | tee $@.tmp
@@ -77,6 +114,8 @@ pin-order: $(HANDOFF)/pin_order.txt
 
 # The same checks on changed copies, each of which must fail
 HANDOFF_FAULT = build/handoff_fault
+HANDOFF_FAULT_CHECK = $(PYTHON) scripts/handoff_check.py --constraints constraints --modes func_hi \
+  --cell-lib $(HANDOFF_CELL_LIBS) --macro-lib $(ADDITIONAL_LIBS) --timer $(STA) --jobs 4
 handoff-fault: $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt
 	rm -rf $(HANDOFF_FAULT)
 	mkdir -p $(HANDOFF_FAULT)
@@ -94,9 +133,29 @@ handoff-fault: $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt
 	  --supply-netlist $(HANDOFF)/mousebird_pca.supply.v --liberty $(HANDOFF_FAULT)/mousebird_pca.func_hi.ss_100C_1v60.lib \
 	  --pin-order $(HANDOFF)/pin_order.txt --committed $(PIN_ORDER)
 	@echo "handoff-fault: func_hi constraints without the clk_core setup uncertainty"
-	for file in mousebird_pca.v mousebird_pca.ss_100C_1v60.spef mousebird_pca.ff_n40C_1v95.spef; do \
-	  ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_FAULT)/$$file; done
-	grep -v 'set_clock_uncertainty -setup .*clk_core' $(HANDOFF)/mousebird_pca.func_hi.sdc > $(HANDOFF_FAULT)/mousebird_pca.func_hi.sdc
-	! $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_FAULT) --constraints constraints --modes func_hi \
-	  --cell-lib $(HANDOFF_CELL_LIBS) --macro-lib $(ADDITIONAL_LIBS) --timer $(STA) --jobs 4
+	mkdir -p $(HANDOFF_FAULT)/uncertainty
+	for file in mousebird_pca.v $(notdir $(HANDOFF_SPEFS)); do \
+	  ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_FAULT)/uncertainty/$$file; done
+	grep -v 'set_clock_uncertainty -setup .*clk_core' $(HANDOFF)/mousebird_pca.func_hi.sdc \
+	  > $(HANDOFF_FAULT)/uncertainty/mousebird_pca.func_hi.sdc
+	! $(HANDOFF_FAULT_CHECK) --handoff $(HANDOFF_FAULT)/uncertainty --signoff-report $(HANDOFF_REPORT)
+	@echo "handoff-fault: sign-off's func_hi setup slack at ss moved by 20 ps"
+	mkdir -p $(HANDOFF_FAULT)/report
+	for file in mousebird_pca.v mousebird_pca.func_hi.sdc $(notdir $(HANDOFF_SPEFS)); do \
+	  ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_FAULT)/report/$$file; done
+	$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	  report['figures']['setup_slack_func_hi_ss_100C_1v60_ns'] += 0.020; json.dump(report, open(sys.argv[2], 'w'))" \
+	  $(HANDOFF_REPORT) $(HANDOFF_FAULT)/report/signoff_report.json
+	! $(HANDOFF_FAULT_CHECK) --handoff $(HANDOFF_FAULT)/report --signoff-report $(HANDOFF_FAULT)/report/signoff_report.json \
+	  > $(HANDOFF_FAULT)/report.log 2>&1
+	grep 'FAIL func_hi ss_100C_1v60: setup slack .* differs from sign-off' $(HANDOFF_FAULT)/report.log
+	@echo "handoff-fault: the ss parasitics without their first net"
+	mkdir -p $(HANDOFF_FAULT)/spef
+	for file in mousebird_pca.v mousebird_pca.func_hi.sdc mousebird_pca.ff_n40C_1v95.spef; do \
+	  ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_FAULT)/spef/$$file; done
+	awk '/^\*D_NET/ { nets++ } nets == 1 { if (/^\*END/) nets++; next } { print }' \
+	  $(HANDOFF)/mousebird_pca.ss_100C_1v60.spef > $(HANDOFF_FAULT)/spef/mousebird_pca.ss_100C_1v60.spef
+	! $(HANDOFF_FAULT_CHECK) --handoff $(HANDOFF_FAULT)/spef --signoff-report $(HANDOFF_REPORT) \
+	  > $(HANDOFF_FAULT)/spef.log 2>&1
+	grep 'FAIL func_hi ss_100C_1v60: 1 loaded nets without parasitics' $(HANDOFF_FAULT)/spef.log
 	@echo "handoff-fault: each changed copy fails, as it must"

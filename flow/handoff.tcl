@@ -1,11 +1,11 @@
-# Hand-off views of the final layout
+# Layout views for the hand-off
 
-# The timing views and constraints are written from these views by
+# The parasitics are the sign-off run's own, copied by flow/handoff.mk,
+# and the timing views and constraints are written from these views by
 # handoff_lib.tcl and handoff_sdc.tcl, each in a session of its own.
 
 set platform_dir $::env(FLOW_HOME)/platforms/$::env(PLATFORM)
 set out $::env(HANDOFF_OUT)
-set corner $::env(HANDOFF_CORNER)
 file mkdir $out
 
 # Read the layout
@@ -14,108 +14,70 @@ read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-
-# Load one corner only, so that each timing view has its own delays
-switch $corner {
-  slow {
-    set libs $::env(SLOW_LIB_FILES)
-    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-    set name ss_100C_1v60
-  }
-  fast {
-    set libs $::env(FAST_LIB_FILES)
-    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-    set name ff_n40C_1v95
-  }
-  default {
-    utl::error FLW 40 "unknown corner $corner"
-  }
-}
-foreach lib $libs {
+foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_def $::env(HANDOFF_DEF)
 
-# Take the via resistances from the kit's nominal technology LEF
-# The platform's technology LEF gives none, and the router would guess
-# them from the cut sizes.
-set handle [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-set tech_text [read $handle]
-close $handle
-foreach {- layer_name body} [regexp -all -inline -line -- {^LAYER (\S+)\n((?:(?!^END).*\n)*)} $tech_text] {
-  if {[regexp {TYPE CUT} $body] && [regexp {RESISTANCE ([\d.]+) ;} $body -> ohms]} {
-    [[ord::get_db_tech] findLayer $layer_name] setResistance $ohms
-    puts "handoff: $layer_name at $ohms ohm a cut"
+# Write the abstract
+write_abstract_lef -bloat_occupied_layers $out/mousebird_pca.lef
+puts "handoff: wrote mousebird_pca.lef"
+
+# Leave out the cells without a timing view (fill and taps), which the
+# layout and the LEF carry
+set physical {}
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+  if {![llength [get_lib_cells -quiet */$master]]} {
+    lappend physical $master
   }
 }
+write_verilog -remove_cells $physical $out/mousebird_pca.v
+puts "handoff: wrote mousebird_pca.v without [join $physical {, }]"
 
-# Extract and write the parasitics of this corner
-define_process_corner -ext_model_index 0 $rules
-extract_parasitics -ext_model_file $rules
-write_spef $out/mousebird_pca.$name.spef
-puts "handoff: wrote mousebird_pca.$name.spef"
+# Write a second netlist with supplies and every cell for layout versus schematic
+write_verilog -include_pwr_gnd $out/mousebird_pca.supply.v
+puts "handoff: wrote mousebird_pca.supply.v"
 
-# Views that do not depend on the corner, written once
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/mousebird_pca.lef
-  puts "handoff: wrote mousebird_pca.lef"
-
-  # Leave out the cells without a timing view (fill and taps), which the
-  # layout and the LEF carry
-  set physical {}
-  foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
-    if {![llength [get_lib_cells -quiet */$master]]} {
-      lappend physical $master
-    }
-  }
-  write_verilog -remove_cells $physical $out/mousebird_pca.v
-  puts "handoff: wrote mousebird_pca.v without [join $physical {, }]"
-
-  # Write a second netlist with supplies and every cell for layout versus schematic
-  write_verilog -include_pwr_gnd $out/mousebird_pca.supply.v
-  puts "handoff: wrote mousebird_pca.supply.v"
-
-  # Record the pin order, each pin shape with its edge
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set rows {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {[$box xMin] <= [$die xMin]} {
-          set edge west
-          set along $y
-        } elseif {[$box xMax] >= [$die xMax]} {
-          set edge east
-          set along $y
-        } elseif {[$box yMin] <= [$die yMin]} {
-          set edge south
-          set along $x
-        } elseif {[$box yMax] >= [$die yMax]} {
-          set edge north
-          set along $x
-        } else {
-          utl::error FLW 41 "pin [$bterm getName] at ($x, $y) lies on no die edge"
-        }
-        lappend rows [list [lsearch {west north east south} $edge] $edge [ord::dbu_to_microns $along] [$bterm getName] \
-          [[$box getTechLayer] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-          [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]]]
+# Record the pin order, each pin shape with its edge
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set rows {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box xMin] <= [$die xMin]} {
+        set edge west
+        set along $y
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set edge east
+        set along $y
+      } elseif {[$box yMin] <= [$die yMin]} {
+        set edge south
+        set along $x
+      } elseif {[$box yMax] >= [$die yMax]} {
+        set edge north
+        set along $x
+      } else {
+        utl::error FLW 41 "pin [$bterm getName] at ($x, $y) lies on no die edge"
       }
+      lappend rows [list [lsearch {west north east south} $edge] $edge [ord::dbu_to_microns $along] [$bterm getName] \
+        [[$box getTechLayer] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]]]
     }
   }
-  set handle [open $out/pin_order.txt w]
-  puts $handle "# Mousebird-PCA pin order"
-  puts $handle "#"
-  puts $handle "# Generated by flow/handoff.tcl from the final layout. make handoff fails"
-  puts $handle "# where this table and the layout differ; make pin-order copies a new one"
-  puts $handle "# to doc/pin_order.txt. Each edge runs from its west or south end."
-  puts $handle "#"
-  puts $handle [format "# %-5s %9s  %-14s %-5s %9s %9s %7s %7s" edge along_um pin layer x_um y_um w_um h_um]
-  foreach row [lsort -integer -index 0 [lsort -real -index 2 [lsort -index 3 -dictionary $rows]]] {
-    puts $handle [format "%-7s %9.3f  %-14s %-5s %9.3f %9.3f %7.3f %7.3f" {*}[lrange $row 1 end]]
-  }
-  close $handle
-  puts "handoff: wrote pin_order.txt with [llength $rows] pin shapes"
 }
+set handle [open $out/pin_order.txt w]
+puts $handle "# Mousebird-PCA pin order"
+puts $handle "#"
+puts $handle "# Generated by flow/handoff.tcl from the final layout. make handoff fails"
+puts $handle "# where this table and the layout differ; make pin-order copies a new one"
+puts $handle "# to doc/pin_order.txt. Each edge runs from its west or south end."
+puts $handle "#"
+puts $handle [format "# %-5s %9s  %-14s %-5s %9s %9s %7s %7s" edge along_um pin layer x_um y_um w_um h_um]
+foreach row [lsort -integer -index 0 [lsort -real -index 2 [lsort -index 3 -dictionary $rows]]] {
+  puts $handle [format "%-7s %9.3f  %-14s %-5s %9.3f %9.3f %7.3f %7.3f" {*}[lrange $row 1 end]]
+}
+close $handle
+puts "handoff: wrote pin_order.txt with [llength $rows] pin shapes"

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Hand-off constraints against the project's own, mode by mode and corner by corner, and the timing views."""
+"""Hand-off timing against the project's constraints and sign-off's figures, and the timing views."""
 
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import subprocess
@@ -10,6 +11,7 @@ import sys
 from pathlib import Path
 
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
+SIDES = ("setup", "hold")
 
 
 def run_session(args, mode, corner, source):
@@ -31,7 +33,41 @@ def run_session(args, mode, corner, source):
     log.write_text(text)
     slacks = dict(re.findall(r"^handoff-timing: (setup|hold) (-?[\d.]+)$", text, re.M))
     warnings = [line for line in text.splitlines() if re.match(r"\s*(Warning|Error)\b", line)]
-    return mode, corner, source, status, slacks, warnings, log
+    unannotated = re.findall(r"^handoff-timing: unannotated (\d+)$", text, re.M)
+    if len(unannotated) == 1:
+        drivers = re.findall(r"^handoff-timing: unannotated driver (\S+)$", text, re.M)
+        unannotated = (int(unannotated[0]), drivers)
+    else:
+        unannotated = None
+    return mode, corner, source, status, slacks, warnings, unannotated, log
+
+
+def signoff_figures(path, modes):
+    """Sign-off's worst slack of each mode, corner and side, and the keys that it lacks."""
+    figures = json.loads(Path(path).read_text()).get("figures", {})
+    found = {}
+    missing = []
+    for mode in modes:
+        for corner in CORNERS:
+            for side in SIDES:
+                key = f"{side}_slack_{mode}_{corner}_ns"
+                if isinstance(figures.get(key), (int, float)):
+                    found[mode, corner, side] = float(figures[key])
+                else:
+                    missing.append(key)
+    return found, missing
+
+
+def spef_design(path):
+    """The design that a SPEF names in its header."""
+    with open(path) as handle:
+        for number, line in enumerate(handle):
+            match = re.match(r'\*DESIGN\s+"([^"]*)"', line)
+            if match:
+                return match[1]
+            if number > 50:
+                break
+    return None
 
 
 def main():
@@ -41,23 +77,40 @@ def main():
     parser.add_argument("--cell-lib", nargs=2, required=True, help="slow and fast cell Liberty")
     parser.add_argument("--macro-lib", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run that timed the SPEF")
+    parser.add_argument("--tolerance", type=float, default=0.010, help="ns between the hand-off and sign-off slack")
     parser.add_argument("--script", default="scripts/handoff_timing.tcl")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--time-limit", type=int, default=900)
     args = parser.parse_args()
 
+    # Read sign-off's figures and the parasitics' design
+    failures = []
+    try:
+        signoff, missing = signoff_figures(args.signoff_report, args.modes)
+    except (OSError, ValueError) as error:
+        print(f"handoff-check: FAIL cannot read sign-off's figures: {error}")
+        sys.exit(1)
+    failures += [f"{args.signoff_report} has no figure {key}" for key in missing]
+    for corner in CORNERS:
+        spef = Path(args.handoff) / f"mousebird_pca.{corner}.spef"
+        design = spef_design(spef) if spef.exists() else None
+        print(f"handoff-check: {spef.name} names design {design}", flush=True)
+        if design != "mousebird_pca":
+            failures.append(f"{spef} names design {design}, not mousebird_pca")
+
     # Run each session
     jobs = [(mode, corner, source) for mode in args.modes for corner in CORNERS for source in ("handoff", "project")]
     print(f"handoff-check: {len(jobs)} timer sessions, {args.jobs} at a time", flush=True)
     results = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        for mode, corner, source, status, slacks, warnings, log in pool.map(lambda job: run_session(args, *job), jobs):
-            results[mode, corner, source] = (status, slacks, warnings, log)
+        for mode, corner, source, status, slacks, warnings, unannotated, log in pool.map(
+                lambda job: run_session(args, *job), jobs):
+            results[mode, corner, source] = (status, slacks, warnings, unannotated, log)
             print(f"handoff-check: {mode} {corner} {source} done", flush=True)
 
     # Compare the two sources
-    failures = []
     lines = [f"{'mode':<11} {'corner':<13} {'setup, hand-off':>16} {'setup, project':>15} "
              f"{'hold, hand-off':>15} {'hold, project':>14}  result"]
     for mode in args.modes:
@@ -65,22 +118,53 @@ def main():
             row = {}
             problems = []
             for source in ("handoff", "project"):
-                status, slacks, warnings, log = results[mode, corner, source]
+                status, slacks, warnings, unannotated, log = results[mode, corner, source]
                 if status != 0:
                     problems.append(f"{source} session ended with {status} ({log})")
-                if set(slacks) != {"setup", "hold"}:
+                if set(slacks) != set(SIDES):
                     problems.append(f"{source} session printed no slack ({log})")
                 if source == "handoff" and warnings:
                     problems.append(f"{len(warnings)} warnings reading the hand-off views: {warnings[0].strip()}")
-                row[source] = slacks
+                if source == "handoff" and unannotated is None:
+                    problems.append(f"hand-off session printed no count of unannotated nets ({log})")
+                elif source == "handoff" and unannotated[0]:
+                    problems.append(f"{unannotated[0]} loaded nets without parasitics, first driven by "
+                                    f"{', '.join(unannotated[1][:3])}")
+                row[source] = {side: float(value) for side, value in slacks.items()}
             if not problems:
-                for side in ("setup", "hold"):
-                    if abs(float(row["handoff"][side]) - float(row["project"][side])) > 0.0005:
+                for side in SIDES:
+                    if abs(row["handoff"][side] - row["project"][side]) > 0.0005:
                         problems.append(f"{side} slack differs")
-            cells = [row.get(source, {}).get(side, "-") for side in ("setup", "hold") for source in ("handoff", "project")]
+            cells = [f"{row[source][side]:.4f}" if side in row.get(source, {}) else "-"
+                     for side in SIDES for source in ("handoff", "project")]
             lines.append(f"{mode:<11} {corner:<13} {cells[0]:>16} {cells[1]:>15} {cells[2]:>15} {cells[3]:>14}  "
                          + ("PASS" if not problems else "FAIL"))
             failures += [f"{mode} {corner}: {problem}" for problem in problems]
+
+    # Compare the hand-off slack with sign-off's figures
+    lines.append("")
+    lines.append(f"{'mode':<11} {'corner':<13} {'side':<6} {'hand-off (ns)':>14} {'sign-off (ns)':>14} "
+                 f"{'difference (ps)':>16}  result")
+    for mode in args.modes:
+        for corner in CORNERS:
+            for side in SIDES:
+                ours = results[mode, corner, "handoff"][1].get(side)
+                theirs = signoff.get((mode, corner, side))
+                if ours is None or theirs is None:
+                    ours_text = "-" if ours is None else f"{float(ours):.4f}"
+                    theirs_text = "-" if theirs is None else f"{theirs:.4f}"
+                    lines.append(f"{mode:<11} {corner:<13} {side:<6} {ours_text:>14} {theirs_text:>14} {'-':>16}  FAIL")
+                    failures.append(f"{mode} {corner}: no {side} slack to compare with sign-off")
+                    continue
+                difference = float(ours) - theirs
+                result = "PASS" if abs(difference) <= args.tolerance else "FAIL"
+                lines.append(f"{mode:<11} {corner:<13} {side:<6} {float(ours):>14.4f} {theirs:>14.4f} "
+                             f"{difference * 1000:>+16.1f}  {result}")
+                if result == "FAIL":
+                    failures.append(f"{mode} {corner}: {side} slack {float(ours):.4f} ns differs from sign-off's "
+                                    f"{theirs:.4f} ns by {difference * 1000:+.1f} ps, more than "
+                                    f"{args.tolerance * 1000:.0f} ps")
+    lines.append("")
 
     # Read each timing view alone
     for liberty in sorted(Path(args.handoff).glob("mousebird_pca.*.*.lib")):
@@ -101,7 +185,8 @@ def main():
         print(f"handoff-check: FAIL {failure}")
     if failures:
         sys.exit(1)
-    print("handoff-check: PASS, the hand-off constraints read without a warning and give the project's slack")
+    print("handoff-check: PASS, the hand-off views read without a warning and give the project's slack and "
+          "sign-off's figures")
 
 
 if __name__ == "__main__":

@@ -12,6 +12,42 @@ read_verilog $out/mousebird_pca.v
 link_design mousebird_pca
 read_spef $out/mousebird_pca.$corner.spef
 
+# List the drivers of loaded nets that the parasitics leave out
+# Unloaded outputs (carry outs, tie cells, SRAM ports left open) have no
+# parasitics and are not counted.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {[regexp -all {Found \d+ (partially )?unannotated drivers} $annotation] != 2} {
+  error "cannot read the parasitic annotation report"
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    lappend unannotated $name
+    continue
+  }
+  set connected 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    $iterator next
+    incr connected
+  }
+  $iterator finish
+  if {$connected > 1} {
+    lappend unannotated $name
+  }
+}
+puts "handoff-timing: unannotated [llength $unannotated]"
+foreach name [lrange $unannotated 0 9] {
+  puts "handoff-timing: unannotated driver $name"
+}
+
 # Read the hand-off constraints or the project's own
 if {$::env(HANDOFF_SOURCE) eq "handoff"} {
   read_sdc $out/mousebird_pca.$mode.sdc
@@ -23,6 +59,6 @@ if {$::env(HANDOFF_SOURCE) eq "handoff"} {
 # Report the worst paths
 foreach {side name} {max setup min hold} {
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-  puts [format "handoff-timing: %s %.4f" $name $slack]
+  puts [format "handoff-timing: %s %.6f" $name $slack]
   report_checks -path_delay $side -format end -digits 4
 }
