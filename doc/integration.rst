@@ -11,9 +11,20 @@ repeated here.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout into
+``make handoff`` builds every view of the routed layout into
 ``build/handoff/`` and checks them. None of them is committed, because
-they are rebuilt from the repository.
+they are rebuilt from the repository. The views are taken from the layout
+that ``HANDOFF_DEF`` and ``HANDOFF_GDS`` name and from the sign-off run of
+that layout in ``HANDOFF_SIGNOFF``. By default these are the final layout
+and ``build/signoff/mousebird_pca``, the folder of the configuration that
+``HANDOFF_NAME`` names. Set them to build the views of another layout,
+such as an ECO, after its own sign-off run.
+
+``make handoff-layout`` writes the layout views alone (the GDS, the LEF,
+both netlists and the pin order), which need no sign-off run. The sign-off
+run compares the pin order with the committed table, so these views must
+be built before it, and the rest of the hand-off after it. ``make
+handoff`` keeps the layout views while their layout is unchanged.
 
 ============================================ ===================================
 file                                         content
@@ -28,8 +39,10 @@ mousebird_pca.v                              the final netlist for timing and
 mousebird_pca.supply.v                       the same with VPWR and VGND and
                                              every cell, for layout versus
                                              schematic
-mousebird_pca.ss_100C_1v60.spef              parasitics at maximum RC
-mousebird_pca.ff_n40C_1v95.spef              parasitics at minimum RC
+mousebird_pca.ss_100C_1v60.spef              parasitics at maximum RC, as the
+                                             sign-off run timed them
+mousebird_pca.ff_n40C_1v95.spef              parasitics at minimum RC, as the
+                                             sign-off run timed them
 mousebird_pca.MODE.sdc                       the constraints of one mode
                                              (func_hi, func_lo, scan_shift),
                                              complete in one file
@@ -37,9 +50,21 @@ mousebird_pca.MODE.CORNER.lib                timing view of one mode at one
                                              corner, six in all
 pin_order.txt                                every pin shape with its edge,
                                              position and layer
-timing_check.txt, views_check.txt            the results of the two checks
-                                             below
+timing_check.txt, views_check.txt            the results of the checks below
 ============================================ ===================================
+
+Each SPEF is a copy of the file that the sign-off run extracted and timed
+at that corner, so the hand-off carries exactly the parasitics that signed
+the block off. The sign-off run extracts them with OpenRCX from the kit's
+OpenRCX rules for sky130A, the maximum set
+(``rules.openrcx.sky130A.max.calibre``) at ss_100C_1v60 and the minimum
+set (``rules.openrcx.sky130A.min.calibre``) at ff_n40C_1v95. It gives each
+via the resistance per cut of the kit's nominal technology LEF for
+sky130_fd_sc_hd, which the platform's technology LEF lacks: 9.3 ohm for
+mcon, 4.5 ohm for via, 3.41 ohm for via2 and via3 and 0.38 ohm for via4.
+``make handoff`` copies the files again on every call, so parasitics of
+an earlier run are never kept, and it fails when the sign-off folder has
+none.
 
 The constraints of each mode are written from the project's own
 (``constraints/``) with every value resolved: the clocks, clk_core as a
@@ -60,38 +85,42 @@ as the chip's own mode selects the clk_core leg. The Liberty views are
 written without input drivers, because the model would otherwise count a
 driving cell into every arc from an input.
 
-``make handoff`` fails unless both checks pass:
+``make handoff`` fails unless every check passes:
 
 * The timer (OpenSTA) reads each hand-off SDC on the hand-off netlist and
-  SPEF with no warning, and gives the same worst setup and hold slack as
-  the project's constraints in that mode and corner.
+  SPEF with no warning and finds parasitics on every net that has a load.
+  It gives the same worst setup and hold slack as the project's
+  constraints in that mode and corner.
+* That worst setup and hold slack lies within 10 ps of the sign-off run's
+  figure for the mode and corner. A figure missing from the sign-off
+  report fails the check.
 * Every Liberty view and the timing netlist have exactly the signal pins of
   the LEF, with the same directions. The netlist with supplies has the
   LEF's supply pins as well. The pin order read from the layout equals the
   committed table ``doc/pin_order.txt``.
 
-``make handoff-fault`` runs both checks on changed copies (a pin moved by
-one track in the committed table, a timing view with a renamed pin, and
-the func_hi constraints without the clk_core setup uncertainty), and
-passes only when each of them fails.
+``make handoff-fault`` runs the checks on changed copies and passes only
+when each of them fails. The copies are a pin moved by one track in the
+committed table, a timing view with a renamed pin, the func_hi constraints
+without the clk_core setup uncertainty, the sign-off report with its
+func_hi setup figure at ss moved by 20 ps, and the ss SPEF without the
+parasitics of its first net (clk_hi).
 
-================ ============== ================ ================ ==========
-mode             corner         worst setup (ns) worst hold (ns)  checked
-================ ============== ================ ================ ==========
-func_hi          ss_100C_1v60   +0.980           +0.567           equal
-func_hi          ff_n40C_1v95   +4.294           +0.151           equal
-func_lo          ss_100C_1v60   +2.640           +0.567           equal
-func_lo          ff_n40C_1v95   +4.510           +0.151           equal
-scan_shift       ss_100C_1v60   +2.640           +0.567           equal
-scan_shift       ff_n40C_1v95   +4.510           +0.151           equal
-================ ============== ================ ================ ==========
+=========== ============== ==================== ==================== ==========
+mode        corner         worst setup (ns)     worst hold (ns)      checked
+=========== ============== ==================== ==================== ==========
+func_hi     ss_100C_1v60   +1.0705              +0.5288              equal
+func_hi     ff_n40C_1v95   +4.2939              +0.1319              equal
+func_lo     ss_100C_1v60   +2.6898              +0.5288              equal
+func_lo     ff_n40C_1v95   +4.5215              +0.1319              equal
+scan_shift  ss_100C_1v60   +2.6898              +0.5288              equal
+scan_shift  ff_n40C_1v95   +4.5215              +0.1319              equal
+=========== ============== ==================== ==================== ==========
 
 These slacks come from ``make handoff`` on the layout of commit c8b970c
-with the hand-off parasitics. The hand-off extraction uses the kit's
-extraction rules and the nominal via resistances of the kit's technology
-LEF, and reads func_hi setup 0.09 ns below the whole sign-off run
-(signoff-4 in ``runs/``, +1.070 ns), whose own extraction is the one that
-signs the block off.
+with the parasitics and report of its sign-off run in the build, whose
+figures equal those of signoff-4. The hand-off constraints, the project's
+constraints and the sign-off report agree on every figure to within 0.1 ps.
 
 The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C), which the
 constraints derate by 10% at both corners. Every arc of the Liberty views
