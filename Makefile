@@ -9,6 +9,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/duty.mk
 include flow/handoff.mk
 
 .PHONY: ci ci-programs model cases-check bench function place-checks place-checks-fault early floorplan-check switchover \
@@ -88,13 +89,15 @@ switchover-fault:
 	@echo "switchover-fault: the check fails without the interlock, as it must"
 
 # Own sign-off scripts
-# They judge the final layout and netlist. Point FINAL_DEF, FINAL_NETLIST
-# and FINAL_SPEF_DIR elsewhere to judge another stage (an empty
-# FINAL_SPEF_DIR estimates parasitics from placement).
+# They judge the final layout and netlist, which is the duty-cycle ECO's.
+# Point FINAL_DEF, FINAL_NETLIST and FINAL_SPEF_DIR elsewhere to judge
+# another stage (an empty FINAL_SPEF_DIR estimates parasitics from
+# placement), such as release 1.0's layout with $(STAGES)/6_final.def,
+# $(RESULTS)/6_final.v and build/signoff/mousebird_pca/parasitics.
 OWN_BUILD = $(PROJECT_DIR)/build/own
-FINAL_DEF ?= $(STAGES)/6_final.def
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
-FINAL_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/mousebird_pca/parasitics
+FINAL_DEF ?= $(DUTY_DEF)
+FINAL_NETLIST ?= $(DUTY_RESULTS)/6_final.v
+FINAL_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/mousebird_pca_duty/parasitics
 CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
 SKEW_BUDGET ?= 0.6
 CHECK_TIME_LIMIT = 1800
@@ -112,10 +115,10 @@ include tests/switchover/timed.mk
   scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault
 
 own-checks: clock-report passthrough scan-shift fourstate switchover switchover-bench switchover-netlist switchover-timed \
-  own-faults
+  duty-stages own-faults
 
 own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault switchover-fault \
-  switchover-netlist-fault switchover-timed-fault handoff-fault
+  switchover-netlist-fault switchover-timed-fault switchover-open-fault duty-stages-fault handoff-fault
 
 # Write a stage's netlist for the checks below: make own-netlist STAGE=4_cts
 own-netlist: NUM_CORES = 4
@@ -249,14 +252,23 @@ switchover-netlist-fault:
 	grep -q '^ERROR .*both legs on' $(OWN_BUILD)/switchover_netlist_fault/switchover.log
 	@echo "switchover-netlist-fault: the netlist run fails without the interlock, as it must"
 
-# Sign-off from a clean checkout: the routed layout, the hand-off views
-# (the sign-off run compares their pin order with the committed one), the
-# whole sign-off run, then the project's own checks on its parasitics.
-# Each step runs even when an earlier one fails, and any failure fails.
+# Sign-off from a clean checkout: release 1.0's routed layout and its
+# duty-cycle ECO, the hand-off's layout views (the sign-off run compares
+# their pin order with the committed one), the whole sign-off run of the
+# ECO, the hand-off's timing views on its parasitics, then the project's
+# own checks. Each step runs even when an earlier one fails, and any
+# failure fails. Items on the pending list leave the verdict OPEN.
+ECO_CONFIG = signoff/mousebird_pca_duty.toml
 .PHONY: signoff
-signoff: final
+signoff: final duty
 	@status=0; \
+	$(MAKE) --no-print-directory handoff-layout || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	exit $$status
+	if [ $$status != 0 ]; then echo "make signoff: FAILED"; exit 1; fi; \
+	$(MAKE) --no-print-directory open-items > $(OWN_BUILD)/open_items.log 2>&1; open_status=$$?; \
+	cat $(OWN_BUILD)/open_items.log; \
+	if [ $$open_status != 0 ]; then echo "make signoff: FAILED"; exit 1; fi; \
+	if grep -q '^open-items: none open' $(OWN_BUILD)/open_items.log; then echo "make signoff: PASS"; \
+	else echo "make signoff: OPEN, every check passed but the items on signoff/pending"; fi
