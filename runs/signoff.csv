@@ -13,3 +13,17 @@ mousebird_pca,setup_slack_ns,1.07049
 mousebird_pca,synth_cells,34062
 mousebird_pca,timed_endpoints,46310
 mousebird_pca,wire_length_um,2.41632e+06
+mousebird_pca_duty,bench_samples_per_kcycle,1000
+mousebird_pca_duty,cell_area_um2,467297
+mousebird_pca_duty,core_area_um2,5.73058e+06
+mousebird_pca_duty,die_area_um2,5.83359e+06
+mousebird_pca_duty,excepted_endpoints,4662
+mousebird_pca_duty,exceptions,27
+mousebird_pca_duty,hold_slack_ns,0.131913
+mousebird_pca_duty,max_delays_ns,67.778
+mousebird_pca_duty,period_ns,11.111
+mousebird_pca_duty,power_mw,128.372
+mousebird_pca_duty,setup_slack_ns,1.07049
+mousebird_pca_duty,synth_cells,34062
+mousebird_pca_duty,timed_endpoints,46310
+mousebird_pca_duty,wire_length_um,2.41631e+06
