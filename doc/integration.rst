@@ -110,16 +110,16 @@ parasitics of its first net (clk_hi).
 mode        corner         worst setup (ns)     worst hold (ns)      checked
 =========== ============== ==================== ==================== ==========
 func_hi     ss_100C_1v60   +1.0705              +0.5288              equal
-func_hi     ff_n40C_1v95   +4.2939              +0.1319              equal
+func_hi     ff_n40C_1v95   +4.2799              +0.1319              equal
 func_lo     ss_100C_1v60   +2.6898              +0.5288              equal
 func_lo     ff_n40C_1v95   +4.5215              +0.1319              equal
 scan_shift  ss_100C_1v60   +2.6898              +0.5288              equal
 scan_shift  ff_n40C_1v95   +4.5215              +0.1319              equal
 =========== ============== ==================== ==================== ==========
 
-These slacks come from ``make handoff`` on the layout of commit c8b970c
-with the parasitics and report of its sign-off run in the build, whose
-figures equal those of signoff-4. The hand-off constraints, the project's
+These slacks come from ``make handoff`` on the duty-cycle ECO's layout in
+``make signoff`` of release-1.1 (commit a55916c), with the parasitics and
+report of its sign-off run. The hand-off constraints, the project's
 constraints and the sign-off report agree on every figure to within 0.1 ps.
 
 The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C), which the
@@ -180,8 +180,8 @@ legs' own ten flops each on clk_hi and clk_lo are given apart.
 =========== ============= ========= ========================= =========================
 mode        pin           sinks     ss_100C_1v60 (ns)         ff_n40C_1v95 (ns)
 =========== ============= ========= ========================= =========================
-func_hi     clk_hi        5,814     2.260 to 2.971            0.870 to 1.118
-func_lo     clk_lo        5,814     2.247 to 2.959            0.869 to 1.120
+func_hi     clk_hi        5,814     2.408 to 3.135            0.924 to 1.179
+func_lo     clk_lo        5,814     2.393 to 3.121            0.922 to 1.178
 scan_shift  scan_clk      5,814     2.018 to 2.703            0.789 to 1.028
 every mode  clk_sys       232       1.718 to 2.052            0.671 to 0.815
 every mode  clk_hi leg    10        0.153 to 0.448            0.061 to 0.166
@@ -189,34 +189,40 @@ every mode  clk_lo leg    10        0.138 to 0.430            0.056 to 0.160
 =========== ============= ========= ========================= =========================
 
 The figures come from ``make clock-report`` on the sign-off parasitics of
-signoff-4 (layout of commit c8b970c), and release-1.0 repeated them
-unchanged. Skew within clk_core is 0.473 ns at ss and
+the duty-cycle ECO in release-1.1 (commit a55916c). The ECO's inverter pair
+in the mux adds about 0.16 ns at ss and 0.06 ns at ff to the clk_core
+insertion in func_hi and func_lo, and nothing to the other figures. Skew within clk_core is 0.473 ns at ss and
 0.156 ns at ff, within clk_sys 0.154 ns and 0.074 ns.
 
 Duty cycle and pulse width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The NAND cells of the mux pass the falling edge of a leg a little faster
-than the rising edge, so the high phase of clk_core is shorter than that
-of its source pin. The tree after the mux gives part of it back. The
-timed switchover on the final netlist with the routed delays measured
-these phases from ideal clocks of 50% duty cycle at the pins:
+The NAND cells of the mux and the pin driver that the constraints assume
+(buf_4) pass the falling edge of a leg faster than the rising edge. An
+inverter pair in the mux, added by the duty-cycle ECO, delays the falling
+edge by about as much, so clk_core keeps the duty cycle of its source pin
+to within 2 ps at the mux output. The tree after the mux lengthens the
+high phase. The timed switchover on the final netlist with the routed
+delays measured these phases from ideal clocks of 50% duty cycle at the
+pins:
 
 =========== ====== ======================= =======================
 corner      leg    mux output, high / low  latest leaf, high / low
 =========== ====== ======================= =======================
-ss_100C     clk_hi 5.508 / 5.604 ns        5.545 / 5.566 ns
-ss_100C     clk_lo 8.292 / 8.375 ns        8.330 / 8.337 ns
-ff_n40C     clk_hi 5.542 / 5.570 ns        5.579 / 5.532 ns
-ff_n40C     clk_lo 8.319 / 8.348 ns        8.356 / 8.311 ns
+ss_100C     clk_hi 5.554 / 5.557 ns        5.592 / 5.519 ns
+ss_100C     clk_lo 8.338 / 8.329 ns        8.376 / 8.291 ns
+ff_n40C     clk_hi 5.554 / 5.557 ns        5.591 / 5.520 ns
+ff_n40C     clk_lo 8.331 / 8.336 ns        8.369 / 8.298 ns
 =========== ====== ======================= =======================
 
-The figures come from ``make switchover-timed`` (runs/switchover.rst,
-layout of commit c8b970c), and release-1.0 repeated them. A switch between the legs adds no phase
-shorter than these. The clk_hi high phase at the mux output is 48 ps below
-half a clk_hi period at ss, which the requirement for the switchover asks
-as its floor. That is the mux's own duty-cycle distortion in the steady
-state, and it is open.
+The figures come from ``make switchover-timed`` in release-1.1
+(runs/switchover.rst). A switch between the legs adds no phase shorter
+than these. The clk_hi high phase at the mux output is still 1.7 ps below
+half a clk_hi period at ss and 1.5 ps at ff, which the requirement for the
+switchover asks as its floor, and this stays open (runs/pd-eco-duty.rst).
+The share of the pin driver (21 ps at ss) follows the chip's clock driver:
+a driver that rises faster relative to its fall than a buf_4 into the
+block's 25 fF shortens the low phase instead.
 
 The block needs far shorter pulses than that. Each timing view carries a
 minimum pulse width on every clock pin, which the timer derives from the
@@ -227,9 +233,9 @@ slews is:
 =========== ============================ ============================
 pin         ss_100C_1v60, high / low     ff_n40C_1v95, high / low
 =========== ============================ ============================
-clk_hi      1.90 / 1.36 ns (func_hi)     1.20 / 1.27 ns (func_hi)
-clk_lo      1.90 / 1.35 ns (func_lo)     1.20 / 1.26 ns (func_lo)
-scan_clk    1.86 / 1.29 ns (scan_shift)  1.19 / 1.22 ns (scan_shift)
+clk_hi      1.87 / 1.40 ns (func_hi)     1.20 / 1.29 ns (func_hi)
+clk_lo      1.87 / 1.40 ns (func_lo)     1.21 / 1.29 ns (func_lo)
+scan_clk    1.87 / 1.27 ns (scan_shift)  1.20 / 1.22 ns (scan_shift)
 clk_sys     0.70 / 1.08 ns (every mode)  0.22 / 0.47 ns (every mode)
 =========== ============================ ============================
 
@@ -237,7 +243,9 @@ A leg that the mode does not select asks only for its ten flops (about
 1.03 ns high and 0.71 ns low at ss). Any 50% clock at the specified
 periods gives several times these widths, so no duty-cycle limit beyond
 the front end's own tolerance applies. The figures come from the Liberty
-views that ``make handoff`` wrote from the layout of commit c8b970c. They
+views that ``make handoff`` wrote from the ECO's layout in release-1.1
+(the clk_sys row and the unselected legs' figures from release 1.0's
+views, which the ECO does not touch). They
 rest on the SRAMs' typical view and are estimates.
 
 scan_clk passes only the second stage of the mux, which shortens its high
@@ -357,7 +365,8 @@ With the supply held ideal at these pins, the static drop is 4.09 mV
 (0.23%) on VPWR and 4.02 mV (0.22%) on VGND. Both peak at the supply pins
 of the SRAM u_averager.u_sram_i1.u_macro, reported at (1085.83, 793.07) um.
 These figures come from the whole sign-off run on the layout of commit
-c8b970c (signoff-4 in ``runs/``, ir check), in func_hi at tt_025C_1v80.
+c8b970c (signoff-4 in ``runs/``, ir check), in func_hi at tt_025C_1v80,
+and the ECO's run in release-1.1 gave the same drop.
 Each SRAM is counted at its Liberty power plus 5 mW, about 10 mW, which
 bounds the required 5 mW at 90 MHz from above. Because the SRAMs have a
 typical view only, their power and the drop are estimates. The block

@@ -254,3 +254,43 @@ and a runt pulse between the logic levels cannot show. The timing checks
 only report, and the simulator's summary counts negative setup and hold
 pairs that its delayed copies of data and clock could not meet (7 at ss,
 16 at ff), all on data and reset pins. The SDF holds no crosstalk.
+
+After the duty-cycle ECO
+------------------------
+
+The switchover was run again on the ECO's netlist by ``make signoff`` on a
+clean clone of commit a55916c (``runs/release-1.1.rst``). On the netlist
+without delays, the mux-and-controller run gave 17,085 phases, the
+shortest 5.556 ns high and low, and passed, and the testbench's switch
+case gave 5,424 phases with the shortest on clk_hi's own half period
+(5.555 ns on the bench's 1 ps grid), with every readout word after each
+switch equal to the model. The interlock fault failed as before.
+
+The timed run took its SDF from the ECO's layout and sign-off's
+parasitics. Every entry of the cut's SDF was applied at both corners
+(223 cells, 381 paths, 448 wires, 555 checks). Each of the eight switches
+gave the steady phases as its shortest, at both corners, so only the
+steady figures are shown (ps):
+
+=========== ====== ============ ========================== ==========================
+corner      leg    point        high / low                 shortest against 5555.5
+=========== ====== ============ ========================== ==========================
+ss_100C     clk_hi mux output   5553.8 / 5557.2            high 1.7 short
+ss_100C     clk_hi leaf         5591.7 / 5519.3            low 36.2 short (not judged)
+ss_100C     clk_lo mux output   8337.8 / 8329.2            met
+ff_n40C     clk_hi mux output   5554.0 / 5557.0            high 1.5 short
+ff_n40C     clk_hi leaf         5591.4 / 5519.6            low 35.9 short (not judged)
+ff_n40C     clk_lo mux output   8331.3 / 8335.7            met
+=========== ====== ============ ========================== ==========================
+
+Both corners ended as the bench gives a residual miss::
+
+  OPEN timed switchover ss_100C_1v60: mux output high 5553.8 ps under half a clk_hi period (5555.5 ps)
+  OPEN timed switchover ff_n40C_1v95: mux output high 5554.0 ps under half a clk_hi period (5555.5 ps)
+  switchover-timed: OPEN, switchover_phase is on the pending list
+
+No switch adds a shorter phase than the steady state. The miss fell from
+48.0 ps to 1.7 ps at ss and from 14.0 ps to 1.5 ps at ff, and stays on
+signoff/pending as switchover_phase (``runs/pd-eco-duty.rst``). The
+fault run without the interlock still failed, on a 1246.6 ps low phase at
+the mux output.
