@@ -185,6 +185,21 @@ decided something are beside this file.
      - 0
      - 42,211
      - 2,743,587
+   * - release-1.1
+     - a55916c
+     - duty-cycle ECO, clean clone, sign-off PASS, switchover_phase open
+     - 1.070
+     - 0.000
+     - 2.690
+     - 0.132 (ff)
+     - 3 (release 1.0's global route)
+     - 0
+     - 42,213
+     - 2,743,605
+
+The duty-cycle ECO's three attempts (runs/pd-eco-duty.rst) were judged on
+the mux's phases with the sign-off command's parasitics and frozen checks
+alone, and reached no whole sign-off run of their own.
 
 RTL freeze
 ----------
