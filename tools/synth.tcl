@@ -24,7 +24,12 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}$::env(SYNTH_SOURCES)
 link_design $top
 
-read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+# Let the constraints read the timing helper and the common files of a grade
+set sdc_dirs {}
+foreach dir $::env(SYNTH_SDC_DIR) {
+  lappend sdc_dirs -read_dir $dir
+}
+read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
 
 # Keep the inner stages as hints for the equivalence check
 set stage_args {}

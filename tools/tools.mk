@@ -15,7 +15,7 @@ export CLOCK_TREE_OPTIONS = -max_skew 0.4 -no_gate_clones -max_slew 0.2
 # Synthesis reads the slow corner and the SRAM view, the SRAM last
 SYNTH_THREADS ?= 4
 SYNTH_SCRIPT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/synth.tcl
-SYNTH_CMD = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(SYNTH_STAGES) \
+SYNTH_CMD = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC_DIR="/opt/signoff $(PROJECT_DIR)/constraints" SYNTH_STAGES=$(SYNTH_STAGES) \
   $(SYNTH) $(SYNTH_SCRIPT)
 
 # Run a script in the router: $(call pnr_run,SCRIPT)
