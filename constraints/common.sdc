@@ -8,13 +8,24 @@ if {![info exists ::clock_tree_built]} {
 }
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# The 90 MHz product runs clk_hi at 11.111 ns with 0.333 ns of setup
+# uncertainty. A grade's own common file, such as grade_100/common.sdc,
+# sets clk_hi_period and clk_hi_uncertainty before it sources this file.
+if {![info exists clk_hi_period]} {
+  set clk_hi_period 11.111
+}
+if {![info exists clk_hi_uncertainty]} {
+  set clk_hi_uncertainty 0.333
+}
+
 set core_master [dict get {func_hi clk_hi func_lo clk_lo scan_shift scan_clk} $mode]
-set core_period [dict get {func_hi 11.111 func_lo 16.667 scan_shift 40.0} $mode]
+set core_period [dict get [list func_hi $clk_hi_period func_lo 16.667 scan_shift 40.0] $mode]
 set sys_period [expr {$mode eq "scan_shift" ? 40.0 : 20.0}]
 set mux_out [get_pins u_clock_mux.u_core_merge/Y]
 
 # Source clocks
-create_clock -name clk_hi -period 11.111 [get_ports clk_hi]
+create_clock -name clk_hi -period $clk_hi_period [get_ports clk_hi]
 create_clock -name clk_lo -period 16.667 [get_ports clk_lo]
 create_clock -name clk_sys -period $sys_period [get_ports clk_sys]
 if {$mode eq "scan_shift"} {
@@ -28,7 +39,7 @@ create_generated_clock -name clk_core -combinational -source [get_ports $core_ma
   -master_clock $core_master $mux_out
 
 # Uncertainty
-set_clock_uncertainty -setup 0.333 [get_clocks clk_hi]
+set_clock_uncertainty -setup $clk_hi_uncertainty [get_clocks clk_hi]
 set_clock_uncertainty -setup 0.500 [get_clocks clk_lo]
 set_clock_uncertainty -setup [expr {0.03 * $sys_period}] [get_clocks clk_sys]
 set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
@@ -145,13 +156,13 @@ set_output_delay {*}$sys_outside -min 0.0 [get_ports {scan_out[15]}]
 # scan_shift). Bound their wires to the fastest clock's period and drop
 # hold, which no synchronizer needs.
 set async_inputs [get_ports {rate_sel core_rst_n sys_rst_n}]
-set_max_delay -ignore_clock_latency -from $async_inputs 11.111
+set_max_delay -ignore_clock_latency -from $async_inputs $clk_hi_period
 set_false_path -hold -from $async_inputs
 
 # Asynchronous outputs
 # rate_ack and core_ready are levels that the front end samples through
 # its own synchronizers. Bound the wire from their registers.
-set_max_delay -ignore_clock_latency -to [get_ports {rate_ack core_ready}] 11.111
+set_max_delay -ignore_clock_latency -to [get_ports {rate_ack core_ready}] $clk_hi_period
 
 # Clock domain crossings
 # Every path between these clocks ends in a synchronizer, a Gray pointer
@@ -173,7 +184,7 @@ set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_core]
 # named by the enable registers, which scan leaves in place.
 set hi_enable [get_cells u_clock_mux.hi_enable*]
 set lo_enable [get_cells u_clock_mux.lo_enable*]
-set fast_period [expr {min($core_period, 11.111)}]
+set fast_period [expr {min($core_period, $clk_hi_period)}]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_hi] $fast_period
 set_max_delay -ignore_clock_latency -from $hi_enable -to [get_clocks clk_core] $fast_period
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_hi]
@@ -183,7 +194,7 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks 
 set_max_delay -ignore_clock_latency -from $lo_enable -to [get_clocks clk_core] $fast_period
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_lo]
 set_false_path -hold -from $lo_enable -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency -from [get_clocks clk_hi] -to [get_clocks clk_lo] 11.111
-set_max_delay -ignore_clock_latency -from [get_clocks clk_lo] -to [get_clocks clk_hi] 11.111
+set_max_delay -ignore_clock_latency -from [get_clocks clk_hi] -to [get_clocks clk_lo] $clk_hi_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk_lo] -to [get_clocks clk_hi] $clk_hi_period
 set_false_path -hold -from [get_clocks clk_hi] -to [get_clocks clk_lo]
 set_false_path -hold -from [get_clocks clk_lo] -to [get_clocks clk_hi]

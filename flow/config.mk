@@ -2,7 +2,18 @@
 
 export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Speed grade: empty for the 90 MHz product (releases 1.0 and 1.1), or 100
+# for the 100 MHz grade, which builds the same RTL with the same scripts
+# in a folder of its own, against the grade's constraints
+export GRADE ?=
+ifeq ($(GRADE),)
 export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+export CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
+else
+export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow_$(GRADE)
+export CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints/grade_$(GRADE)
+endif
 ifndef SYNTH
 include $(PROJECT_DIR)/tools/tools.mk
 endif
@@ -15,9 +26,8 @@ export NUM_CORES = 8
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/mousebird_pca.v
-export FLOW_SDC ?= $(PROJECT_DIR)/constraints/func_hi.sdc
+export FLOW_SDC ?= $(CONSTRAINTS_DIR)/func_hi.sdc
 export SDC_FILE = $(FLOW_SDC)
-export CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
 
 # SRAM views, run-time copies with the changes that the flow needs
 export SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
@@ -53,6 +63,13 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export CLOCK_MUX_FENCE_WIDTH = 40
 export CLOCK_MUX_FENCE_HEIGHT = 80
+
+# The grade's layout carries the mux's duty-cycle correction of release
+# 1.1 (eco/duty.mk): an inverter pair ahead of the functional clock gate,
+# inserted at the floorplan and placed in the mux fence
+ifneq ($(GRADE),)
+export DUTY_PAIR ?= sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4 u_clock_mux.u_func_gate/A
+endif
 
 # Power
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

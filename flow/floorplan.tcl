@@ -65,9 +65,48 @@ puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), aspect %.3f, utilizatio
 puts [format "floorplan: die %.2f x %.2f um" $die_ux $die_uy]
 puts [format "floorplan: to freeze, set frozen_core_width %.2f and frozen_core_height %.2f" $width $height]
 
+# Duty-cycle correction of the clock mux, where DUTY_PAIR names it as
+# FIRST_CELL SECOND_CELL LOAD_PIN: an inverter pair ahead of the load pin,
+# named and wired as the duty-cycle ECO of release 1.1 names and wires it
+set duty_cells {}
+if {[info exists ::env(DUTY_PAIR)] && [llength $::env(DUTY_PAIR)]} {
+  if {[llength $::env(DUTY_PAIR)] != 3} {
+    utl::error FLW 60 "DUTY_PAIR needs a first cell, a second cell and a load pin: $::env(DUTY_PAIR)"
+  }
+  lassign $::env(DUTY_PAIR) first_cell second_cell load_pin
+  lassign [split $load_pin /] load_name load_term
+  set load_inst [$block findInst $load_name]
+  if {$load_inst eq "NULL" || [$load_inst findITerm $load_term] eq "NULL"} {
+    utl::error FLW 61 "no load pin $load_pin for the duty-cycle pair"
+  }
+  set load_iterm [$load_inst findITerm $load_term]
+  set clock_net [$load_iterm getNet]
+  set first_master [[ord::get_db] findMaster $first_cell]
+  set second_master [[ord::get_db] findMaster $second_cell]
+  if {$clock_net eq "NULL" || $first_master eq "NULL" || $second_master eq "NULL"} {
+    utl::error FLW 62 "cannot insert $first_cell and $second_cell ahead of $load_pin"
+  }
+  set prefix [file rootname $load_name]
+  set first [odb::dbInst_create $block $first_master $prefix.u_duty_first]
+  set second [odb::dbInst_create $block $second_master $prefix.u_duty_second]
+  set middle_net [odb::dbNet_create $block $prefix.duty_middle]
+  set output_net [odb::dbNet_create $block $prefix.duty_output]
+  $load_iterm disconnect
+  [$first findITerm A] connect $clock_net
+  [$first findITerm Y] connect $middle_net
+  [$second findITerm A] connect $middle_net
+  [$second findITerm Y] connect $output_net
+  $load_iterm connect $output_net
+  set duty_cells [list $first $second]
+  foreach inst $duty_cells {
+    $inst setDoNotTouch 1
+  }
+  puts "floorplan: $first_cell [$first getName] and $second_cell [$second getName] ahead of $load_pin"
+}
+
 # Keep the clock mux cells and their joining nets as instantiated, so
 # that repair leaves the matched stages alone
-set kept {}
+set kept $duty_cells
 foreach inst [$block getInsts] {
   if {[string match u_clock_mux.* [$inst getName]] && [string match *__nand2_* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
