@@ -37,11 +37,12 @@ for file in $(cat "$build/rtl.txt") "$sram_model" ${BENCH:-tests/fourstate/fours
 done
 
 # Run in four states from X, so that no register starts known
-echo "four-state: $simulator sim, seed $seed, build in $build"
+hi_period=${CLK_HI_PERIOD:-11.111}
+echo "four-state: $simulator sim, seed $seed, clk_hi $hi_period ns, build in $build"
 status=0
 command -v "$simulator" > /dev/null || { echo "FAIL four-state: no $simulator"; exit 1; }
 timeout "$time_limit" "$simulator" sim -f "$file_list" --top fourstate_tb --seed "$seed" \
-  --cache "$build/cache" ${FOURSTATE_DEFINES:-} 2>&1 \
+  --cache "$build/cache" ${FOURSTATE_DEFINES:-} +hi_period_ns="$hi_period" 2>&1 \
   | grep --line-buffered -v -E '^ *[0-9]+ (Reading|Writing) ' | tee "$log" || status=$?
 
 # judge the run by its single result line
