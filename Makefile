@@ -2,7 +2,12 @@
 
 SHELL := /bin/bash
 PROJECT_DIR := $(abspath .)
+GRADE ?=
+ifeq ($(GRADE),)
 CONFIG := signoff/mousebird_pca.toml
+else
+CONFIG := signoff/mousebird_pca_$(GRADE).toml
+endif
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 .DEFAULT_GOAL := ci
@@ -10,6 +15,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include eco/duty.mk
+include flow/grade.mk
 include flow/handoff.mk
 
 .PHONY: ci ci-programs model cases-check bench function place-checks place-checks-fault early floorplan-check switchover \
@@ -89,15 +95,24 @@ switchover-fault:
 	@echo "switchover-fault: the check fails without the interlock, as it must"
 
 # Own sign-off scripts
-# They judge the final layout and netlist, which is the duty-cycle ECO's.
-# Point FINAL_DEF, FINAL_NETLIST and FINAL_SPEF_DIR elsewhere to judge
-# another stage (an empty FINAL_SPEF_DIR estimates parasitics from
-# placement), such as release 1.0's layout with $(STAGES)/6_final.def,
-# $(RESULTS)/6_final.v and build/signoff/mousebird_pca/parasitics.
+# They judge the final layout and netlist, which is the duty-cycle ECO's,
+# or with GRADE=100 the grade's, against $(CONSTRAINTS_DIR) and the
+# grade's clk_hi period, in build/own or build/own_100. Point FINAL_DEF,
+# FINAL_NETLIST and FINAL_SPEF_DIR elsewhere to judge another stage (an
+# empty FINAL_SPEF_DIR estimates parasitics from placement), such as
+# release 1.0's layout with $(STAGES)/6_final.def, $(RESULTS)/6_final.v
+# and build/signoff/mousebird_pca/parasitics.
+ifeq ($(GRADE),)
 OWN_BUILD = $(PROJECT_DIR)/build/own
 FINAL_DEF ?= $(DUTY_DEF)
 FINAL_NETLIST ?= $(DUTY_RESULTS)/6_final.v
 FINAL_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/mousebird_pca_duty/parasitics
+else
+OWN_BUILD = $(PROJECT_DIR)/build/own_$(GRADE)
+FINAL_DEF ?= $(GRADE_DEF)
+FINAL_NETLIST ?= $(GRADE_RESULTS)/6_final.v
+FINAL_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(GRADE_NAME)/parasitics
+endif
 CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
 SKEW_BUDGET ?= 0.6
 CHECK_TIME_LIMIT = 1800
@@ -155,13 +170,17 @@ clock-report: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 
 # The same with a clock-path slew limit that no clock pin meets, and with
 # a 1 ns insertion limit, both at the fast corner: each must fail
+# The whole constraints tree is copied, because a grade's files read the
+# common file one folder up.
+CLOCK_FAULT_CONSTRAINTS = $(OWN_BUILD)/clock_fault/constraints$(patsubst $(PROJECT_DIR)/constraints%,%,$(CONSTRAINTS_DIR))
 clock-report-fault: NUM_CORES = 4
 clock-report-fault: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 	rm -rf $(OWN_BUILD)/clock_fault
-	mkdir -p $(OWN_BUILD)/clock_fault/constraints
-	cp $(CONSTRAINTS_DIR)/*.sdc $(OWN_BUILD)/clock_fault/constraints/
-	echo 'set_max_transition -clock_path 0.05 [all_clocks]' >> $(OWN_BUILD)/clock_fault/constraints/common.sdc
-	! $(call clock_run,func_hi,$(FAST_CORNER),$(OWN_BUILD)/clock_fault/constraints,$(INSERTION_BUDGET),$(OWN_BUILD)/clock_fault)
+	mkdir -p $(OWN_BUILD)/clock_fault
+	cp -r $(PROJECT_DIR)/constraints $(OWN_BUILD)/clock_fault/constraints
+	test -f $(CLOCK_FAULT_CONSTRAINTS)/common.sdc
+	echo 'set_max_transition -clock_path 0.05 [all_clocks]' >> $(CLOCK_FAULT_CONSTRAINTS)/common.sdc
+	! $(call clock_run,func_hi,$(FAST_CORNER),$(CLOCK_FAULT_CONSTRAINTS),$(INSERTION_BUDGET),$(OWN_BUILD)/clock_fault)
 	grep -E '^FAIL clock func_hi .* clock pins over their slew limit' $(OWN_BUILD)/clock_fault/func_hi.$(FAST_CORNER).log
 	mkdir -p $(OWN_BUILD)/clock_fault/limit
 	! $(call clock_run,func_hi,$(FAST_CORNER),$(CONSTRAINTS_DIR),1.0,$(OWN_BUILD)/clock_fault/limit)
@@ -194,10 +213,14 @@ passthrough: $(ADDITIONAL_LIBS)
 	timeout $(CHECK_TIME_LIMIT) $(PYTHON) scripts/check_passthrough.py --netlist $(FINAL_NETLIST) \
 	  --liberty $(SLOW_LIB_FILES)
 
+# Find bit 5's second stage by its name, because repair can leave a buffer
+# between the stages
 passthrough-fault: $(ADDITIONAL_LIBS)
 	mkdir -p $(OWN_BUILD)/passthrough_fault
-	$(PYTHON) scripts/plant_fault.py $(FINAL_NETLIST) $(OWN_BUILD)/passthrough_fault/netlist.v \
-	  '(.D(\u_passthrough.south_q[5] )' '(.D(pt_in[5])'
+	$(PYTHON) -c "import re, sys; text, count = re.subn(r'(u_passthrough\.pt_out\[5\]\S* +\(\.D\()[^)]*', r'\1pt_in[5]', \
+	  open(sys.argv[1]).read()); open(sys.argv[2], 'w').write(text); \
+	  print(f'passthrough-fault: D pins of pt_out[5] fed from pt_in[5]: {count}, where one is needed'); sys.exit(count != 1)" \
+	  $(FINAL_NETLIST) $(OWN_BUILD)/passthrough_fault/netlist.v
 	! $(PYTHON) scripts/check_passthrough.py --netlist $(OWN_BUILD)/passthrough_fault/netlist.v \
 	  --liberty $(SLOW_LIB_FILES)
 	@echo "passthrough-fault: the check fails with one stage on bit 5, as it must"

@@ -6,7 +6,17 @@ HANDOFF_DEF ?= $(STAGES)/6_final.def
 HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_SIGNOFF ?= build/signoff/$(HANDOFF_NAME)
 
+# A grade's views go to a folder of its own under the same names, and
+# its abstract must keep release 1.1's outline and pins
+ifeq ($(GRADE),)
 HANDOFF = build/handoff
+HANDOFF_FAULT = build/handoff_fault
+else
+HANDOFF = build/handoff_$(GRADE)
+HANDOFF_FAULT = $(HANDOFF)/fault
+HANDOFF_REFERENCE_LEF ?= build/handoff/mousebird_pca.lef
+HANDOFF_LEF_CHECK = $(HANDOFF)/lef_check.txt
+endif
 HANDOFF_CORNERS = ss_100C_1v60 ff_n40C_1v95
 HANDOFF_CELL_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 HANDOFF_LAYOUT = $(HANDOFF)/mousebird_pca.gds $(HANDOFF)/mousebird_pca.lef $(HANDOFF)/mousebird_pca.v \
@@ -24,7 +34,7 @@ PIN_ORDER = doc/pin_order.txt
 # content has changed, and a copy from another source is never kept.
 handoff_update = { cmp -s $(1).tmp $(1) && rm $(1).tmp; } || mv $(1).tmp $(1)
 
-.PHONY: handoff handoff-layout handoff-views handoff-fault pin-order handoff-always
+.PHONY: handoff handoff-layout handoff-views handoff-fault handoff-lef-fault pin-order handoff-always
 
 # Build every view, then check them
 # The layout views come first, so that the sign-off run can compare the
@@ -33,10 +43,10 @@ handoff:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	@echo "handoff: views in $(HANDOFF) from $(HANDOFF_DEF) and the sign-off run in $(HANDOFF_SIGNOFF)"
 
-handoff-layout: $(HANDOFF_LAYOUT)
+handoff-layout: $(HANDOFF_LAYOUT) $(HANDOFF_LEF_CHECK)
 	@echo "handoff-layout: layout views in $(HANDOFF) from $(HANDOFF_DEF)"
 
-handoff-views: $(HANDOFF_LAYOUT) $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt
+handoff-views: $(HANDOFF_LAYOUT) $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt $(HANDOFF_LEF_CHECK)
 
 # Record the layout's source
 $(HANDOFF)/layout_source.txt: handoff-always
@@ -74,9 +84,9 @@ $(HANDOFF_REPORT): handoff-always
 	@$(call handoff_update,$@)
 
 # Resolve each mode's constraints to a file of their own
-$(HANDOFF)/mousebird_pca.%.sdc: $(HANDOFF)/mousebird_pca.v $(HANDOFF_SPEFS) $(wildcard constraints/*.sdc) \
-  flow/handoff_sdc.tcl $(ADDITIONAL_LIBS)
-	HANDOFF_OUT=$(HANDOFF) HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(PROJECT_DIR)/constraints \
+$(HANDOFF)/mousebird_pca.%.sdc: $(HANDOFF)/mousebird_pca.v $(HANDOFF_SPEFS) \
+  $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc $(CONSTRAINTS_DIR)/*.sdc)) flow/handoff_sdc.tcl $(ADDITIONAL_LIBS)
+	HANDOFF_OUT=$(HANDOFF) HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(CONSTRAINTS_DIR) \
 	  HANDOFF_CELL_LIBS="$(HANDOFF_CELL_LIBS)" HANDOFF_LIBS="$(ADDITIONAL_LIBS)" \
 	  $(STA) -no_init -exit flow/handoff_sdc.tcl > $(HANDOFF)/handoff_sdc.$*.log 2>&1 || { tail -20 $(HANDOFF)/handoff_sdc.$*.log; exit 1; }
 	grep '^handoff:' $(HANDOFF)/handoff_sdc.$*.log
@@ -96,7 +106,7 @@ $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handof
 # slack and sign-off's figures, and that each timing view reads cleanly
 $(HANDOFF)/timing_check.txt: $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_REPORT) scripts/handoff_check.py \
   scripts/handoff_timing.tcl
-	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --constraints constraints --modes $(MODES) \
+	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --constraints $(CONSTRAINTS_DIR) --modes $(MODES) \
 	  --cell-lib $(HANDOFF_CELL_LIBS) --macro-lib $(ADDITIONAL_LIBS) --signoff-report $(HANDOFF_REPORT) \
 	  --timer $(STA) --jobs $(HANDOFF_JOBS)
 
@@ -109,14 +119,42 @@ $(HANDOFF)/views_check.txt: $(HANDOFF_LIBS) $(HANDOFF)/mousebird_pca.lef $(HANDO
 	mv $@.tmp $@
 
 # Copy the pin order of a new layout into the committed table
+# A grade keeps release 1.1's pins, so its layout never writes the table.
+ifeq ($(GRADE),)
 pin-order: $(HANDOFF)/pin_order.txt
 	cp $(HANDOFF)/pin_order.txt $(PIN_ORDER)
+else
+pin-order:
+	@echo "pin-order: $(PIN_ORDER) is release 1.1's pin order, which the grade must match, so it is not copied"
+	@exit 1
+endif
+
+# Check a grade's abstract against release 1.1's: the outline and every
+# pin shape
+ifneq ($(GRADE),)
+$(HANDOFF_LEF_CHECK): $(HANDOFF)/mousebird_pca.lef scripts/handoff_lef.py handoff-always
+	@rm -f $@
+	set -o pipefail; $(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF)/mousebird_pca.lef \
+	  --reference $(HANDOFF_REFERENCE_LEF) | tee $@.tmp
+	mv $@.tmp $@
+
+# The same check on a copy with clk_hi moved by one met3 track, which must fail
+handoff-lef-fault: $(HANDOFF_LEF_CHECK)
+	rm -rf $(HANDOFF)/lef_fault
+	mkdir -p $(HANDOFF)/lef_fault
+	awk '$$1 == "PIN" || $$1 == "OBS" { pin = $$2 } pin == "clk_hi" && $$1 == "RECT" && !done { $$3 += 0.68; $$5 += 0.68; done = 1 } \
+	  { print }' \
+	  $(HANDOFF)/mousebird_pca.lef > $(HANDOFF)/lef_fault/mousebird_pca.lef
+	! $(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF)/lef_fault/mousebird_pca.lef --reference $(HANDOFF_REFERENCE_LEF) \
+	  > $(HANDOFF)/lef_fault/lef_check.log
+	grep '^handoff-lef: FAIL pin clk_hi: ' $(HANDOFF)/lef_fault/lef_check.log
+	@echo "handoff-lef-fault: the check fails with clk_hi moved, as it must"
+endif
 
 # The same checks on changed copies, each of which must fail
-HANDOFF_FAULT = build/handoff_fault
-HANDOFF_FAULT_CHECK = $(PYTHON) scripts/handoff_check.py --constraints constraints --modes func_hi \
+HANDOFF_FAULT_CHECK = $(PYTHON) scripts/handoff_check.py --constraints $(CONSTRAINTS_DIR) --modes func_hi \
   --cell-lib $(HANDOFF_CELL_LIBS) --macro-lib $(ADDITIONAL_LIBS) --timer $(STA) --jobs 4
-handoff-fault: $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt
+handoff-fault: $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt $(if $(GRADE),handoff-lef-fault)
 	rm -rf $(HANDOFF_FAULT)
 	mkdir -p $(HANDOFF_FAULT)
 	@echo "handoff-fault: a pin of the committed table moved by one track"

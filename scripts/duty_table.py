@@ -2,11 +2,14 @@
 """Clock stage table: rise against fall from each clock pin to the mux output and the leaf."""
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
 
-HALF_PERIOD_PS = {"clk_hi": 5555.5, "clk_lo": 8333.5, "scan_clk": 20000.0}
+# clk_hi follows the speed grade, 11.111 ns for the 90 MHz product
+CLK_HI_PERIOD_NS = float(os.environ.get("CLK_HI_PERIOD", "11.111"))
+HALF_PERIOD_PS = {"clk_hi": round(CLK_HI_PERIOD_NS * 500.0, 1), "clk_lo": 8333.5, "scan_clk": 20000.0}
 MUX_OUTPUT = "u_clock_mux.u_core_merge/Y"
 
 

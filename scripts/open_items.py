@@ -7,6 +7,7 @@ import re
 import sys
 
 VERDICT = re.compile(r"(PASS|OPEN|FAIL) timed switchover (\S+):\s*(.*)")
+SWITCHOVER_ROW = re.compile(r"switchover_phase(_\d+)?")
 PHASE_MISS = re.compile(
     r"mux output (?:high ([0-9.]+) ps)?(?: and )?(?:low ([0-9.]+) ps)? "
     r"under half a clk_hi period \(([0-9.]+) ps\)")
@@ -63,17 +64,16 @@ def switchover_phase(arguments):
         if not match or not (match[1] or match[2]):
             raise Unsettled(f"{log}: unparsed OPEN line: {detail}")
         half = float(match[3])
+        if abs(half - arguments.period_ns * 500.0) > 0.05:
+            raise Unsettled(f"{log} judges against {half:.1f} ps, not half of {arguments.period_ns} ns")
         misses = [f"{level} {float(value):.1f} ps, {half - float(value):.1f} ps short"
                   for level, value in (("high", match[1]), ("low", match[2])) if value]
         figures.append(f"{corner} mux output {' and '.join(misses)}")
         open_corners += 1
     if not open_corners:
         raise Unsettled(f"the mux output meets half a clk_hi period at {' and '.join(arguments.corners)}: "
-                        "remove the switchover_phase row")
+                        f"remove the {arguments.row} row")
     return f"half a clk_hi period ({half:.1f} ps) missed at the mux output: " + "; ".join(figures)
-
-
-ITEMS = {"switchover_phase": switchover_phase}
 
 
 def main():
@@ -81,9 +81,17 @@ def main():
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
     parser.add_argument("--timed-dir", type=pathlib.Path, default=pathlib.Path("build/own/switchover_timed"))
     parser.add_argument("--corners", nargs="+", default=["ss_100C_1v60", "ff_n40C_1v95"])
+    parser.add_argument("--row", default="switchover_phase",
+                        help="this product's timed switchover row, such as switchover_phase_100 for a grade")
+    parser.add_argument("--period-ns", type=float, default=11.111, help="this product's clk_hi period")
     arguments = parser.parse_args()
+    if not SWITCHOVER_ROW.fullmatch(arguments.row):
+        print(f"open-items: FAILED, {arguments.row} is not a timed switchover row")
+        return 1
+    items = {arguments.row: switchover_phase}
 
     # read the project's rows, leaving NAME:CHECK rows to the sign-off command
+    # and the timed switchover rows of other products to their own open items
     try:
         rows = read_rows(arguments.pending)
     except Unsettled as problem:
@@ -91,19 +99,23 @@ def main():
         return 1
     project_rows = [key for key in rows if ":" not in key]
     signoff_rows = len(rows) - len(project_rows)
+    other_rows = [key for key in project_rows if key != arguments.row and SWITCHOVER_ROW.fullmatch(key)]
+    project_rows = [key for key in project_rows if key not in other_rows]
     print(f"open-items: {arguments.pending}, {len(project_rows)} project {'row' if len(project_rows) == 1 else 'rows'}, "
           f"{signoff_rows} sign-off {'row' if signoff_rows == 1 else 'rows'} left to the sign-off command")
+    for key in other_rows:
+        print(f"open-items: {key} is another product's row, left to its own open items")
 
     # judge each row on its evidence
     still_open = []
     failures = 0
     for key in project_rows:
-        if key not in ITEMS:
+        if key not in items:
             print(f"{key}: FAILED, no evidence is known for this row")
             failures += 1
             continue
         try:
-            print(f"{key}: open, {ITEMS[key](arguments)}")
+            print(f"{key}: open, {items[key](arguments)}")
             still_open.append(key)
         except Unsettled as problem:
             print(f"{key}: FAILED, {problem}")

@@ -23,7 +23,11 @@ read_def [require_file $::env(LAYOUT_DEF)]
 # takes that leg's arcs out of the timing graph. Only the clocks, the
 # drivers and the loads of common.sdc are set here, so both legs and the
 # scan_clk path keep their delays and the input slews stay as in sign-off.
-create_clock -name clk_hi -period 11.111 [get_ports clk_hi]
+set clk_hi_period 11.111
+if {[info exists ::env(CLK_HI_PERIOD)]} {
+  set clk_hi_period $::env(CLK_HI_PERIOD)
+}
+create_clock -name clk_hi -period $clk_hi_period [get_ports clk_hi]
 create_clock -name clk_lo -period 16.667 [get_ports clk_lo]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 create_clock -name clk_sys -period 20.0 [get_ports clk_sys]

@@ -4,7 +4,6 @@
 
 module fourstate_tb;
 
-  localparam real HI_PERIOD_NS = 11.111;
   localparam real LO_PERIOD_NS = 16.667;
   localparam real SCAN_PERIOD_NS = 40.0;
   localparam real SYS_PERIOD_NS = 20.0;
@@ -52,6 +51,7 @@ module fourstate_tb;
   join_any \
   disable fork;
 
+  real hi_period_ns = 11.111;
   int errors = 0;
   bit checking = 1'b0;
   int checks = 0;
@@ -73,8 +73,11 @@ module fourstate_tb;
     return random_state;
   endfunction
 
-  // Run the clocks from different phases
-  always #(HI_PERIOD_NS / 2.0) clk_hi = !clk_hi;
+  // Run the clocks from different phases, clk_hi at +hi_period_ns
+  initial begin
+    void'($value$plusargs("hi_period_ns=%f", hi_period_ns));
+    forever #(hi_period_ns / 2.0) clk_hi = !clk_hi;
+  end
   initial begin
     #(2.3);
     forever #(LO_PERIOD_NS / 2.0) clk_lo = !clk_lo;

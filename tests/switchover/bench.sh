@@ -44,7 +44,7 @@ for file in "$cell_dir/primitives.v" "$cell_dir/sky130_fd_sc_hd.v" $DUT_FILES tb
   fi
   echo "$file" >> "$file_list"
 done
-plusargs="+test=switch +period_ns=11.111"
+plusargs="+test=switch +period_ns=${CLK_HI_PERIOD:-11.111}"
 
 echo "switch bench: $simulator, seed $seed, build in $build"
 

@@ -22,7 +22,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 
-build=${BUILD_DIR:-$root/build/switchover}
+build=${BUILD_DIR:-$root/build/switchover${GRADE:+_$GRADE}}
 if [ -n "$fault" ]; then
   build=$build/fault_$fault
 fi
@@ -56,7 +56,7 @@ for file in $cell_models $dut_files tests/switchover/switchover_tb.sv; do
   fi
   echo "$file" >> "$file_list"
 done
-plusargs="+seed=$seed +rounds=$rounds"
+plusargs="+seed=$seed +rounds=$rounds +hi_period_ns=${CLK_HI_PERIOD:-11.111}"
 
 echo "switchover: $simulator, top $dut_module, seed $seed, $rounds rounds, build in $build"
 

@@ -4,10 +4,19 @@
 
 module switch_monitor;
 
-  // The bench draws its clock edges on a 1 ps grid, so clk_hi's own phases
-  // are 5,555 and 5,556 ps. A phase fails below the shorter of them.
-  localparam int MIN_PHASE_PS = 5555;
   localparam int REPORTED_ERRORS = 20;
+
+  // The bench draws its clock edges on a 1 ps grid, so clk_hi's own phases
+  // at 11.111 ns are 5,555 and 5,556 ps. A phase fails below the shorter of
+  // them, half the bench's +period_ns rounded down to 1 ps.
+  real period_ns = 11.111;
+  int min_phase_ps;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    min_phase_ps = int'($floor(period_ns * 500.0));
+    $display("phase monitor: clk_hi %0.3f ns, shortest phase allowed %0d ps", period_ns, min_phase_ps);
+  end
 
   pca_tb tb ();
 
@@ -56,7 +65,7 @@ module switch_monitor;
     end
     if (measuring) begin
       phases++;
-      if (length_ps < MIN_PHASE_PS) begin
+      if (length_ps < min_phase_ps) begin
         errors++;
         if (errors <= REPORTED_ERRORS) begin
           $display("ERROR %0.3f ns: %0s phase of %0d ps at clk_core", $realtime, clk_core ? "low" : "high",

@@ -25,7 +25,6 @@ module switchover_tb;
 
   // time in units of 100 fs
   localparam longint NS = 10_000;
-  localparam longint HI_HALF = 55_555;
   localparam longint LO_HALF = 83_335;
   localparam longint SCAN_HALF = 200_000;
   localparam longint SYS_HALF = 100_000;
@@ -33,7 +32,6 @@ module switchover_tb;
   localparam longint RESET_LENGTH = 400 * NS;
   localparam longint SWITCH_TIMEOUT = 5_000 * NS;
   localparam longint RUN_TIMEOUT = 3_000_000 * NS;
-  localparam int MIN_PHASE_PS = 5556;
   localparam int QUIET_CYCLES = 64;
   localparam int REPORTED_ERRORS = 20;
 
@@ -82,6 +80,12 @@ module switchover_tb;
   longint hi_stretch = 0;
   longint lo_stretch = 0;
 
+  // clk_hi from +hi_period_ns, and the shortest phase allowed at clk_core,
+  // half of it to 1 ps
+  real hi_period_ns = 11.111;
+  longint hi_half = 55_555;
+  int min_phase_ps = 5556;
+
   // figures
   int phases = 0;
   longint shortest_high = 0;
@@ -124,9 +128,9 @@ module switchover_tb;
     #(start);
     forever begin
       clk_hi = 1'b1;
-      #(HI_HALF);
+      #(hi_half);
       clk_hi = 1'b0;
-      #(HI_HALF + hi_stretch);
+      #(hi_half + hi_stretch);
       hi_stretch = 0;
     end
   endtask
@@ -175,7 +179,7 @@ module switchover_tb;
     end
     if (checking && phase_armed) begin
       phases++;
-      if (length_ps < MIN_PHASE_PS) begin
+      if (length_ps < min_phase_ps) begin
         error($sformatf("%0s phase of %0d ps at clk_core", clk_core ? "low" : "high", length_ps));
       end
       if (clk_core && (shortest_low == 0 || length < shortest_low)) begin
@@ -317,7 +321,7 @@ module switchover_tb;
     rise = $time;
     @(posedge clk_core);
     period = $time - rise;
-    if (period != 2 * (rate ? LO_HALF : HI_HALF)) begin
+    if (period != 2 * (rate ? LO_HALF : hi_half)) begin
       error($sformatf("%s: clk_core period %0d ps on rate %0d", what, to_ps(period), rate));
     end
     $display("%t: %s to rate %0d done after %0d ns", $time, what, rate, (($time - start) / NS));
@@ -436,7 +440,7 @@ module switchover_tb;
 
   // move the clocks against each other
   task automatic shift_phases();
-    hi_stretch = random_below(int'(2 * HI_HALF));
+    hi_stretch = random_below(int'(2 * hi_half));
     lo_stretch = random_below(int'(2 * LO_HALF));
     #(50 * NS);
   endtask
@@ -503,7 +507,11 @@ module switchover_tb;
     void'($value$plusargs("seed=%d", seed));
     first_seed = seed;
     void'($value$plusargs("rounds=%d", rounds));
-    hi_start = random_below(int'(2 * HI_HALF));
+    void'($value$plusargs("hi_period_ns=%f", hi_period_ns));
+    hi_half = longint'(hi_period_ns * NS / 2.0);
+    min_phase_ps = to_ps(hi_half);
+    $display("switchover: clk_hi %0.3f ns, shortest phase allowed %0d ps", hi_period_ns, min_phase_ps);
+    hi_start = random_below(int'(2 * hi_half));
     lo_start = random_below(int'(2 * LO_HALF));
     $display("switchover: seed %0d, %0d rounds, clk_hi from %0d ps, clk_lo from %0d ps", first_seed,
              rounds, to_ps(hi_start), to_ps(lo_start));

@@ -54,7 +54,8 @@ timed_run = rm -f $(1)/$(2)/verdict; mkdir -p $(1)/$(2) && \
   { SIM=$(SIM) SEED=$(TIMED_SEED) TIME_LIMIT=$(TIMED_TIME_LIMIT) SDF_FILE=$(1)/cut.$(2).sdf SDF_SCOPE=timed_tb.u_cut \
     SDF_SIDE=$(call timed_side,$(2)) SDF_EMPTY_VALUES=$$empty \
     tools/timed_sim.sh $(1)/$(2)/files.f timed_tb $(1)/$(2) +corner=$(2) +seed=$(TIMED_SEED) \
-    +switches=$(TIMED_SWITCHES) $$(cat $(1)/$(2).args) > $(1)/$(2)/timed.log 2>&1; run_status=$$?; \
+    +switches=$(TIMED_SWITCHES) +hi_period_ns=$(CLK_HI_PERIOD) $$(cat $(1)/$(2).args) > $(1)/$(2)/timed.log 2>&1; \
+    run_status=$$?; \
     grep -E '^(timed|delay|steady|switch|duty|pins|leaf|phase|ERROR|PASS|OPEN|FAIL)' $(1)/$(2)/timed.log; \
     verdict=FAIL; \
     if [ $$run_status = 0 ] && [ "$$(grep -c -E '^(PASS|OPEN|FAIL) timed switchover' $(1)/$(2)/timed.log)" = 1 ] \
@@ -64,9 +65,13 @@ timed_run = rm -f $(1)/$(2)/verdict; mkdir -p $(1)/$(2) && \
     echo $$verdict > $(1)/$(2)/verdict; \
     case $$verdict in PASS) true ;; OPEN) (exit 2) ;; *) false ;; esac; }
 
-# The project's list of open items, whose switchover_phase row lets a
-# corner end OPEN
+# The project's list of open items, whose row of this product lets a
+# corner end OPEN: switchover_phase for the 90 MHz product and
+# switchover_phase_100 for the 100 MHz grade. Both products keep their
+# rows in signoff/pending, because the sign-off command refuses a project
+# that also has a tb/pending.
 PENDING_FILE ?= signoff/pending
+SWITCHOVER_ROW = switchover_phase$(if $(GRADE),_$(GRADE))
 OPEN_ITEMS_TIMED_DIR ?= $(TIMED_BUILD)
 
 # Judge both corners' verdicts against the list: $(call timed_verdict,FOLDER,PENDING)
@@ -80,17 +85,17 @@ timed_verdict = opens=0; fails=0; \
     esac; \
   done; \
   listed=0; \
-  if [ -f $(2) ] && awk '$$1 == "switchover_phase" && NF > 1 { found = 1 } END { exit !found }' $(2); then listed=1; fi; \
+  if [ -f $(2) ] && awk '$$1 == "$(SWITCHOVER_ROW)" && NF > 1 { found = 1 } END { exit !found }' $(2); then listed=1; fi; \
   if [ $$fails != 0 ]; then echo "switchover-timed: FAILED"; false; \
-  elif [ $$opens != 0 ] && [ $$listed = 1 ]; then echo "switchover-timed: OPEN, switchover_phase is on the pending list"; \
+  elif [ $$opens != 0 ] && [ $$listed = 1 ]; then echo "switchover-timed: OPEN, $(SWITCHOVER_ROW) is on the pending list"; \
   elif [ $$opens != 0 ]; then \
-    echo "switchover-timed: FAILED, OPEN at $$opens corners and switchover_phase is not on the pending list ($(2))"; false; \
+    echo "switchover-timed: FAILED, OPEN at $$opens corners and $(SWITCHOVER_ROW) is not on the pending list ($(2))"; false; \
   elif [ $$listed = 1 ]; then \
-    echo "switchover-timed: FAILED, both corners pass, so the switchover_phase row must be removed from $(2)"; false; \
+    echo "switchover-timed: FAILED, both corners pass, so the $(SWITCHOVER_ROW) row must be removed from $(2)"; false; \
   else echo "switchover-timed: both corners pass"; fi
 
 # Both corners, each of which must pass, or end OPEN while the list holds
-# the switchover_phase row
+# the product's row
 switchover-timed: switchover-sdf
 	@$(call timed_cut,$(TIMED_BUILD))
 	@$(call timed_run,$(TIMED_BUILD),$(SLOW_CORNER),); \
@@ -108,42 +113,43 @@ switchover-timed-fault: switchover-sdf
 	@echo "switchover-timed-fault: the timed run fails on short phases without the interlock, as it must"
 
 # Show every project row of the list open, on its evidence
+OPEN_ITEMS_ROW = --row $(SWITCHOVER_ROW) --period-ns $(CLK_HI_PERIOD)
 open-items:
-	@$(PYTHON) scripts/open_items.py --pending $(PENDING_FILE) --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
+	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(PENDING_FILE) --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
 	  --corners $(SLOW_CORNER) $(FAST_CORNER)
 
 # Each must fail: the corners' last OPEN verdicts judged against a list
-# without the switchover_phase row, two passing verdicts against the list
-# with it, and open-items on a made-up row, on logs whose OPEN line reads
-# PASS or gives no figure, and on a folder with no logs
+# without the product's row, two passing verdicts against the list with
+# it, and open-items on a made-up row, on logs whose OPEN line reads PASS
+# or gives no figure, and on a folder with no logs
 OPEN_FAULT = $(TIMED_BUILD)/open_fault
 switchover-open-fault:
 	@rm -rf $(OPEN_FAULT) && mkdir -p $(OPEN_FAULT)
 	@grep -l -x OPEN $(TIMED_BUILD)/$(SLOW_CORNER)/verdict $(TIMED_BUILD)/$(FAST_CORNER)/verdict > /dev/null \
 	  || { echo "switchover-open-fault: no OPEN corner, or no verdict, from the last make switchover-timed"; exit 1; }
 
-	@echo "switchover-open-fault: the timed verdicts without the switchover_phase row"
-	@awk '$$1 != "switchover_phase"' $(PENDING_FILE) > $(OPEN_FAULT)/without_row
+	@echo "switchover-open-fault: the timed verdicts without the $(SWITCHOVER_ROW) row"
+	@awk '$$1 != "$(SWITCHOVER_ROW)"' $(PENDING_FILE) > $(OPEN_FAULT)/without_row
 	@! cmp -s $(PENDING_FILE) $(OPEN_FAULT)/without_row \
-	  || { echo "switchover-open-fault: $(PENDING_FILE) has no switchover_phase row to take out"; exit 1; }
+	  || { echo "switchover-open-fault: $(PENDING_FILE) has no $(SWITCHOVER_ROW) row to take out"; exit 1; }
 	@if ($(call timed_verdict,$(TIMED_BUILD),$(OPEN_FAULT)/without_row)) > $(OPEN_FAULT)/without_row.log; then \
 	  cat $(OPEN_FAULT)/without_row.log; echo "switchover-open-fault: OPEN passed without the row"; exit 1; fi
 	@cat $(OPEN_FAULT)/without_row.log
-	@grep -q 'switchover_phase is not on the pending list' $(OPEN_FAULT)/without_row.log \
+	@grep -q '$(SWITCHOVER_ROW) is not on the pending list' $(OPEN_FAULT)/without_row.log \
 	  || { echo "switchover-open-fault: the verdict failed, but not on the missing row"; exit 1; }
 
-	@echo "switchover-open-fault: both corners passing while the switchover_phase row stands"
+	@echo "switchover-open-fault: both corners passing while the $(SWITCHOVER_ROW) row stands"
 	@for corner in $(SLOW_CORNER) $(FAST_CORNER); do mkdir -p $(OPEN_FAULT)/passed/$$corner; \
 	  echo PASS > $(OPEN_FAULT)/passed/$$corner/verdict; done
 	@if ($(call timed_verdict,$(OPEN_FAULT)/passed,$(PENDING_FILE))) > $(OPEN_FAULT)/passed_row.log; then \
 	  cat $(OPEN_FAULT)/passed_row.log; echo "switchover-open-fault: the stale row passed"; exit 1; fi
 	@cat $(OPEN_FAULT)/passed_row.log
-	@grep -q 'the switchover_phase row must be removed' $(OPEN_FAULT)/passed_row.log \
+	@grep -q 'the $(SWITCHOVER_ROW) row must be removed' $(OPEN_FAULT)/passed_row.log \
 	  || { echo "switchover-open-fault: the verdict failed, but not on the stale row"; exit 1; }
 
 	@echo "switchover-open-fault: open-items with a made-up project row"
 	@{ cat $(PENDING_FILE); echo "spare_margin  a made-up row that no evidence stands behind"; } > $(OPEN_FAULT)/made_up
-	@$(PYTHON) scripts/open_items.py --pending $(OPEN_FAULT)/made_up --timed-dir $(TIMED_BUILD) \
+	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(OPEN_FAULT)/made_up --timed-dir $(TIMED_BUILD) \
 	  --corners $(SLOW_CORNER) $(FAST_CORNER) > $(OPEN_FAULT)/made_up.log; status=$$?; \
 	cat $(OPEN_FAULT)/made_up.log; [ $$status != 0 ] || { echo "switchover-open-fault: open-items passed"; exit 1; }
 	@grep -q '^spare_margin: FAILED, no evidence' $(OPEN_FAULT)/made_up.log \
@@ -155,10 +161,10 @@ switchover-open-fault:
 	  sed -E 's/^OPEN timed switchover ([^:]*):.*/PASS timed switchover \1: 4 switches to clk_lo, 4 to clk_hi/' \
 	    $(TIMED_BUILD)/$$corner/timed.log > $(OPEN_FAULT)/passed/$$corner/timed.log; \
 	done
-	@$(PYTHON) scripts/open_items.py --pending $(PENDING_FILE) --timed-dir $(OPEN_FAULT)/passed \
+	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(PENDING_FILE) --timed-dir $(OPEN_FAULT)/passed \
 	  --corners $(SLOW_CORNER) $(FAST_CORNER) > $(OPEN_FAULT)/passed.log; status=$$?; \
 	cat $(OPEN_FAULT)/passed.log; [ $$status != 0 ] || { echo "switchover-open-fault: open-items passed"; exit 1; }
-	@grep -q '^switchover_phase: FAILED, the mux output meets' $(OPEN_FAULT)/passed.log \
+	@grep -q '^$(SWITCHOVER_ROW): FAILED, the mux output meets' $(OPEN_FAULT)/passed.log \
 	  || { echo "switchover-open-fault: open-items did not fail on the passing logs"; exit 1; }
 
 	@echo "switchover-open-fault: open-items on a log whose OPEN line gives no figure"
@@ -167,17 +173,17 @@ switchover-open-fault:
 	  sed -E 's/^(OPEN timed switchover [^:]*):.*/\1: mux output under half a clk_hi period/' \
 	    $(TIMED_BUILD)/$$corner/timed.log > $(OPEN_FAULT)/unparsed/$$corner/timed.log; \
 	done
-	@$(PYTHON) scripts/open_items.py --pending $(PENDING_FILE) --timed-dir $(OPEN_FAULT)/unparsed \
+	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(PENDING_FILE) --timed-dir $(OPEN_FAULT)/unparsed \
 	  --corners $(SLOW_CORNER) $(FAST_CORNER) > $(OPEN_FAULT)/unparsed.log; status=$$?; \
 	cat $(OPEN_FAULT)/unparsed.log; [ $$status != 0 ] || { echo "switchover-open-fault: open-items passed"; exit 1; }
-	@grep -q '^switchover_phase: FAILED, .*unparsed OPEN line' $(OPEN_FAULT)/unparsed.log \
+	@grep -q '^$(SWITCHOVER_ROW): FAILED, .*unparsed OPEN line' $(OPEN_FAULT)/unparsed.log \
 	  || { echo "switchover-open-fault: open-items did not fail on the unparsed line"; exit 1; }
 
 	@echo "switchover-open-fault: open-items on a folder with no logs"
 	@mkdir -p $(OPEN_FAULT)/empty
-	@$(PYTHON) scripts/open_items.py --pending $(PENDING_FILE) --timed-dir $(OPEN_FAULT)/empty \
+	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(PENDING_FILE) --timed-dir $(OPEN_FAULT)/empty \
 	  --corners $(SLOW_CORNER) $(FAST_CORNER) > $(OPEN_FAULT)/empty.log; status=$$?; \
 	cat $(OPEN_FAULT)/empty.log; [ $$status != 0 ] || { echo "switchover-open-fault: open-items passed"; exit 1; }
-	@grep -q '^switchover_phase: FAILED, no timed switchover log' $(OPEN_FAULT)/empty.log \
+	@grep -q '^$(SWITCHOVER_ROW): FAILED, no timed switchover log' $(OPEN_FAULT)/empty.log \
 	  || { echo "switchover-open-fault: open-items did not fail on the missing logs"; exit 1; }
 	@echo "switchover-open-fault: each fails, as it must"

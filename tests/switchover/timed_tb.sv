@@ -6,7 +6,6 @@ module timed_tb;
 
   // time in units of 100 fs
   localparam longint NS = 10_000;
-  localparam longint HI_HALF = 55_555;
   localparam longint LO_HALF = 83_335;
   localparam longint RESET_LENGTH = 400 * NS;
   localparam longint SWITCH_TIMEOUT = 5_000 * NS;
@@ -75,6 +74,11 @@ module timed_tb;
   longint lo_rise = 0;
   longint lo_fall = 0;
 
+  // clk_hi from +hi_period_ns, whose half is the shortest phase that the
+  // mux output may give
+  real hi_period_ns = 11.111;
+  longint hi_half = 55_555;
+
   // SDF figures from the cut, in fs
   string leg_names[2] = '{"clk_hi", "clk_lo"};
   string point_names[2] = '{"mux", "leaf"};
@@ -129,13 +133,13 @@ module timed_tb;
   // a pair of shortest phases against half a clk_hi period
   function automatic string against_half(longint high, longint low);
     string limit;
-    limit = $sformatf("half a clk_hi period (%s ps)", ps(HI_HALF));
-    if (high < HI_HALF && low < HI_HALF) begin
-      return $sformatf("high and low under %s by %s and %s ps", limit, ps(HI_HALF - high), ps(HI_HALF - low));
-    end else if (high < HI_HALF) begin
-      return $sformatf("high under %s by %s ps", limit, ps(HI_HALF - high));
-    end else if (low < HI_HALF) begin
-      return $sformatf("low under %s by %s ps", limit, ps(HI_HALF - low));
+    limit = $sformatf("half a clk_hi period (%s ps)", ps(hi_half));
+    if (high < hi_half && low < hi_half) begin
+      return $sformatf("high and low under %s by %s and %s ps", limit, ps(hi_half - high), ps(hi_half - low));
+    end else if (high < hi_half) begin
+      return $sformatf("high under %s by %s ps", limit, ps(hi_half - high));
+    end else if (low < hi_half) begin
+      return $sformatf("low under %s by %s ps", limit, ps(hi_half - low));
     end
     return $sformatf("not under %s", limit);
   endfunction
@@ -155,10 +159,10 @@ module timed_tb;
     forever begin
       clk_hi = 1'b1;
       hi_rise = $time;
-      #(HI_HALF);
+      #(hi_half);
       clk_hi = 1'b0;
       hi_fall = $time;
-      #(HI_HALF + hi_stretch);
+      #(hi_half + hi_stretch);
       hi_stretch = 0;
     end
   endtask
@@ -354,7 +358,7 @@ module timed_tb;
     rise = $time;
     @(posedge clk_core);
     period = $time - rise;
-    if (period < 2 * (rate ? LO_HALF : HI_HALF) - ROUNDING || period > 2 * (rate ? LO_HALF : HI_HALF) + ROUNDING) begin
+    if (period < 2 * (rate ? LO_HALF : hi_half) - ROUNDING || period > 2 * (rate ? LO_HALF : hi_half) + ROUNDING) begin
       error($sformatf("%s: clk_core period %s ps on rate %0d", what, ps(period), rate));
     end
     repeat (SETTLE_CYCLES) begin
@@ -375,8 +379,8 @@ module timed_tb;
   // switch meets another phase. The running leg keeps its period.
   task automatic shift_off_leg();
     if (rate_ack === 1'b1) begin
-      hi_stretch = random_below(int'(2 * HI_HALF));
-      #(4 * 2 * HI_HALF);
+      hi_stretch = random_below(int'(2 * hi_half));
+      #(4 * 2 * hi_half);
     end else begin
       lo_stretch = random_below(int'(2 * LO_HALF));
       #(4 * 2 * LO_HALF);
@@ -388,7 +392,7 @@ module timed_tb;
     bit target;
     longint offset;
     target = !rate_ack;
-    offset = ((lo_rise - hi_rise) % (2 * HI_HALF) + 2 * HI_HALF) % (2 * HI_HALF);
+    offset = ((lo_rise - hi_rise) % (2 * hi_half) + 2 * hi_half) % (2 * hi_half);
     switch_target[index] = target;
     switch_offset[index] = offset;
     $display("%t: switch %0d, rate %0d -> %0d, clk_lo rises %s ps after clk_hi", $time, index + 1, !target,
@@ -491,13 +495,13 @@ module timed_tb;
     // for the flops' minimum pulse width at the leaf and for half a clk_hi
     // period at the mux output
     for (int leg = 0; leg < 2; leg++) begin
-      half = leg == HI ? HI_HALF : LO_HALF;
+      half = leg == HI ? hi_half : LO_HALF;
       for (int point = 0; point < 2; point++) begin
         change = steady_high_min[point][leg] - half;
         $display("duty: %s at %s, high %s ps and low %s ps from %s ps at the pin, high changed by %s ps, %s half a clk_hi period",
                  leg_names[leg], point_names[point], ps(steady_high_min[point][leg]), ps(steady_low_min[point][leg]),
                  ps(half), ps(change),
-                 steady_high_min[point][leg] < HI_HALF || steady_low_min[point][leg] < HI_HALF ? "below" : "not below");
+                 steady_high_min[point][leg] < hi_half || steady_low_min[point][leg] < hi_half ? "below" : "not below");
       end
       change = steady_high_min[LEAF][leg] - half;
       need_high = leaf_width_high / 100 - change;
@@ -505,8 +509,8 @@ module timed_tb;
       $display("pins: %s for the leaf flop's minimum pulse width: high at least %s ps, low at least %s ps",
                leg_names[leg], ps(need_high), ps(need_low));
       change = steady_high_min[MUX][leg] - half;
-      need_high = HI_HALF - change;
-      need_low = HI_HALF + change;
+      need_high = hi_half - change;
+      need_low = hi_half + change;
       $display("pins: %s for half a clk_hi period at the mux output: high at least %s ps, low at least %s ps, %s ps in all against a period of %s ps",
                leg_names[leg], ps(need_high), ps(need_low), ps(need_high + need_low), ps(2 * half));
     end
@@ -546,13 +550,13 @@ module timed_tb;
 
     // A miss of half a clk_hi period at the mux output is an open item of
     // the design, not an error of the switch, so it ends the run as OPEN.
-    if (errors == 0 && (point_high[MUX] < HI_HALF || point_low[MUX] < HI_HALF)) begin
+    if (errors == 0 && (point_high[MUX] < hi_half || point_low[MUX] < hi_half)) begin
       $display("OPEN timed switchover %s: mux output %s under half a clk_hi period (%s ps)", corner,
-               point_high[MUX] < HI_HALF && point_low[MUX] < HI_HALF
+               point_high[MUX] < hi_half && point_low[MUX] < hi_half
                  ? $sformatf("high %s ps and low %s ps", ps(point_high[MUX]), ps(point_low[MUX]))
-                 : point_high[MUX] < HI_HALF ? $sformatf("high %s ps", ps(point_high[MUX]))
+                 : point_high[MUX] < hi_half ? $sformatf("high %s ps", ps(point_high[MUX]))
                  : $sformatf("low %s ps", ps(point_low[MUX])),
-               ps(HI_HALF));
+               ps(hi_half));
       $finish(0);
     end else if (errors == 0) begin
       $display("PASS timed switchover %s: %0d switches to clk_lo, %0d to clk_hi", corner, switches_done[1],
@@ -609,7 +613,10 @@ module timed_tb;
     end
     leaf_width_high = plusarg_number("leaf_width_high_fs");
     leaf_width_low = plusarg_number("leaf_width_low_fs");
-    hi_start = random_below(int'(2 * HI_HALF));
+    void'($value$plusargs("hi_period_ns=%f", hi_period_ns));
+    hi_half = longint'(hi_period_ns * NS / 2.0);
+    $display("timed: clk_hi %0.3f ns, half a period %s ps", hi_period_ns, ps(hi_half));
+    hi_start = random_below(int'(2 * hi_half));
     lo_start = random_below(int'(2 * LO_HALF));
     $display("timed: corner %s, seed %0d, %0d switches, clk_hi from %s ps, clk_lo from %s ps", corner, first_seed,
              switches, ps(hi_start), ps(lo_start));
