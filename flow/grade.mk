@@ -11,6 +11,66 @@ endif
 
 # The grade's final layout and its sign-off name
 GRADE_NAME = mousebird_pca_$(GRADE)
-GRADE_RESULTS = $(RESULTS)
-GRADE_DEF = $(STAGES)/6_final.def
-GRADE_GDS = $(RESULTS)/6_final.gds
+GRADE_RESULTS = $(CLOSE_RESULTS)
+GRADE_DEF = $(CLOSE_DEF)
+GRADE_GDS = $(CLOSE_RESULTS)/6_final.gds
+
+# Closure of the routed grade
+# Sign-off's extraction of the routed layout, then a balance of the
+# clk_core branches on it, routed as the flow variant close
+CLOSE_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/close
+CLOSE_LOGS = $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/close
+CLOSE_REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/close
+CLOSE_DEF = $(STAGES)/close_final.def
+CLOSE_RC = $(STAGES)/close_rc
+CLOSE_TOLERANCE ?= 0.02
+CLOSE_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_1 \
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CLOSE_SETTINGS = $(STAGES)/close_settings.txt
+
+.PHONY: close close-rc close-settings-file
+
+close: $(CLOSE_DEF) $(CLOSE_RESULTS)/6_final.gds
+close-rc: $(CLOSE_RC)/parasitics/ss_100C_1v60.spef
+
+$(CLOSE_SETTINGS): close-settings-file
+	@mkdir -p $(dir $@)
+	@echo "$(CLOSE_TOLERANCE) $(CLOSE_TARGET) $(CLOSE_DELAY_CELLS)" > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+close-settings-file:
+
+$(CLOSE_RC)/parasitics/ss_100C_1v60.spef: $(STAGES)/6_final.def $(RESULTS)/6_final.gds
+	env -u CONSTRAINTS_DIR signoff run $(CONFIG) --only parasitics -D layout_def=$(STAGES)/6_final.def \
+	  -D layout_gds=$(RESULTS)/6_final.gds --out $(CLOSE_RC) -j 4 > $(STAGES)/close_rc.log 2>&1 \
+	  || { tail -20 $(STAGES)/close_rc.log; exit 1; }
+	test -f $@
+
+$(CLOSE_DEF) $(CLOSE_RESULTS)/6_final.gds: NUM_CORES = 8
+$(CLOSE_DEF) $(CLOSE_RESULTS)/6_final.gds: $(CLOSE_RC)/parasitics/ss_100C_1v60.spef $(FLOW_MK_DIR)/close.tcl \
+  $(FLOW_MK_DIR)/grade.mk $(FINAL_SCRIPTS) $(CLOSE_SETTINGS)
+	rm -rf $(CLOSE_RESULTS) $(CLOSE_LOGS) $(CLOSE_REPORTS) $(STAGES)/close_final.* $(STAGES)/close.log
+	mkdir -p $(CLOSE_RESULTS) $(CLOSE_LOGS)
+	CLOSE_INPUT=$(RESULTS)/6_final.odb CLOSE_OUTPUT=$(CLOSE_RESULTS)/6_1_fill.odb CLOSE_REPORTS=$(STAGES) \
+	CLOSE_SPEF_DIR=$(CLOSE_RC)/parasitics CLOSE_TOLERANCE=$(CLOSE_TOLERANCE) CLOSE_TARGET=$(CLOSE_TARGET) \
+	CLOSE_DELAY_CELLS="$(CLOSE_DELAY_CELLS)" \
+	  $(call pnr_run,$(FLOW_MK_DIR)/close.tcl) > $(STAGES)/close.log 2>&1 || { tail -20 $(STAGES)/close.log; exit 1; }
+	grep -E '^close:' $(STAGES)/close.log
+	$(ORFS_MAKE) FLOW_VARIANT=close KLAYOUT_TECH_FILE=$(FLOW_BUILD)/views/$(PLATFORM).lyt do-6_report do-gds \
+	  > $(STAGES)/close_views.log 2>&1 || { tail -20 $(STAGES)/close_views.log; exit 1; }
+	$(KLAYOUT) -zz -rd in_gds=$(CLOSE_RESULTS)/6_1_merged.gds -rd out_gds=$(CLOSE_RESULTS)/6_final.gds \
+	  -r $(FLOW_MK_DIR)/gds_pins.py > $(CLOSE_LOGS)/6_gds_pins.log 2>&1 || { cat $(CLOSE_LOGS)/6_gds_pins.log; exit 1; }
+	cat $(CLOSE_LOGS)/6_gds_pins.log
+	STAGE_DB=$(CLOSE_RESULTS)/6_final.odb STAGE_DEF=$(CLOSE_DEF) \
+	  $(call pnr_run,$(FLOW_MK_DIR)/write_def.tcl) > $(STAGES)/close_final.def.log 2>&1 \
+	  || { tail -5 $(STAGES)/close_final.def.log; exit 1; }
+	export CLOCK_TREE_BUILT=1 EXTRACT=1; for corner in slow fast; do for mode in $(MODES); do \
+	  STAGE_DB=$(CLOSE_RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner REPORT=$(STAGES)/close_final.timing.$$mode.$$corner.rpt \
+	  $(call pnr_run,$(FLOW_MK_DIR)/timing.tcl) > $(STAGES)/close_final.timing.$$mode.$$corner.log 2>&1 || exit 1; \
+	  grep -E '^timing:' $(STAGES)/close_final.timing.$$mode.$$corner.rpt; done; done
+
+# The grade's hand-off views come from its own layout and sign-off run
+ifneq ($(GRADE),)
+HANDOFF_NAME = $(GRADE_NAME)
+HANDOFF_DEF = $(GRADE_DEF)
+HANDOFF_GDS = $(GRADE_GDS)
+endif

@@ -1,0 +1,496 @@
+# clk_core balance on routed parasitics
+
+set input_db $::env(CLOSE_INPUT)
+set output_db $::env(CLOSE_OUTPUT)
+set report_dir $::env(CLOSE_REPORTS)
+set spef_dir $::env(CLOSE_SPEF_DIR)
+set tolerance $::env(CLOSE_TOLERANCE)
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $input_db
+source $::env(FLOW_HOME)/platforms/$::env(PLATFORM)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/func_hi.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Read sign-off's extraction of the routed layout, one file a corner
+proc read_signoff_parasitics {spef_dir} {
+  foreach corner {slow fast} file {ss_100C_1v60 ff_n40C_1v95} {
+    set spef [file join $spef_dir $file.spef]
+    if {![file isfile $spef]} {
+      utl::error FLW 70 "no sign-off parasitics $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
+# Give every register and SRAM clock pin below an input pin of the tree
+proc clock_sinks {iterm} {
+  set sinks {}
+  set todo [list $iterm]
+  while {[llength $todo]} {
+    set pin [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set master [[$pin getInst] getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match *__sdlclkp_* [$master getName]])} {
+      lappend sinks $pin
+      continue
+    }
+    foreach output [[$pin getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend todo $load
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Give the earliest and latest late arrival of the rising clock at some pins
+proc arrival_range {iterms} {
+  set earliest 1e9
+  set latest -1e9
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+    if {$arrival eq "" || ![string is double -strict $arrival]} {
+      utl::error FLW 71 "no clock arrival at [$iterm getName /]"
+    }
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list $earliest $latest]
+}
+
+# Find the branches: each input on a trunk net but the next trunk stop,
+# and each SRAM clock pin on its own
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match clk_core_trunk_* [$inst getName]]} {
+    continue
+  }
+  foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$load isInputSignal] && ![string match clk_core_trunk_* [[$load getInst] getName]]} {
+      set sinks [clock_sinks $load]
+      set registers {}
+      foreach sink $sinks {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+          lappend branches [list $sink [list $sink]]
+        } else {
+          lappend registers $sink
+        }
+      }
+      if {[llength $registers]} {
+        lappend branches [list $load $registers]
+      }
+    }
+  }
+}
+if {[llength $branches] < 4} {
+  utl::error FLW 72 "found [llength $branches] clk_core branches on the trunk"
+}
+
+# Measure each branch on sign-off's parasitics
+read_signoff_parasitics $spef_dir
+set measured {}
+set earliest_all 1e9
+set latest_all -1e9
+foreach branch $branches {
+  set range [arrival_range [lindex $branch 1]]
+  lappend measured $range
+  set earliest_all [expr {min($earliest_all, [lindex $range 0])}]
+  set latest_all [expr {max($latest_all, [lindex $range 1])}]
+}
+puts [format "close: before, clk_core late arrival at ss %.3f to %.3f ns, skew %.3f ns over %d branches" \
+  $earliest_all $latest_all [expr {$latest_all - $earliest_all}] [llength $branches]]
+
+# Give the delay cells in front of a branch, nearest the trunk first
+proc delay_cells_at {input} {
+  set cells {}
+  set block [ord::get_db_block]
+  if {[[[$input getInst] getMaster] isBlock]} {
+    set pin $input
+    while {1} {
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^clk_core_(delay|close)_} [[$driver getInst] getName]]} {
+        break
+      }
+      set loads 0
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads != 1} {
+        break
+      }
+      lappend cells [$driver getInst]
+      set pin [[$driver getInst] findITerm A]
+    }
+  } else {
+    set inst [$input getInst]
+    while {[regexp {^clk_core_(delay|close)_} [$inst getName]]} {
+      lappend cells $inst
+      set loads {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+    }
+  }
+  return $cells
+}
+# Give the pin in front of which a branch takes new delay cells: the
+# branch's own input, behind any delay cells of the placement balance
+proc branch_pin {input} {
+  if {[[[$input getInst] getMaster] isBlock]} {
+    return $input
+  }
+  set pin $input
+  foreach cell [delay_cells_at $input] {
+    foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin $iterm
+      }
+    }
+  }
+  return $pin
+}
+
+set latests {}
+foreach branch $branches range $measured {
+  set input [lindex $branch 0]
+  puts [format "close: branch %-48s %4d sinks, %.3f to %.3f ns, %d delay cells" \
+    [expr {[[[$input getInst] getMaster] isBlock] ? [$input getName /] : [[$input getInst] getName]}] \
+    [llength [lindex $branch 1]] {*}$range [llength [delay_cells_at $input]]]
+  lappend latests [lindex $range 1]
+}
+
+if {[info exists ::env(CLOSE_MEASURE_ONLY)] && $::env(CLOSE_MEASURE_ONLY)} {
+  exit
+}
+
+# Aim at the median branch, so that as many branches lose delay as gain it
+# and the insertion delay stays where the tree put it. Branches that end
+# later and have no delay cell to lose stay as they are.
+set latests [lsort -real $latests]
+set target [lindex $latests [expr {[llength $latests] / 2}]]
+if {[info exists ::env(CLOSE_TARGET)] && $::env(CLOSE_TARGET) ne ""} {
+  set target $::env(CLOSE_TARGET)
+}
+puts [format "close: target %.3f ns, tolerance %.3f ns" $target $tolerance]
+
+# Open the routed database for changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+remove_fillers
+global_route -start_incremental
+
+# Changes are sized on placement estimates: each branch aims at its
+# estimated latency plus its distance from the target on sign-off's
+# parasitics
+estimate_parasitics -placement
+set ::delay_masters {}
+foreach name $::env(CLOSE_DELAY_CELLS) {
+  lappend ::delay_masters [$db findMaster $name]
+}
+set ::added 0
+set ::removed 0
+set ::cell_count 0
+set ::touched_nets [dict create]
+
+proc remove_delay_cell {cell} {
+  set input_net [[$cell findITerm A] getNet]
+  set output_net [[$cell findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  dict set ::touched_nets [$input_net getName] 1
+  dict unset ::touched_nets [$output_net getName]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output_net
+  incr ::removed
+}
+
+proc add_delay_cell {input master} {
+  set block [ord::get_db_block]
+  set name clk_core_close_$::cell_count
+  incr ::cell_count
+  set cell [odb::dbInst_create $block $master $name]
+  set cell_net [odb::dbNet_create $block ${name}_net]
+  $cell_net setSigType CLOCK
+  set net [$input getNet]
+  $input disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $cell_net
+  $input connect $cell_net
+  $cell setLocation {*}[[$input getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  dict set ::touched_nets [$net getName] 1
+  dict set ::touched_nets [$cell_net getName] 1
+  incr ::added
+  return $cell
+}
+
+# Give the late arrival at one pin
+proc late_arrival {iterm} {
+  set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+  if {$arrival eq "" || ![string is double -strict $arrival]} {
+    utl::error FLW 73 "no clock arrival at [$iterm getName /]"
+  }
+  return $arrival
+}
+
+# Give the latest sink of a branch, which stands for the branch: every
+# change is made ahead of all its sinks
+proc latest_sink {iterms} {
+  set latest -1e9
+  set found ""
+  foreach iterm $iterms {
+    set arrival [late_arrival $iterm]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set found $iterm
+    }
+  }
+  return $found
+}
+
+# Try a change on the estimate and undo it: give the arrival that it
+# gives at the probe pin. A change is {remove CELL}, {swap CELL MASTER}
+# or {add PIN MASTER}.
+proc try_change {change probe} {
+  lassign $change kind object master
+  switch $kind {
+    remove {
+      set input_net [[$object findITerm A] getNet]
+      set output_net [[$object findITerm X] getNet]
+      set loads {}
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+      set now [late_arrival $probe]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output_net
+      }
+      return $now
+    }
+    swap {
+      set old [$object getMaster]
+      $object swapMaster $master
+      set now [late_arrival $probe]
+      $object swapMaster $old
+      return $now
+    }
+    add {
+      set cell [add_delay_cell $object $master]
+      set now [late_arrival $probe]
+      remove_delay_cell $cell
+      incr ::added -1
+      incr ::removed -1
+      return $now
+    }
+  }
+}
+
+set touched {}
+set ::changed_cells [dict create]
+foreach branch $branches range $measured {
+  lassign $branch input sinks
+  set shift [expr {$target - [lindex $range 1]}]
+  if {abs($shift) <= $tolerance} {
+    continue
+  }
+  set label [expr {[[[$input getInst] getMaster] isBlock] ? [$input getName /] : [[$input getInst] getName]}]
+  set pin [branch_pin $input]
+  set probe [latest_sink $sinks]
+  set start [late_arrival $probe]
+  set aim [expr {$start + $shift}]
+  set estimate $start
+  set steps {}
+
+  # Take the change that lands nearest the aim, one at a time, while one
+  # brings the branch nearer: remove or resize the delay cell nearest
+  # the branch, or add one in front of it
+  while {abs($aim - $estimate) > $tolerance && [llength $steps] < 4} {
+    set chain [delay_cells_at $input]
+    if {![[[$input getInst] getMaster] isBlock]} {
+      set chain [lreverse $chain]
+    }
+    set changes {}
+    if {[llength $chain]} {
+      set nearest [lindex $chain 0]
+      lappend changes [list remove $nearest]
+      foreach master $::delay_masters {
+        if {[$master getName] ne [[$nearest getMaster] getName]} {
+          lappend changes [list swap $nearest $master]
+        }
+      }
+    }
+    # A cell in front of an SRAM clock pin landed 0.13 to 0.15 ns later on
+    # the routed wire than on the estimate, more than the steps it would
+    # mend, so SRAM pins take no new cells
+    if {$aim > $estimate && ![[[$input getInst] getMaster] isBlock]} {
+      foreach master $::delay_masters {
+        lappend changes [list add $pin $master]
+      }
+    }
+    set best ""
+    set best_error [expr {abs($aim - $estimate) - 0.005}]
+    foreach change $changes {
+      set now [try_change $change $probe]
+      if {abs($aim - $now) < $best_error} {
+        set best $change
+        set best_error [expr {abs($aim - $now)}]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best kind object master
+    switch $kind {
+      remove {
+        lappend steps "-[[$object getMaster] getName]"
+        if {[$object getName] eq [[$input getInst] getName]} {
+          foreach iterm [[[$object findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+              set input $iterm
+            }
+          }
+        }
+        remove_delay_cell $object
+      }
+      swap {
+        lappend steps "[[$object getMaster] getName]>[$master getName]"
+        $object swapMaster $master
+        dict set ::changed_cells [$object getName] 1
+        foreach iterm [$object getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            dict set ::touched_nets [[$iterm getNet] getName] 1
+          }
+        }
+      }
+      add {
+        set cell [add_delay_cell $object $master]
+        dict set ::changed_cells [$cell getName] 1
+        lappend steps "+[$master getName]"
+      }
+    }
+    estimate_parasitics -placement
+    set estimate [late_arrival $probe]
+  }
+  if {[llength $steps]} {
+    lappend touched $input
+  }
+  puts [format "close: %-44s %4d sinks, %.3f ns on sign-off's parasitics, shift %+.3f ns, %+.3f ns on the estimate: %s" \
+    $label [llength $sinks] [lindex $range 1] $shift [expr {$estimate - $start}] [join $steps " "]]
+}
+puts "close: $::added delay cells added, $::removed removed, [llength $touched] branches changed"
+
+# Place the new cells beside their branches, leaving every other cell
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![dict exists $::changed_cells [$inst getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Strip the wires of every net whose pins changed or moved
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set ::touched_nets [$net getName] 1
+    }
+  }
+}
+set rewired 0
+foreach name [dict keys $::touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rewired
+}
+puts "close: $rewired nets rewired"
+global_route -end_incremental
+
+# Route the changes, then refill
+if {$rewired} {
+  detailed_route -output_drc $report_dir/close_route_drc.rpt -verbose 1
+}
+filler_placement sky130_fd_sc_hd__fill_*
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+density_fill -rules $::env(FLOW_HOME)/platforms/$::env(PLATFORM)/fill.json
+global_connect
+check_placement
+
+# Measure again on the router's own extraction
+set spef $report_dir/close_extracted.spef
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/$::env(PLATFORM)/rcx_patterns.rules
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set earliest_all 1e9
+set latest_all -1e9
+foreach branch $branches {
+  lassign [arrival_range [lindex $branch 1]] earliest latest
+  set earliest_all [expr {min($earliest_all, $earliest)}]
+  set latest_all [expr {max($latest_all, $latest)}]
+}
+puts [format "close: after, clk_core late arrival at ss %.3f to %.3f ns, skew %.3f ns (router's extraction)" \
+  $earliest_all $latest_all [expr {$latest_all - $earliest_all}]]
+
+write_db $output_db
+write_sdc -no_timestamp [file rootname $output_db].sdc
+puts "close: wrote $output_db"
