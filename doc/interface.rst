@@ -40,6 +40,12 @@ takes at its pin (clk_hi in func_hi, clk_lo in func_lo). The requirements
 give no minimum delay for the pass-through bus, so its minimum input and
 output delays are taken as 0.
 
+The 100 MHz speed grade of the block has the ports of release 1.1, in the
+same order and with the same directions, budgets at the pins and
+behaviour. Only the period of clk_hi changes, to 10.000 ns, so the block
+takes 100 MS/s in func_hi. Everything in this document holds for both,
+and the table above gives clk_hi for the 90 MHz product.
+
 Sample stream
 -------------
 

@@ -31,7 +31,8 @@ clk_sys    west pin    20 ns (40 ns)     readout read side, pass-through
 
 clk_hi, clk_lo and clk_sys are asynchronous to each other. In scan_shift the
 chip's clock controller puts the tester clock on the clk_sys pin, so clk_sys
-then has a period of 40 ns.
+then has a period of 40 ns. The table gives the 90 MHz product. The
+`100 MHz speed grade`_ runs clk_hi, and clk_core in func_hi, at 10.000 ns.
 
 ============ ============== ==============================================
 mode         clk_core from  case analysis
@@ -583,3 +584,114 @@ declares the scan ports and ties scan_out low.
 Clock gates (pca_clock_gate, on sky130_fd_sc_hd__sdlclkp) gate the
 averager's pipeline registers by point valid, and the readout and the FIFO
 storage outside a readout. Their test enable is scan_en.
+
+100 MHz speed grade
+-------------------
+
+The 100 MHz grade of the block serves front ends that sample at
+100 MS/s. It has release 1.1's RTL, outline and pins, so it replaces the
+90 MHz product on a chip with no other change. Only clk_hi runs faster,
+and with it clk_core in func_hi. The grade's limits are locked in
+``signoff/mousebird_pca_100.limits.toml``.
+
+=============================== ========================== ==========================
+item                            release 1.1                100 MHz grade
+=============================== ========================== ==========================
+clk_hi, every mode              11.111 ns, setup           10.000 ns, 0.300 ns
+                                uncertainty 0.333 ns
+clk_core in func_hi             11.111 ns, 0.333 ns        10.000 ns, 0.300 ns
+clk_lo, clk_sys, scan_clk       as specified               unchanged
+func_lo and scan_shift          as specified               unchanged
+sample inputs, func_hi          max 5.0 ns, min 1.5 ns     unchanged
+                                at the pin
+readout, pass-through           as specified               unchanged
+switchover                      no phase at the mux        no phase under 5.000 ns
+                                output under 5.5555 ns
+throughput                      one sample per clock,      one sample per clock,
+                                90 MS/s                    100 MS/s
+static IR drop                  3%, 5 mW per SRAM          3%, 5.56 mW per SRAM
+insertion, skew                 3.5 ns, 0.6 ns per domain  unchanged
+                                and mode
+outline, pin order, layers      frozen                     those of release 1.1
+=============================== ========================== ==========================
+
+The front end's launch delay does not scale with its clock, so the
+sample inputs keep their delays at the pin. The 5.56 mW per SRAM is the
+5 mW of the 90 MHz product scaled by 100/90. The outline, the pin order
+of ``doc/pin_order.txt`` and the layers are release 1.1's, so the grade's
+LEF must have release 1.1's size and pins.
+
+You build the grade with ``make GRADE=100`` and the targets of the 90 MHz
+product. The flow then reads the constraints in ``constraints/grade_100``
+and builds in ``build/flow_100``. The grade's ``common.sdc`` sets clk_hi's
+period and setup uncertainty and reads ``constraints/common.sdc`` for
+everything else. The layout starts from release 1.1's floorplan, macro
+placement, power grid and clock trunk. The mux's duty-cycle inverter pair
+(inv_6 and clkinv_4 ahead of ``u_clock_mux.u_func_gate``) is inserted at
+the floorplan, where release 1.1 added it by an ECO on the routed layout.
+
+Budgets at 10 ns
+~~~~~~~~~~~~~~~~
+
+The budgets are derived as in `Budgets`_. Those not listed here keep their
+90 MHz values.
+
+=============================== ===========================================
+path                            budget at ss, derived
+=============================== ===========================================
+clk_core register to register   10.000 - 0.300 (3%) = 9.700 ns in func_hi,
+                                with scan flops, clock gates and 5% OCV
+sample input setup, func_hi     10.000 - 5.0 - 0.300 = 4.700 ns plus the
+                                clk_core insertion delay, less setup
+sample input hold               1.5 ns plus the input path must exceed the
+                                clk_core insertion delay plus 0.05 ns, as
+                                at 90 MHz, because no period enters it
+scan ports of clk_core          0.3 x 10.000 = 3.000 ns in func_hi, where
+                                the chains are timed but idle (3.333 ns at
+                                90 MHz). Those of scan_shift and chain 15
+                                are unchanged.
+insertion delay                 3.5 ns from each clock pin, plan 3.2 ns
+static IR drop                  3% of the supply (54 mV) on each rail, in
+                                func_hi at tt_025C_1v80 with each SRAM at
+                                its Liberty power plus 5.56 mW, which
+                                bounds the required 5.56 mW from above
+switchover                      no high or low phase at the mux output
+                                under 10.000 / 2 = 5.000 ns
+=============================== ===========================================
+
+A stage of about seven full-adder delays (8.4 ns at ss) leaves 1.3 ns of
+the 9.700 ns for the registers, the wires and the skew, against 2.4 ns at
+90 MHz.
+
+The asynchronous ports and the crossings are bounded by the fastest
+clock's period (``clk_hi_period`` in ``constraints/common.sdc``) or by
+the faster clock's, so several bounds fall with clk_hi. Each is a
+set_max_delay with -ignore_clock_latency and no hold check, in ns:
+
+========================================= ========= ========= ==========
+path                                      func_hi   func_lo   scan_shift
+========================================= ========= ========= ==========
+from rate_sel, core_rst_n, sys_rst_n      10.000    10.000    10.000
+to rate_ack, core_ready                   10.000    10.000    10.000
+clk_core to clk_hi, hi_enable to clk_core 10.000    10.000    10.000
+clk_core to clk_lo, lo_enable to clk_core 10.000    16.667    16.667
+clk_core and clk_sys, both ways           10.000    16.667    40.000
+clk_hi and clk_lo, both ways              10.000    10.000    10.000
+========================================= ========= ========= ==========
+
+Every 10.000 ns bound is 11.111 ns in the 90 MHz product, and the others
+are unchanged.
+
+The clock tree has to give at 10 ns what it gives at 90 MHz. The insertion
+delay enters only the sample inputs' budgets, where a later clk_core adds
+to setup what it takes from hold, and no period enters the hold budget.
+The grade therefore keeps the specification's 3.5 ns and 0.6 ns of skew
+per domain and mode, and release 1.1's plan: 3.0 ns for the trunk and
+the tree of the stage table, and about 0.16 ns at ss for the duty-cycle
+pair, 3.2 ns in all. Note that the sample inputs' setup budget is
+1.078 ns shorter than at 90 MHz, while the hold repair that they need
+still follows the insertion delay at ff.
+
+The rise-fall difference of the mux and its inverter pair is a delay and
+does not scale with the period, so it counts against the switchover's
+5.000 ns as it did against 5.5555 ns.
