@@ -276,22 +276,38 @@ switchover-netlist-fault:
 	@echo "switchover-netlist-fault: the netlist run fails without the interlock, as it must"
 
 # Sign-off from a clean checkout: release 1.0's routed layout and its
-# duty-cycle ECO, the hand-off's layout views (the sign-off run compares
-# their pin order with the committed one), the whole sign-off run of the
-# ECO, the hand-off's timing views on its parasitics, then the project's
+# duty-cycle ECO (release 1.1), then the 100 MHz grade and its closure.
+# For each product, the hand-off's layout views (the sign-off run
+# compares their pin order with the committed one), the whole sign-off
+# run, the hand-off's timing views on its parasitics, then the project's
 # own checks. Each step runs even when an earlier one fails, and any
-# failure fails. Items on the pending list leave the verdict OPEN.
+# failure fails. Items on the pending list leave a product's verdict OPEN.
 ECO_CONFIG = signoff/mousebird_pca_duty.toml
-.PHONY: signoff
+PRODUCT_CONFIG = $(if $(GRADE),$(CONFIG),$(ECO_CONFIG))
+PRODUCT_NAME = $(if $(GRADE),the $(GRADE) MHz grade,release 1.1)
+.PHONY: signoff signoff-product signoff-100
 signoff: final duty
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-product || status=1; \
+	$(MAKE) --no-print-directory GRADE=100 signoff-100 || status=1; \
+	exit $$status
+
+# The grade alone, on release 1.1's layout as built
+signoff-100:
+	@test "$(GRADE)" = 100 || { echo "signoff-100: run it as make GRADE=100 signoff-100"; exit 1; }
+	@$(MAKE) --no-print-directory GRADE= duty handoff-layout || { echo "make signoff: $(PRODUCT_NAME) FAILED"; exit 1; }
+	@$(MAKE) --no-print-directory close || { echo "make signoff: $(PRODUCT_NAME) FAILED"; exit 1; }
+	@$(MAKE) --no-print-directory signoff-product
+
+signoff-product:
+	@status=0; \
 	$(MAKE) --no-print-directory handoff-layout || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	env -u CONSTRAINTS_DIR signoff run $(PRODUCT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	if [ $$status != 0 ]; then echo "make signoff: FAILED"; exit 1; fi; \
+	if [ $$status != 0 ]; then echo "make signoff: $(PRODUCT_NAME) FAILED"; exit 1; fi; \
 	$(MAKE) --no-print-directory open-items > $(OWN_BUILD)/open_items.log 2>&1; open_status=$$?; \
 	cat $(OWN_BUILD)/open_items.log; \
-	if [ $$open_status != 0 ]; then echo "make signoff: FAILED"; exit 1; fi; \
-	if grep -q '^open-items: none open' $(OWN_BUILD)/open_items.log; then echo "make signoff: PASS"; \
-	else echo "make signoff: OPEN, every check passed but the items on signoff/pending"; fi
+	if [ $$open_status != 0 ]; then echo "make signoff: $(PRODUCT_NAME) FAILED"; exit 1; fi; \
+	if grep -q '^open-items: none open' $(OWN_BUILD)/open_items.log; then echo "make signoff: $(PRODUCT_NAME) PASS"; \
+	else echo "make signoff: $(PRODUCT_NAME) OPEN, every check passed but the items on signoff/pending"; fi

@@ -6,13 +6,15 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 # Speed grade: empty for the 90 MHz product (releases 1.0 and 1.1), or 100
 # for the 100 MHz grade, which builds the same RTL with the same scripts
 # in a folder of its own, against the grade's constraints
+# These are set here and not taken from the environment, so that a make
+# of one product started from the make of another builds its own.
 export GRADE ?=
 ifeq ($(GRADE),)
-export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-export CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
+export FLOW_BUILD = $(PROJECT_DIR)/build/flow
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 else
-export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow_$(GRADE)
-export CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints/grade_$(GRADE)
+export FLOW_BUILD = $(PROJECT_DIR)/build/flow_$(GRADE)
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/grade_$(GRADE)
 endif
 ifndef SYNTH
 include $(PROJECT_DIR)/tools/tools.mk
@@ -26,7 +28,7 @@ export NUM_CORES = 8
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/mousebird_pca.v
-export FLOW_SDC ?= $(CONSTRAINTS_DIR)/func_hi.sdc
+export FLOW_SDC = $(CONSTRAINTS_DIR)/func_hi.sdc
 export SDC_FILE = $(FLOW_SDC)
 
 # SRAM views, run-time copies with the changes that the flow needs
@@ -67,8 +69,10 @@ export CLOCK_MUX_FENCE_HEIGHT = 80
 # The grade's layout carries the mux's duty-cycle correction of release
 # 1.1 (eco/duty.mk): an inverter pair ahead of the functional clock gate,
 # inserted at the floorplan and placed in the mux fence
-ifneq ($(GRADE),)
-export DUTY_PAIR ?= sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4 u_clock_mux.u_func_gate/A
+ifeq ($(GRADE),)
+export DUTY_PAIR =
+else
+export DUTY_PAIR = sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4 u_clock_mux.u_func_gate/A
 endif
 
 # Power
