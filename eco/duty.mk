@@ -69,7 +69,7 @@ HANDOFF_GDS = $(DUTY_RESULTS)/6_final.gds
 # mux output held to DUTY_LIMIT_PS at both corners
 DUTY_BUILD = $(OWN_BUILD)/duty
 DUTY_LIMIT_PS = 5.0
-DUTY_STAGE_LEAF = u_averager.w2_sum_i[21]$$_DFF_P_/CLK
+DUTY_STAGE_LEAF ?= u_averager.w2_sum_i[21]$$_DFF_P_/CLK
 
 duty_table = $(PYTHON) scripts/duty_table.py \
   --corner $(SLOW_CORNER) $(1)/$(SLOW_CORNER).stages $(TIMED_BUILD)/$(SLOW_CORNER).sdf max \

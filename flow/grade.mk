@@ -74,3 +74,11 @@ HANDOFF_NAME = $(GRADE_NAME)
 HANDOFF_DEF = $(GRADE_DEF)
 HANDOFF_GDS = $(GRADE_GDS)
 endif
+
+# The grade's latest clk_core leaf at ss in func_hi after the closure
+# stage (make clock-report), behind the channel copy of the readout's
+# storage gate, for the timed switchover and the stage table
+ifneq ($(GRADE),)
+TIMED_LEAF = u_readout.header_q[42]$$_DFF_P_/CLK
+DUTY_STAGE_LEAF = u_readout.header_q[42]$$_DFF_P_/CLK
+endif

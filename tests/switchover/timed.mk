@@ -10,7 +10,7 @@ TIMED_CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # The clk_core flop with the latest clock arrival at ss (2.872 ns in func_hi,
 # make clock-stages), behind the sample clock gate of the averager
-TIMED_LEAF = u_averager.w2_sum_i[21]$$_DFF_P_/CLK
+TIMED_LEAF ?= u_averager.w2_sum_i[21]$$_DFF_P_/CLK
 
 # Each corner runs on its own delays: the slowest of ss and the fastest of ff
 timed_side = $(if $(filter $(FAST_CORNER),$(1)),min,max)
