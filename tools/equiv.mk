@@ -3,7 +3,7 @@
 # Synthesis keeps its inner stages beside the netlist as hints for eqcheck
 SYNTH_STAGES = $(dir $(SYNTH_NETLIST_FILES))stages
 
-EQUIV_DIR = $(PROJECT_DIR)/build/equiv
+EQUIV_DIR = $(PROJECT_DIR)/build/equiv$(if $(GRADE),_$(GRADE))
 EQUIV_SCRIPT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/equiv.sh
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 1200
@@ -14,7 +14,7 @@ EQUIV_CMD = EQUIV_DIR=$(EQUIV_DIR) TOP=$(DESIGN_NAME) \
   RTL_SOURCES="$(RTL_SOURCES)" RTL_INCLUDE=$(PROJECT_DIR)/rtl LIBS="$(SLOW_LIB_FILES)" \
   SYNTH_STAGES=$(SYNTH_STAGES) STAGE_DB=$(RESULTS)/3_place.odb \
   NETLIST_SCRIPT=$(PROJECT_DIR)/flow/write_netlist.tcl PNR_RUN="$(call pnr_run,)" \
-  DESIGN_JSON=$(PROJECT_DIR)/design.json SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
+  DESIGN_JSON=$(PROJECT_DIR)/design$(if $(GRADE),_$(GRADE)).json SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
   THREADS=$(EQUIV_THREADS) WALL_S=$(EQUIV_WALL_S) CONSTANTS="scan_en: 0" REMOVED_PORTS=scan_out \
   $(EQUIV_SCRIPT)
 
@@ -27,7 +27,7 @@ equiv: place
 	$(EQUIV_CMD)
 
 # Swap one gate in a copy of the netlist, which must fail
-equiv-fault: EQUIV_DIR = $(PROJECT_DIR)/build/equiv/fault
+equiv-fault: EQUIV_DIR = $(PROJECT_DIR)/build/equiv$(if $(GRADE),_$(GRADE))/fault
 equiv-fault: place
 	FAULT=1 $(EQUIV_CMD)
 
