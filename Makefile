@@ -23,7 +23,7 @@ include flow/handoff.mk
 
 # Checks that CI runs on every landing, each in a make call of its own
 CI_STEPS = model cases-check function place place-checks place-checks-fault early floorplan-check equiv \
-  equiv-fault
+  equiv-fault grade-place-checks grade-early grade-equiv
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -36,6 +36,12 @@ ci:
 	echo "ci: $$(($$(date +%s) - begin)) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The 100 MHz grade through global placement: its constraints on the
+# placed design in every mode, the early sign-off check and equivalence
+.PHONY: grade-place-checks grade-early grade-equiv
+grade-place-checks grade-early grade-equiv:
+	$(MAKE) --no-print-directory GRADE=100 $(patsubst grade-%,%,$@)
 
 # Programs that CI calls
 ci-programs:
@@ -79,7 +85,7 @@ place-checks-fault: $(STAGES)/3_place.def
 
 # Constraints and taps on the placed design
 early: $(STAGES)/3_place.def
-	signoff run $(CONFIG) --early $(STAGES)/3_place.def --out build/signoff/early -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --early $(STAGES)/3_place.def --out build/signoff/early$(if $(GRADE),_$(GRADE)) -j $(SIGNOFF_CORES)
 
 # Floorplan and scan targets on the placed design
 floorplan-check: $(STAGES)/3_place.def

@@ -157,12 +157,5 @@ eco: $(STAGES)/6_final.def
 	  $(call pnr_run,$(FLOW_MK_DIR)/timing.tcl) > $(STAGES)/eco_final.timing.$$mode.$$corner.log 2>&1 || exit 1; \
 	  grep -E '^timing:' $(STAGES)/eco_final.timing.$$mode.$$corner.rpt; done; done
 
-# Picture of the routed layout for the documents
-picture: $(STAGES)/6_final.def $(PROJECT_DIR)/scripts/layout_picture.tcl
-	PICTURE_DEF=$(STAGES)/6_final.def PICTURE_PNG=$(PROJECT_DIR)/doc/layout.png PICTURE_WIDTH=800 \
-	PICTURE_LEFS="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd.tlef \
-	  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)" \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PROJECT_DIR)/scripts/layout_picture.tcl
-
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAGES)
