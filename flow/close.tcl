@@ -201,10 +201,14 @@ puts [format "close: target %.3f ns, tolerance %.3f ns" $target $tolerance]
 # Open the routed database for changes
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
 global_route -start_incremental
+
+# Repair slew, capacitance and fanout of the signal nets on sign-off's
+# parasitics, where routed wires can run longer than their estimate
+repair_design
 
 # Changes are sized on placement estimates: each branch aims at its
 # estimated latency plus its distance from the target on sign-off's
@@ -214,6 +218,7 @@ set ::delay_masters {}
 foreach name $::env(CLOSE_DELAY_CELLS) {
   lappend ::delay_masters [$db findMaster $name]
 }
+set ::max_slew $::env(CLOSE_MAX_SLEW)
 set ::added 0
 set ::removed 0
 set ::cell_count 0
@@ -283,10 +288,15 @@ proc latest_sink {iterms} {
   return $found
 }
 
+# Give the slower transition at a pin
+proc pin_slew {iterm} {
+  return [get_property [get_pins [$iterm getName /]] slew_max]
+}
+
 # Try a change on the estimate and undo it: give the arrival that it
 # gives at the probe pin. A change is {remove CELL}, {swap CELL MASTER}
 # or {add PIN MASTER}.
-proc try_change {change probe} {
+proc try_change {change probe pin} {
   lassign $change kind object master
   switch $kind {
     remove {
@@ -302,7 +312,7 @@ proc try_change {change probe} {
         $iterm disconnect
         $iterm connect $input_net
       }
-      set now [late_arrival $probe]
+      set now [list [late_arrival $probe] [pin_slew $pin]]
       foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output_net
@@ -312,13 +322,13 @@ proc try_change {change probe} {
     swap {
       set old [$object getMaster]
       $object swapMaster $master
-      set now [late_arrival $probe]
+      set now [list [late_arrival $probe] [pin_slew $pin]]
       $object swapMaster $old
       return $now
     }
     add {
       set cell [add_delay_cell $object $master]
-      set now [late_arrival $probe]
+      set now [list [late_arrival $probe] [pin_slew $pin]]
       remove_delay_cell $cell
       incr ::added -1
       incr ::removed -1
@@ -372,7 +382,10 @@ foreach branch $branches range $measured {
     set best ""
     set best_error [expr {abs($aim - $estimate) - 0.005}]
     foreach change $changes {
-      set now [try_change $change $probe]
+      lassign [try_change $change $probe $pin] now slew
+      if {$slew > $::max_slew} {
+        continue
+      }
       if {abs($aim - $now) < $best_error} {
         set best $change
         set best_error [expr {abs($aim - $now)}]
@@ -424,7 +437,8 @@ puts "close: $::added delay cells added, $::removed removed, [llength $touched] 
 # Place the new cells beside their branches, leaving every other cell
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![dict exists $::changed_cells [$inst getName]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -438,7 +452,7 @@ foreach inst $held {
 # Strip the wires of every net whose pins changed or moved
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
