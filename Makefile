@@ -135,11 +135,12 @@ include tests/switchover/timed.mk
 .PHONY: own-checks own-faults own-netlist clock-report clock-report-fault clock-stages port-budgets passthrough passthrough-fault \
   scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault
 
-own-checks: clock-report passthrough scan-shift fourstate switchover switchover-bench switchover-netlist switchover-timed \
+own-checks: clock-report port-budgets passthrough scan-shift fourstate switchover switchover-bench switchover-netlist switchover-timed \
   duty-stages own-faults
 
 own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault switchover-fault \
-  switchover-netlist-fault switchover-timed-fault switchover-open-fault duty-stages-fault handoff-fault
+  switchover-netlist-fault switchover-timed-fault switchover-open-fault duty-stages-fault duty-open-fault \
+  handoff-fault
 
 # Write a stage's netlist for the checks below: make own-netlist STAGE=4_cts
 own-netlist: NUM_CORES = 4

@@ -66,7 +66,9 @@ HANDOFF_GDS = $(DUTY_RESULTS)/6_final.gds
 # Rise and fall delay of every clock stage from each clock pin to the mux
 # output and to the timed leaf, from the timer and from the SDF of the
 # timed switchover, with the functional legs' rise-fall difference at the
-# mux output held to DUTY_LIMIT_PS at both corners
+# mux output held to DUTY_LIMIT_PS at both corners. A miss ends OPEN
+# while signoff/pending holds the product's DUTY_ROW, which is set in
+# tests/switchover/timed.mk, and a row with no miss behind it fails.
 DUTY_BUILD = $(OWN_BUILD)/duty
 DUTY_LIMIT_PS = 5.0
 DUTY_STAGE_LEAF ?= u_averager.w2_sum_i[21]$$_DFF_P_/CLK
@@ -75,7 +77,7 @@ duty_table = $(PYTHON) scripts/duty_table.py \
   --corner $(SLOW_CORNER) $(1)/$(SLOW_CORNER).stages $(TIMED_BUILD)/$(SLOW_CORNER).sdf max \
   --corner $(FAST_CORNER) $(1)/$(FAST_CORNER).stages $(TIMED_BUILD)/$(FAST_CORNER).sdf min
 
-.PHONY: duty-stages duty-stages-fault
+.PHONY: duty-stages duty-stages-fault duty-open-fault
 duty-stages: NUM_CORES = 4
 duty-stages: switchover-sdf
 	@mkdir -p $(DUTY_BUILD)
@@ -88,15 +90,96 @@ duty-stages: switchover-sdf
 	    || { tail -20 $(DUTY_BUILD)/$$corner.log; exit 1; }; \
 	  grep '^duty_stages:' $(DUTY_BUILD)/$$corner.log; \
 	done
-	$(call duty_table,$(DUTY_BUILD)) --limit-ps $(DUTY_LIMIT_PS) --report $(DUTY_BUILD)/table.txt
+	$(call duty_table,$(DUTY_BUILD)) --limit-ps $(DUTY_LIMIT_PS) --pending $(PENDING_FILE) --row $(DUTY_ROW) \
+	  --report $(DUTY_BUILD)/table.txt
 
-# A limit below the residual, and a stage file without the mux output's
-# line: both must fail
+# Each must fail: a limit below the residual and a stage file without the
+# mux output's line, both judged against a list without the product's row,
+# a limit above every residual while the row stands, and, where the list
+# holds the row, the product's own misses with the row taken out
+DUTY_FAULT = $(DUTY_BUILD)/fault
 duty-stages-fault: duty-stages
-	rm -rf $(DUTY_BUILD)/fault
-	mkdir -p $(DUTY_BUILD)/fault
-	! $(call duty_table,$(DUTY_BUILD)) --limit-ps 0.5 --report $(DUTY_BUILD)/fault/table.txt
-	cp $(DUTY_BUILD)/$(FAST_CORNER).stages $(DUTY_BUILD)/fault/$(FAST_CORNER).stages
-	grep -v ' u_clock_mux.u_core_merge/Y ' $(DUTY_BUILD)/$(SLOW_CORNER).stages > $(DUTY_BUILD)/fault/$(SLOW_CORNER).stages
-	! $(call duty_table,$(DUTY_BUILD)/fault) --limit-ps $(DUTY_LIMIT_PS) --report $(DUTY_BUILD)/fault/table.txt
-	@echo "duty-stages-fault: the table fails on a tight limit and on a chain without the mux output, as it must"
+	@rm -rf $(DUTY_FAULT) && mkdir -p $(DUTY_FAULT)
+	@awk '$$1 != "$(DUTY_ROW)"' $(PENDING_FILE) > $(DUTY_FAULT)/without_row
+	@{ awk '$$1 != "$(DUTY_ROW)"' $(PENDING_FILE); \
+	  awk '$$1 == "$(DUTY_ROW)" { found = 1; print } END { if (!found) print "$(DUTY_ROW)  a row with no miss behind it" }' \
+	    $(PENDING_FILE); } > $(DUTY_FAULT)/with_row
+
+	@echo "duty-stages-fault: a limit of 0.5 ps"
+	@if $(call duty_table,$(DUTY_BUILD)) --limit-ps 0.5 --pending $(DUTY_FAULT)/without_row --row $(DUTY_ROW) \
+	  --report $(DUTY_FAULT)/tight.txt > $(DUTY_FAULT)/tight.log; then \
+	  cat $(DUTY_FAULT)/tight.log; echo "duty-stages-fault: the table passed at 0.5 ps"; exit 1; fi
+	@grep -E '^FAIL duty' $(DUTY_FAULT)/tight.log || true
+	@grep -q '^FAIL duty: .* limit 0.5 ps$$' $(DUTY_FAULT)/tight.log \
+	  || { echo "duty-stages-fault: the table failed, but not on the limit"; exit 1; }
+
+	@echo "duty-stages-fault: a $(SLOW_CORNER) stage file without u_clock_mux.u_core_merge/Y"
+	@cp $(DUTY_BUILD)/$(FAST_CORNER).stages $(DUTY_FAULT)/$(FAST_CORNER).stages
+	@grep -v ' u_clock_mux.u_core_merge/Y ' $(DUTY_BUILD)/$(SLOW_CORNER).stages > $(DUTY_FAULT)/$(SLOW_CORNER).stages
+	@if $(call duty_table,$(DUTY_FAULT)) --limit-ps $(DUTY_LIMIT_PS) --pending $(DUTY_FAULT)/without_row --row $(DUTY_ROW) \
+	  --report $(DUTY_FAULT)/chain.txt > $(DUTY_FAULT)/chain.log; then \
+	  cat $(DUTY_FAULT)/chain.log; echo "duty-stages-fault: the table passed without the mux output"; exit 1; fi
+	@cat $(DUTY_FAULT)/chain.log
+	@grep -q '^FAIL duty: .*does not pass u_clock_mux.u_core_merge/Y' $(DUTY_FAULT)/chain.log \
+	  || { echo "duty-stages-fault: the table failed, but not on the missing mux output"; exit 1; }
+
+	@echo "duty-stages-fault: a limit of 20 ps while the $(DUTY_ROW) row stands"
+	@if $(call duty_table,$(DUTY_BUILD)) --limit-ps 20.0 --pending $(DUTY_FAULT)/with_row --row $(DUTY_ROW) \
+	  --report $(DUTY_FAULT)/stale.txt > $(DUTY_FAULT)/stale.log; then \
+	  cat $(DUTY_FAULT)/stale.log; echo "duty-stages-fault: the stale row passed"; exit 1; fi
+	@grep -E '^FAIL duty' $(DUTY_FAULT)/stale.log || true
+	@grep -q '^FAIL duty: .*the $(DUTY_ROW) row must be removed' $(DUTY_FAULT)/stale.log \
+	  || { echo "duty-stages-fault: the table failed, but not on the stale row"; exit 1; }
+
+	@if cmp -s $(PENDING_FILE) $(DUTY_FAULT)/without_row; then \
+	  echo "duty-stages-fault: $(PENDING_FILE) has no $(DUTY_ROW) row, so no OPEN case for $(PRODUCT_NAME)"; \
+	else \
+	  echo "duty-stages-fault: $(PRODUCT_NAME)'s misses with the $(DUTY_ROW) row taken out"; \
+	  if $(call duty_table,$(DUTY_BUILD)) --limit-ps $(DUTY_LIMIT_PS) --pending $(DUTY_FAULT)/without_row \
+	    --row $(DUTY_ROW) --report $(DUTY_FAULT)/open.txt > $(DUTY_FAULT)/open.log; then \
+	    cat $(DUTY_FAULT)/open.log; echo "duty-stages-fault: OPEN passed without the row"; exit 1; fi; \
+	  grep -E '^FAIL duty' $(DUTY_FAULT)/open.log || true; \
+	  grep -q '^FAIL duty: $(DUTY_ROW) is not on the pending list' $(DUTY_FAULT)/open.log \
+	    || { echo "duty-stages-fault: the table failed, but not on the missing row"; exit 1; }; \
+	fi
+	@echo "duty-stages-fault: each fails, as it must"
+
+# open-items on the product's duty row must fail with a table whose
+# functional legs meet the limit, with one whose mux output line of clk_lo
+# at the fast corner is cut short, and with no table. Each case judges a
+# list that holds the row alone, taken from the pending list or made up.
+DUTY_OPEN_FAULT = $(DUTY_BUILD)/open_fault
+duty_open_items = $(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(DUTY_OPEN_FAULT)/pending \
+  --timed-dir $(TIMED_BUILD) --corners $(SLOW_CORNER) $(FAST_CORNER) --duty-dir $(1)
+duty-open-fault:
+	@rm -rf $(DUTY_OPEN_FAULT) && mkdir -p $(DUTY_OPEN_FAULT)
+	@test -f $(DUTY_BUILD)/table.txt \
+	  || { echo "duty-open-fault: no $(DUTY_BUILD)/table.txt from the last make duty-stages"; exit 1; }
+	@awk '$$1 == "$(DUTY_ROW)" { found = 1; print } END { if (!found) print "$(DUTY_ROW)  a row made up for the fault" }' \
+	  $(PENDING_FILE) > $(DUTY_OPEN_FAULT)/pending
+
+	@echo "duty-open-fault: a table whose functional legs meet $(DUTY_LIMIT_PS) ps"
+	@mkdir -p $(DUTY_OPEN_FAULT)/met
+	@sed -E '/duty: clk_(hi|lo) [^ ]+ mux output:/ s/distortion [-+][0-9.]+ ps/distortion +0.0 ps/' \
+	  $(DUTY_BUILD)/table.txt > $(DUTY_OPEN_FAULT)/met/table.txt
+	@$(call duty_open_items,$(DUTY_OPEN_FAULT)/met) > $(DUTY_OPEN_FAULT)/met.log; status=$$?; \
+	cat $(DUTY_OPEN_FAULT)/met.log; [ $$status != 0 ] || { echo "duty-open-fault: open-items passed"; exit 1; }
+	@grep -q '^$(DUTY_ROW): FAILED, the functional legs meet' $(DUTY_OPEN_FAULT)/met.log \
+	  || { echo "duty-open-fault: open-items did not fail on the table without misses"; exit 1; }
+
+	@echo "duty-open-fault: a table whose clk_lo line at $(FAST_CORNER) is cut short"
+	@mkdir -p $(DUTY_OPEN_FAULT)/unparsed
+	@sed -E '/duty: clk_lo $(FAST_CORNER) mux output:/ s/, high .*//' \
+	  $(DUTY_BUILD)/table.txt > $(DUTY_OPEN_FAULT)/unparsed/table.txt
+	@$(call duty_open_items,$(DUTY_OPEN_FAULT)/unparsed) > $(DUTY_OPEN_FAULT)/unparsed.log; status=$$?; \
+	cat $(DUTY_OPEN_FAULT)/unparsed.log; [ $$status != 0 ] || { echo "duty-open-fault: open-items passed"; exit 1; }
+	@grep -q '^$(DUTY_ROW): FAILED, .*unparsed line' $(DUTY_OPEN_FAULT)/unparsed.log \
+	  || { echo "duty-open-fault: open-items did not fail on the unparsed line"; exit 1; }
+
+	@echo "duty-open-fault: a folder with no table"
+	@mkdir -p $(DUTY_OPEN_FAULT)/empty
+	@$(call duty_open_items,$(DUTY_OPEN_FAULT)/empty) > $(DUTY_OPEN_FAULT)/empty.log; status=$$?; \
+	cat $(DUTY_OPEN_FAULT)/empty.log; [ $$status != 0 ] || { echo "duty-open-fault: open-items passed"; exit 1; }
+	@grep -q '^$(DUTY_ROW): FAILED, no duty-cycle stage table' $(DUTY_OPEN_FAULT)/empty.log \
+	  || { echo "duty-open-fault: open-items did not fail on the missing table"; exit 1; }
+	@echo "duty-open-fault: each fails, as it must"

@@ -18,6 +18,20 @@ def fail(message):
     sys.exit(1)
 
 
+def row_listed(path, row):
+    """Whether the list of open items holds the row, with a reason."""
+    path = Path(path)
+    if not path.is_file():
+        fail(f"no list of open items at {path}")
+    for line in path.read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0] == row:
+            if len(words) < 2 or not words[1].strip():
+                fail(f"{path}: the row {row} has no reason")
+            return True
+    return False
+
+
 def read_stages(path):
     legs = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -113,7 +127,12 @@ def main():
     parser.add_argument("--limit-ps", type=float, required=True,
                         help="largest rise-fall difference at the mux output on the functional legs")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--pending", help="list of open items, on which --row lets a miss end OPEN")
+    parser.add_argument("--row", help="this product's duty-cycle row, such as duty_cycle_100 for a grade")
     args = parser.parse_args()
+    if bool(args.pending) != bool(args.row):
+        parser.error("--pending and --row go together")
+    listed = bool(args.row) and row_listed(args.pending, args.row)
 
     lines = []
     failures = []
@@ -151,9 +170,23 @@ def main():
             lines.append("")
     Path(args.report).write_text("\n".join(lines) + "\n")
     print(f"duty: table in {args.report}")
+    # misses stay reported, and end OPEN only while the product's row stands
+    if failures and listed:
+        for failure in failures:
+            print(f"duty: miss, {failure}")
+        count = f"{len(failures)} {'miss' if len(failures) == 1 else 'misses'}"
+        print(f"OPEN duty: {count} of the {args.limit_ps} ps limit at the mux output, "
+              f"and {args.row} is on the pending list ({args.pending})")
+        return
     if failures:
         for failure in failures:
             print(f"FAIL duty: {failure}")
+        if args.row:
+            print(f"FAIL duty: {args.row} is not on the pending list ({args.pending})")
+        sys.exit(1)
+    if listed:
+        print(f"FAIL duty: the functional legs agree within {args.limit_ps} ps at every corner, "
+              f"so the {args.row} row must be removed from {args.pending}")
         sys.exit(1)
     print(f"PASS duty: the functional legs' rise and fall delays to the mux output agree within {args.limit_ps} ps at every corner")
 

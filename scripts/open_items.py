@@ -11,6 +11,11 @@ SWITCHOVER_ROW = re.compile(r"switchover_phase(_\d+)?")
 PHASE_MISS = re.compile(
     r"mux output (?:high ([0-9.]+) ps)?(?: and )?(?:low ([0-9.]+) ps)? "
     r"under half a clk_hi period \(([0-9.]+) ps\)")
+DUTY_ROW = re.compile(r"duty_cycle(_\d+)?")
+DUTY_FIGURE = re.compile(
+    r"duty: (\S+) (\S+) (mux output|leaf): rise (-?[0-9.]+) fall (-?[0-9.]+) ps, "
+    r"distortion ([-+][0-9.]+) ps \(timer [-+][0-9.]+ ps\), high (-?[0-9.]+) low (-?[0-9.]+) ps")
+FUNCTIONAL_LEGS = ("clk_hi", "clk_lo")
 
 
 class Unsettled(Exception):
@@ -76,6 +81,50 @@ def switchover_phase(arguments):
     return f"half a clk_hi period ({half:.1f} ps) missed at the mux output: " + "; ".join(figures)
 
 
+# The functional legs' rise-fall difference at the mux output against the
+# limit, from the summary lines of the duty-cycle stage table
+def duty_cycle(arguments):
+    if arguments.duty_dir is None:
+        raise Unsettled("no folder of the duty-cycle stage table given (--duty-dir)")
+    table = arguments.duty_dir / "table.txt"
+    if not table.is_file():
+        raise Unsettled(f"no duty-cycle stage table at {table}")
+    distortions = {}
+    half_periods = {}
+    for line in table.read_text().splitlines():
+        if not line.strip().startswith("duty:"):
+            continue
+        match = DUTY_FIGURE.fullmatch(line.strip())
+        if not match:
+            raise Unsettled(f"{table}: unparsed line: {line.strip()}")
+        leg, corner, point = match[1], match[2], match[3]
+        if point != "mux output" or leg not in FUNCTIONAL_LEGS:
+            continue
+        if (leg, corner) in distortions:
+            raise Unsettled(f"{table} gives the mux output of {leg} at {corner} twice")
+        distortions[(leg, corner)] = float(match[6])
+        half_periods[(leg, corner)] = (float(match[7]) + float(match[8])) / 2.0
+    for leg in FUNCTIONAL_LEGS:
+        for corner in arguments.corners:
+            if (leg, corner) not in distortions:
+                raise Unsettled(f"{table} gives no mux output figure of {leg} at {corner}")
+    for corner in arguments.corners:
+        half = half_periods[("clk_hi", corner)]
+        if abs(half - arguments.period_ns * 500.0) > 0.1:
+            raise Unsettled(f"{table} has clk_hi at {corner} on a half period of {half:.1f} ps, "
+                            f"not half of {arguments.period_ns} ns")
+
+    limit = arguments.duty_limit_ps
+    figures = [(leg, corner, distortions[(leg, corner)]) for leg in FUNCTIONAL_LEGS for corner in arguments.corners]
+    misses = [f"{leg} at {corner} {value:+.1f} ps" for leg, corner, value in figures if abs(value) > limit]
+    within = [f"{leg} {value:+.1f} ps at {corner}" for leg, corner, value in figures if abs(value) <= limit]
+    if not misses:
+        raise Unsettled(f"the functional legs meet {limit} ps at the mux output ({', '.join(within)}): "
+                        f"remove the {arguments.duty_row} row")
+    return (f"{', '.join(misses)} at the mux output, limit {limit} ps"
+            + (f" (within it: {', '.join(within)})" if within else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
@@ -84,14 +133,26 @@ def main():
     parser.add_argument("--row", default="switchover_phase",
                         help="this product's timed switchover row, such as switchover_phase_100 for a grade")
     parser.add_argument("--period-ns", type=float, default=11.111, help="this product's clk_hi period")
+    parser.add_argument("--duty-row", default="duty_cycle",
+                        help="this product's duty-cycle row, such as duty_cycle_100 for a grade")
+    parser.add_argument("--duty-dir", type=pathlib.Path, help="folder of this product's duty-cycle stage table")
+    parser.add_argument("--duty-limit-ps", type=float, default=5.0,
+                        help="largest rise-fall difference at the mux output on the functional legs")
     arguments = parser.parse_args()
     if not SWITCHOVER_ROW.fullmatch(arguments.row):
         print(f"open-items: FAILED, {arguments.row} is not a timed switchover row")
         return 1
-    items = {arguments.row: switchover_phase}
+    if not DUTY_ROW.fullmatch(arguments.duty_row):
+        print(f"open-items: FAILED, {arguments.duty_row} is not a duty-cycle row")
+        return 1
+    if SWITCHOVER_ROW.fullmatch(arguments.row)[1] != DUTY_ROW.fullmatch(arguments.duty_row)[1]:
+        print(f"open-items: FAILED, {arguments.row} and {arguments.duty_row} are rows of different products")
+        return 1
+    items = {arguments.row: switchover_phase, arguments.duty_row: duty_cycle}
 
     # read the project's rows, leaving NAME:CHECK rows to the sign-off command
-    # and the timed switchover rows of other products to their own open items
+    # and the switchover and duty-cycle rows of other products to their own
+    # open items
     try:
         rows = read_rows(arguments.pending)
     except Unsettled as problem:
@@ -99,7 +160,8 @@ def main():
         return 1
     project_rows = [key for key in rows if ":" not in key]
     signoff_rows = len(rows) - len(project_rows)
-    other_rows = [key for key in project_rows if key != arguments.row and SWITCHOVER_ROW.fullmatch(key)]
+    other_rows = [key for key in project_rows
+                  if key not in items and (SWITCHOVER_ROW.fullmatch(key) or DUTY_ROW.fullmatch(key))]
     project_rows = [key for key in project_rows if key not in other_rows]
     print(f"open-items: {arguments.pending}, {len(project_rows)} project {'row' if len(project_rows) == 1 else 'rows'}, "
           f"{signoff_rows} sign-off {'row' if signoff_rows == 1 else 'rows'} left to the sign-off command")

@@ -67,12 +67,15 @@ timed_run = rm -f $(1)/$(2)/verdict; mkdir -p $(1)/$(2) && \
 
 # The project's list of open items, whose row of this product lets a
 # corner end OPEN: switchover_phase for the 90 MHz product and
-# switchover_phase_100 for the 100 MHz grade. Both products keep their
-# rows in signoff/pending, because the sign-off command refuses a project
-# that also has a tb/pending.
+# switchover_phase_100 for the 100 MHz grade. The duty-cycle stage table
+# reads DUTY_ROW in the same way. Both products keep their rows in
+# signoff/pending, because the sign-off command refuses a project that
+# also has a tb/pending.
 PENDING_FILE ?= signoff/pending
 SWITCHOVER_ROW = switchover_phase$(if $(GRADE),_$(GRADE))
+DUTY_ROW = duty_cycle$(if $(GRADE),_$(GRADE))
 OPEN_ITEMS_TIMED_DIR ?= $(TIMED_BUILD)
+OPEN_ITEMS_DUTY_DIR ?= $(DUTY_BUILD)
 
 # Judge both corners' verdicts against the list: $(call timed_verdict,FOLDER,PENDING)
 timed_verdict = opens=0; fails=0; \
@@ -113,7 +116,8 @@ switchover-timed-fault: switchover-sdf
 	@echo "switchover-timed-fault: the timed run fails on short phases without the interlock, as it must"
 
 # Show every project row of the list open, on its evidence
-OPEN_ITEMS_ROW = --row $(SWITCHOVER_ROW) --period-ns $(CLK_HI_PERIOD)
+OPEN_ITEMS_ROW = --row $(SWITCHOVER_ROW) --period-ns $(CLK_HI_PERIOD) \
+  --duty-row $(DUTY_ROW) --duty-dir $(OPEN_ITEMS_DUTY_DIR) --duty-limit-ps $(DUTY_LIMIT_PS)
 open-items:
 	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(PENDING_FILE) --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
 	  --corners $(SLOW_CORNER) $(FAST_CORNER)
