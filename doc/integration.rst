@@ -76,6 +76,11 @@ register clock pin that lies nearest that mean at both corners as its
 ``-reference_pin``. The file's header gives that pin and the mean arrival
 at each corner.
 
+One SDC per mode serves both corners, so a reference pin can lie a little
+off the mean arrival of either corner. The header lists that offset for
+every clock and corner (``# offset CLOCK CORNER ns``), and the hand-off
+slack of a port path can differ from the project's by up to that amount.
+
 To time the block flat, read the cell Liberty of the corner, the SRAM's
 Liberty, ``mousebird_pca.v``, the SPEF of that corner and the SDC of the
 mode. To time the chip with the block as a cell, read the Liberty view of
@@ -89,8 +94,11 @@ driving cell into every arc from an input.
 
 * The timer (OpenSTA) reads each hand-off SDC on the hand-off netlist and
   SPEF with no warning and finds parasitics on every net that has a load.
-  It gives the same worst setup and hold slack as the project's
-  constraints in that mode and corner.
+  Its worst setup and hold slack differs from that of the project's
+  constraints in the same mode and corner by no more than the SDC's
+  largest stated offset at that corner plus 0.5 ps. An SDC that lacks the
+  offset of a clock with a reference pin, or states one that cannot be
+  read, fails the check.
 * That worst setup and hold slack lies within 10 ps of the sign-off run's
   figure for the mode and corner. A figure missing from the sign-off
   report fails the check.
@@ -103,8 +111,11 @@ driving cell into every arc from an input.
 when each of them fails. The copies are a pin moved by one track in the
 committed table, a timing view with a renamed pin, the func_hi constraints
 without the clk_core setup uncertainty, the sign-off report with its
-func_hi setup figure at ss moved by 20 ps, and the ss SPEF without the
-parasitics of its first net (clk_hi).
+func_hi setup figure at ss moved by 20 ps, the ss SPEF without the
+parasitics of its first net (clk_hi), and the func_hi constraints without
+their offset lines. For a grade, a copy of the func_hi constraints that
+states every offset as zero is added. Release 1.1's hand-off slack equals
+the project's, so an understated offset cannot show there.
 
 =========== ============== ==================== ==================== ==========
 mode        corner         worst setup (ns)     worst hold (ns)      checked

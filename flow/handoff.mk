@@ -196,4 +196,28 @@ handoff-fault: $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt $(if $(GRA
 	! $(HANDOFF_FAULT_CHECK) --handoff $(HANDOFF_FAULT)/spef --signoff-report $(HANDOFF_REPORT) \
 	  > $(HANDOFF_FAULT)/spef.log 2>&1
 	grep 'FAIL func_hi ss_100C_1v60: 1 loaded nets without parasitics' $(HANDOFF_FAULT)/spef.log
+	@echo "handoff-fault: func_hi constraints without their offset lines"
+	mkdir -p $(HANDOFF_FAULT)/offsets
+	for file in mousebird_pca.v $(notdir $(HANDOFF_SPEFS)); do \
+	  ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_FAULT)/offsets/$$file; done
+	grep -v '^#   offset ' $(HANDOFF)/mousebird_pca.func_hi.sdc > $(HANDOFF_FAULT)/offsets/mousebird_pca.func_hi.sdc
+	! $(HANDOFF_FAULT_CHECK) --handoff $(HANDOFF_FAULT)/offsets --signoff-report $(HANDOFF_REPORT) \
+	  > $(HANDOFF_FAULT)/offsets.log 2>&1
+	grep 'FAIL mousebird_pca.func_hi.sdc states no offset of .* at ss_100C_1v60' $(HANDOFF_FAULT)/offsets.log
+# Release 1.1's shared reference pins give exactly the project's slack, so
+# an understated offset can only show on a grade.
+ifneq ($(GRADE),)
+	@echo "handoff-fault: func_hi constraints stating every offset as zero"
+	mkdir -p $(HANDOFF_FAULT)/understated
+	for file in mousebird_pca.v $(notdir $(HANDOFF_SPEFS)); do \
+	  ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_FAULT)/understated/$$file; done
+	sed -E 's/^(#   offset [^ ]+ [^ ]+ )[-+][0-9.]+ ns$$/\1+0.0000 ns/' $(HANDOFF)/mousebird_pca.func_hi.sdc \
+	  > $(HANDOFF_FAULT)/understated/mousebird_pca.func_hi.sdc
+	! $(HANDOFF_FAULT_CHECK) --handoff $(HANDOFF_FAULT)/understated --signoff-report $(HANDOFF_REPORT) \
+	  > $(HANDOFF_FAULT)/understated.log 2>&1
+	grep 'FAIL func_hi ss_100C_1v60: .* slack differs from the project.s by .*, more than the 0.5 ps allowed' \
+	  $(HANDOFF_FAULT)/understated.log
+else
+	@echo "handoff-fault: no copy with understated offsets, because release 1.1's hand-off slack equals the project's"
+endif
 	@echo "handoff-fault: each changed copy fails, as it must"

@@ -287,6 +287,26 @@ dict for {pin clock} $handoff_sdc::reference_pins {
   lappend notes "#   $pin ($clock, mean register arrival [join $figures {, }])"
 }
 
+# Measure each pin off its clock's mean, as at_mean_arrival does
+# The offset lines are keyed by clock, so a clock may name one pin only.
+set clocks [dict values $handoff_sdc::reference_pins]
+if {[llength [lsort -unique $clocks]] != [llength $clocks]} {
+  error "a clock has more than one reference pin: $handoff_sdc::reference_pins"
+}
+set offsets {}
+dict for {pin clock} $handoff_sdc::reference_pins {
+  lassign [::clock_arrival::measure $clock] name sinks means
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    if {![dict exists $arrivals $name $corner] || ![dict exists $means $corner]} {
+      error "no arrival of $name at $pin or no mean at $corner"
+    }
+    set offset [sta::time_sta_ui [expr {[dict get $arrivals $name $corner] - [dict get $means $corner]}]]
+    lappend offsets [format "#   offset %s %s %+.4f ns" $name $corner $offset]
+    puts [format "handoff: %s lies %+.4f ns off the mean of %s at %s" $pin $offset $name $corner]
+  }
+}
+
 # Write the file
 set handle [open $sdc_file w]
 puts $handle "# Mousebird-PCA constraints, $mode mode"
@@ -305,6 +325,14 @@ puts $handle "# below names the register clock pin whose arrival lies nearest th
 puts $handle "# mean at both corners as its -reference_pin:"
 foreach note $notes {
   puts $handle $note
+}
+if {[llength $offsets]} {
+  puts $handle "# At each corner the pin's arrival lies this far from that corner's"
+  puts $handle "# mean (offset CLOCK CORNER ns), which the slack of a budgeted port"
+  puts $handle "# can differ from the project's constraints by:"
+  foreach line $offsets {
+    puts $handle $line
+  }
 }
 puts $handle ""
 foreach line $handoff_sdc::lines {

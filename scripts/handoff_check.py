@@ -70,6 +70,34 @@ def spef_design(path):
     return None
 
 
+def stated_offsets(path):
+    """The largest offset of a reference pin from its clock's mean at each corner, in ns, and the problems."""
+    text = Path(path).read_text()
+    clocks = set(re.findall(r"^set_(?:input|output)_delay .*-clock (\S+) -reference_pin ", text, re.M))
+    found = {}
+    problems = []
+    for line in text.splitlines():
+        if not re.match(r"#\s+offset\b", line):
+            continue
+        match = re.fullmatch(r"#   offset (\S+) (\S+) ([+-]\d+\.\d+) ns", line)
+        if not match:
+            problems.append(f"{path.name} has an offset line that cannot be read: {line}")
+        elif match[1] not in clocks or match[2] not in CORNERS:
+            problems.append(f"{path.name} states an offset for no reference pin's clock and corner: {line}")
+        elif (match[1], match[2]) in found:
+            problems.append(f"{path.name} states the offset of {match[1]} at {match[2]} twice")
+        else:
+            found[match[1], match[2]] = float(match[3])
+    largest = {}
+    for corner in CORNERS:
+        missing = sorted(clock for clock in clocks if (clock, corner) not in found)
+        if missing:
+            problems.append(f"{path.name} states no offset of {', '.join(missing)} at {corner}")
+        else:
+            largest[corner] = max((abs(found[clock, corner]) for clock in clocks), default=0.0)
+    return largest, problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
@@ -79,6 +107,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run that timed the SPEF")
     parser.add_argument("--tolerance", type=float, default=0.010, help="ns between the hand-off and sign-off slack")
+    parser.add_argument("--margin", type=float, default=0.0005,
+                        help="ns between the hand-off and project slack, on top of the SDC's largest stated offset")
     parser.add_argument("--script", default="scripts/handoff_timing.tcl")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--jobs", type=int, default=4)
@@ -100,6 +130,20 @@ def main():
         if design != "mousebird_pca":
             failures.append(f"{spef} names design {design}, not mousebird_pca")
 
+    # Read the offsets that each hand-off SDC states
+    offsets = {}
+    for mode in args.modes:
+        sdc = Path(args.handoff) / f"mousebird_pca.{mode}.sdc"
+        try:
+            largest, problems = stated_offsets(sdc)
+        except OSError as error:
+            largest, problems = {}, [f"cannot read {sdc}: {error}"]
+        failures += problems
+        for corner in CORNERS:
+            if corner in largest:
+                offsets[mode, corner] = largest[corner]
+                print(f"handoff-check: {sdc.name} states at most {largest[corner] * 1000:.1f} ps at {corner}", flush=True)
+
     # Run each session
     jobs = [(mode, corner, source) for mode in args.modes for corner in CORNERS for source in ("handoff", "project")]
     print(f"handoff-check: {len(jobs)} timer sessions, {args.jobs} at a time", flush=True)
@@ -112,7 +156,7 @@ def main():
 
     # Compare the two sources
     lines = [f"{'mode':<11} {'corner':<13} {'setup, hand-off':>16} {'setup, project':>15} "
-             f"{'hold, hand-off':>15} {'hold, project':>14}  result"]
+             f"{'hold, hand-off':>15} {'hold, project':>14} {'allowed (ps)':>13}  result"]
     for mode in args.modes:
         for corner in CORNERS:
             row = {}
@@ -131,14 +175,20 @@ def main():
                     problems.append(f"{unannotated[0]} loaded nets without parasitics, first driven by "
                                     f"{', '.join(unannotated[1][:3])}")
                 row[source] = {side: float(value) for side, value in slacks.items()}
-            if not problems:
+            allowed = offsets[mode, corner] + args.margin if (mode, corner) in offsets else None
+            if allowed is None:
+                problems.append("no allowance, because the SDC's offsets are missing")
+            elif not problems:
                 for side in SIDES:
-                    if abs(row["handoff"][side] - row["project"][side]) > 0.0005:
-                        problems.append(f"{side} slack differs")
+                    difference = row["handoff"][side] - row["project"][side]
+                    if abs(difference) > allowed:
+                        problems.append(f"{side} slack differs from the project's by {difference * 1000:+.1f} ps, "
+                                        f"more than the {allowed * 1000:.1f} ps allowed")
             cells = [f"{row[source][side]:.4f}" if side in row.get(source, {}) else "-"
                      for side in SIDES for source in ("handoff", "project")]
-            lines.append(f"{mode:<11} {corner:<13} {cells[0]:>16} {cells[1]:>15} {cells[2]:>15} {cells[3]:>14}  "
-                         + ("PASS" if not problems else "FAIL"))
+            allowed_text = "-" if allowed is None else f"{allowed * 1000:.1f}"
+            lines.append(f"{mode:<11} {corner:<13} {cells[0]:>16} {cells[1]:>15} {cells[2]:>15} {cells[3]:>14} "
+                         f"{allowed_text:>13}  " + ("PASS" if not problems else "FAIL"))
             failures += [f"{mode} {corner}: {problem}" for problem in problems]
 
     # Compare the hand-off slack with sign-off's figures
@@ -185,8 +235,8 @@ def main():
         print(f"handoff-check: FAIL {failure}")
     if failures:
         sys.exit(1)
-    print("handoff-check: PASS, the hand-off views read without a warning and give the project's slack and "
-          "sign-off's figures")
+    print("handoff-check: PASS, the hand-off views read without a warning and give the project's slack, within "
+          "the SDC's stated offsets, and sign-off's figures")
 
 
 if __name__ == "__main__":
