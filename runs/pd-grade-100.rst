@@ -227,3 +227,133 @@ Not checked in this run: hold at ss, where release 1.1's port budgets
 gave the sample inputs +0.543 ns, func_lo and scan_shift, whose periods
 the grade keeps, and the asynchronous inputs and outputs, whose maximum
 delays follow the clk_hi period.
+
+The grade's build
+-----------------
+
+The grade is built by the same scripts with ``make GRADE=100``, in
+``build/flow_100``, from ``constraints/grade_100``. Synthesis targets
+10 ns and gives 36,590 cells (34,070 at 11.111 ns, the same synthesis
+note). The floorplan, the macro placement, the power grid and the clock
+trunk are release 1.1's, because their scripts read nothing that the
+period changes, and the floorplan step gives the same core of 2,831.76 x
+2,023.68 um. The duty-cycle inverter pair of release 1.1 (inv_6 and
+clkinv_4 ahead of ``u_clock_mux.u_func_gate/A``) is inserted at the
+floorplan by ``flow/floorplan.tcl``, so that placement puts it in the mux
+fence.
+
+The first build of the grade ran while the classes above were being
+written, with no change for the grade but its constraints. Its stage
+reports (the router's timing, func_hi at ss) read +0.433 ns after
+placement with ideal clocks, +0.610 ns after the tree, +0.257 ns at
+global route and +0.682 ns routed. Sign-off's extraction of that routed
+layout (``signoff run --only parasitics,slack,clocks``) timed it at
++0.792 ns setup in func_hi at ss and +0.118 ns hold at ff. The classes
+answered as follows:
+
+* depth: repair at 10 ns sized the carry chains. The CORDIC endpoint that
+  failed by 7.5 ps on release 1.1's layout meets, and the worst
+  u_resampler chain meets by +0.857 ns after closure.
+* wire into the SRAMs: the worst such path meets by +0.954 ns. No
+  placement change was needed.
+* skew and fanout: the worst paths of both meet by more than +0.9 ns.
+
+The tree was the weak part. On sign-off's extraction clk_core ended at
+3.046 to 3.430 ns at ss (``make clock-report``: insertion 3.430 ns, skew
+0.384 ns in func_hi), because the tree's balance step at placement had
+delayed every branch to the latest one, a gated branch of the readout
+(``u_readout.u_storage_gate.u_cell_channel_0``) behind the loaded channel
+hub, and the routed wires then spread the branches again. No register was
+given useful skew.
+
+Attempt 1: balance on sign-off's parasitics
+-------------------------------------------
+
+``flow/close.tcl`` (``make GRADE=100 close``) reads the routed layout with
+the parasitics that sign-off extracts from it (``make GRADE=100
+close-rc``), measures the latest late arrival of every branch of the
+trunk and of every SRAM clock pin at ss, and aims each branch at the
+median branch. A change is sized on placement estimates, as the branch's
+estimated latency plus its distance from the target on sign-off's
+parasitics. It may remove or resize the delay cell nearest the branch or
+add one in front of it, whichever lands nearest. The changes are placed
+with every other cell held, their nets rerouted, and the stage is written
+as the flow variant close.
+
+Three runs of this stage were needed before it held:
+
+==== =========================================== ========== ========= ============
+run  change                                      clk_core   skew (ns) notes
+                                                 at ss (ns)
+==== =========================================== ========== ========= ============
+a    median target, cells also in front of SRAM  3.237 to   0.301     insertion
+     clock pins                                  3.538                over 3.5 ns
+b    SRAM cells placed beside the pin's driver   3.237 to   0.235
+                                                 3.472
+c    no new cells in front of SRAM pins          3.238 to   0.197
+                                                 3.435
+==== =========================================== ========== ========= ============
+
+A cell in front of an SRAM clock pin landed 0.13 to 0.15 ns later on the
+routed wire than on the estimate, more than the step it would mend, so
+run c leaves those pins to the balance of their tap. The SRAM pins of
+the I column then follow their sample taps from 3.12 to 3.28 ns.
+
+The whole sign-off run of run c (``make GRADE=100 signoff-100``) gave
+SIGNOFF FAIL on one check:
+
+    FAIL  electrical   25 of 28 items passed
+        fail slew/func_hi/ss_100C_1v60: 3 pins over; worst rebuffer2007/A 0.8027 ns (at most 0.75),
+        clk_core_tap_sample_0/A 0.7708 ns (at most 0.75)
+
+``rebuffer2007/A`` ends a 790 um net that the plain flow already left,
+with a detour on met4, and that the router's own extraction had passed.
+``clk_core_tap_sample_0/A`` is driven by a delay cell that the stage had
+resized to clkbuf_1, whose estimated transition was well inside the limit.
+Setup was +0.554 ns in func_hi at ss, hold +0.113 ns at ff, and every
+other check passed.
+
+Attempt 2: slew on sign-off's parasitics
+----------------------------------------
+
+The stage now runs the router's design repair on sign-off's parasitics
+before the balance (one net resized and buffered), and refuses any clock
+change whose estimated transition at the branch input passes 0.4 ns
+(``CLOSE_MAX_SLEW``). On the same routed input the balance chose clkbuf_4
+in place of clkbuf_1 on the south-west sample tap. With sign-off's
+extraction of the result (``--only parasitics,slack,electrical``) the
+electrical check passes, setup is +0.561 ns in func_hi at ss and hold
++0.113 ns at ff, and ``make clock-report`` gives clk_core 3.436 ns and
+0.198 ns at ss in func_hi. No third attempt was made, because every
+sign-off check and timing target of the grade is met.
+
+Attempt figures
+~~~~~~~~~~~~~~~
+
+Slacks are sign-off's, worst in ns, TNS is 0 in every row. Insertion and
+skew of clk_core are ``make clock-report`` on the same parasitics.
+
+=========== ========== ====== ====== ====== ====== ======== ======
+layout      mode       setup  setup  hold   hold   clk_core clk_core
+                       ss     ff     ss     ff     ss ins.  ss skew
+=========== ========== ====== ====== ====== ====== ======== ======
+plain build func_hi    +0.792 +3.673 +0.532 +0.118 3.430    0.384
+plain build func_lo    +2.464 +4.033 +0.532 +0.118 3.445    0.384
+plain build scan_shift +0.979 +4.033 +0.532 +0.118 2.987    0.384
+attempt 1   func_hi    +0.554 +3.760 +0.410 +0.113 3.435    0.197
+attempt 1   func_lo    +2.464 +4.033 +0.410 +0.113 3.450    0.197
+attempt 1   scan_shift +0.979 +4.033 +0.410 +0.113 2.992    0.197
+attempt 2   func_hi    +0.561 +3.760 +0.409 +0.113 3.436    0.198
+attempt 2   func_lo    +2.464 +4.033 +0.409 +0.113 3.450    0.198
+attempt 2   scan_shift +0.987 +4.033 +0.409 +0.113 2.992    0.198
+=========== ========== ====== ====== ====== ====== ======== ======
+
+At ff clk_core ends at 1.279 ns with 0.122 ns of skew on the plain build
+and 1.292 ns with 0.099 ns after the balance.
+
+After closure the worst func_hi paths at ss are recovery paths from
+``u_core_reset_sync.chain_q[2]`` to the averager's asynchronous clears,
+about 2.1 mm with 33 buffers (+0.562 ns), then the resampler's carry
+chains (+0.857 ns). The class table of the grade's layout is in
+``build/own_100/paths`` after ``make -f Makefile -f
+scripts/path_classes.mk path-classes`` on it.
