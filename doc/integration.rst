@@ -8,6 +8,36 @@ for the chip team that places it. The function and the port timing are in
 the specification and the interface specification, and they are not
 repeated here.
 
+Speed grades
+------------
+
+The block comes in two grades with the same RTL, pins and outline. The
+90 MHz product is release 1.1, the duty-cycle ECO of release 1.0's
+layout. The 100 MHz grade is release 1.2, its own layout built and closed
+at a clk_hi period of 10.000 ns. The two are drop-ins for each other: the
+grade's abstract has release 1.1's size and every pin shape of it
+(``make GRADE=100 handoff`` checks this against release 1.1's LEF), and
+the pin order equals ``doc/pin_order.txt`` for both. Take every view of a
+grade from that grade's folder and never mix them, because the netlists,
+parasitics and timing views differ.
+
+============== ============================= ================================
+grade          views                         built by
+============== ============================= ================================
+90 MHz         ``build/handoff/``            ``make handoff``, from the
+(release 1.1)                                layout of ``make duty`` and the
+                                             sign-off run in
+                                             ``build/signoff/mousebird_pca_duty``
+100 MHz        ``build/handoff_100/``        ``make GRADE=100 handoff``, from
+(release 1.2)                                the layout of ``make GRADE=100
+                                             close`` and the sign-off run in
+                                             ``build/signoff/mousebird_pca_100``
+============== ============================= ================================
+
+The 100 MHz grade's Liberty views time clk_hi at 10.000 ns, and its SDC
+files are resolved from ``constraints/grade_100``. The figures in the
+rest of these notes are release 1.1's where they differ.
+
 Hand-off views
 --------------
 
