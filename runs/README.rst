@@ -196,6 +196,54 @@ decided something are beside this file.
      - 0
      - 42,213
      - 2,743,605
+   * - grade-100-plain
+     - 0a1eb6b
+     - 100 MHz grade, routed, no closure (sign-off parasitics, slack, clocks)
+     - 0.792
+     - 0.000
+     - 2.464
+     - 0.118 (ff)
+     -
+     -
+     -
+     -
+   * - grade-100-attempt1
+     - 6c6be41
+     - closure stage on sign-off's extraction, whole sign-off FAIL on electrical
+     - 0.554
+     - 0.000
+     - 2.464
+     - 0.113 (ff)
+     -
+     - 0
+     - 44,808
+     - 2,745,846
+   * - grade-100-attempt2
+     - b3a5e21
+     - closure stage with slew repair (sign-off parasitics, slack, electrical)
+     - 0.561
+     - 0.000
+     - 2.464
+     - 0.113 (ff)
+     -
+     -
+     -
+     -
+   * - release-1.2
+     - 675781a
+     - 100 MHz grade, clean clone, sign-off PASS, switchover_phase_100 and duty_cycle_100 open
+     - 0.561
+     - 0.000
+     - 2.464
+     - 0.113 (ff)
+     -
+     - 0
+     - 44,811
+     - 2,745,856
+
+The grade's WNS columns are at 10.000 ns (runs/pd-grade-100.rst), and its
+attempts are recorded there. Its area is the cell and macro area that
+the sign-off run reports.
 
 The duty-cycle ECO's three attempts (runs/pd-eco-duty.rst) were judged on
 the mux's phases with the sign-off command's parasitics and frozen checks

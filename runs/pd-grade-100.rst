@@ -357,3 +357,59 @@ about 2.1 mm with 33 buffers (+0.562 ns), then the resampler's carry
 chains (+0.857 ns). The class table of the grade's layout is in
 ``build/own_100/paths`` after ``make -f Makefile -f
 scripts/path_classes.mk path-classes`` on it.
+
+Before and after
+----------------
+
+The grade's figures come from ``make signoff`` on a clean clone of commit
+675781a (``runs/release-1.2.rst``), release 1.1's from its release run at
+a55916c. The grade's closed layout is that of attempt 2. Slacks are the
+worst in ns.
+
+=============================== ============================ ============================
+target                          release 1.1 (11.111 ns)      100 MHz grade (10.000 ns)
+=============================== ============================ ============================
+setup func_hi, ss / ff          +1.070 / +4.280              +0.561 / +3.760
+setup func_lo, ss / ff          +2.690 / +4.522              +2.464 / +4.033
+setup scan_shift, ss / ff       +2.690 / +4.522              +0.987 / +4.033
+TNS, every mode and corner      0                            0
+hold, ss / ff, every mode       +0.529 / +0.132              +0.409 / +0.113
+sample inputs func_hi, setup ss +4.263                       +1.264
+sample inputs func_hi, hold     +0.543 ss / +1.010 ff        +0.474 ss / +0.965 ff
+sample inputs func_lo, hold     +0.556 ss / +1.011 ff        +0.459 ss / +0.956 ff
+rd_ready, setup ss / hold ff    +4.939 / +1.434              +4.379 / +1.550
+rd outputs, setup ss / hold ff  +6.285 / +1.292              +5.879 / +1.510
+pt_in, setup ss / hold ff       +8.657 / +0.153              +9.667 / +0.234
+pt_out, setup ss / hold ff      +7.642 / +0.235              +7.139 / +0.539
+clk_core insertion, ss          3.135 func_hi, 3.121 func_lo 3.436 func_hi, 3.450 func_lo
+                                2.703 scan_shift             2.992 scan_shift
+clk_core insertion, ff func_hi  1.179                        1.292
+clk_core skew, ss / ff          0.473 / 0.156                0.198 / 0.099
+clk_sys insertion, skew at ss   2.052, 0.154                 1.744, 0.095
+mux legs insertion at ss        0.448, 0.430                 0.446, 0.456
+cells, synthesized / placed     34,062 / 42,213              36,582 / 44,811
+die                             5,833,595 um2                5,833,595 um2, frozen
+pins, pin order                 doc/pin_order.txt            equal, LEF equal
+static IR drop                  0.227% at 5 mW per SRAM      0.251% at 5.56 mW per SRAM
+power at tt                     128.4 mW                     142.4 mW
+DRC, LVS, antennas              clean                        clean
+switchover, mux output high     5.5538 ss, 5.5540 ff (open)  4.9987 ss, 4.9957 ff (open)
+mux rise-fall, clk_hi           +1.7 ss, +1.5 ff             +1.3 ss, +4.3 ff
+mux rise-fall, clk_lo           -4.3 ss, +2.2 ff             +3.6 ss, +7.1 ff (open)
+throughput                      1000 per 1000 cycles         1000 per 1000 cycles
+=============================== ============================ ============================
+
+The grade is a layout of its own, so figures that its period does not
+touch still move. The insertion delay rises by 0.30 ns, most of it in the
+tree's first balance at placement (target 3.344 ns against release 1.0's
+2.860 ns), which delayed every branch to the readout's late gated
+branch. The closure stage did not lower that branch, which sits behind
+the channel hub (0.41 pF, 0.60 ns at ss) and sets the insertion delay,
+50 ps inside the limit in func_lo.
+
+Not done: a third attempt on the mux's duty cycle. The grade's mux
+placement loads ``u_core_merge`` more than release 1.1's (its rise at ff
+is 2 ps slower), which leaves clk_lo at +7.1 ps at ff. Release 1.1's
+three attempts showed that the kit's sizes move the difference in steps
+of 2 to 7 ps and in opposite directions at ss and ff, so both items stay
+on ``signoff/pending`` with these figures.
