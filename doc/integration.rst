@@ -38,6 +38,10 @@ The 100 MHz grade's Liberty views time clk_hi at 10.000 ns, and its SDC
 files are resolved from ``constraints/grade_100``. The figures in the
 rest of these notes are release 1.1's where they differ.
 
+Pictures of the two routed layouts are in ``doc/layout.png`` (release 1.1,
+``make picture``) and ``doc/layout_100.png`` (the 100 MHz grade after its
+closure stage, ``make GRADE=100 picture``).
+
 Hand-off views
 --------------
 

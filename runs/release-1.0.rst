@@ -8,6 +8,15 @@ timed switchover and the pin order as a committed view that the sign-off
 run compares. The release was judged in a clean clone of that commit, in
 two runs on the same build.
 
+To build release 1.0, check out commit b442337 and run ``make signoff``.
+In later commits ``make final`` still builds release 1.0's routed database
+exactly, and release 1.1's duty-cycle ECO starts from it. The RTL is
+frozen at commit 4550999. clk_core runs from a designed trunk
+(``runs/pd-clock-trunk.rst``), and the supply pins sit only at the ends of
+the met5 straps, where the chip feeds them (``runs/pd-ir-feed.rst``). The
+integration notes (``doc/integration.rst``) tell the chip team how to use
+the hand-off views.
+
 ``make signoff``
 ----------------
 
