@@ -695,3 +695,46 @@ still follows the insertion delay at ff.
 The rise-fall difference of the mux and its inverter pair is a delay and
 does not scale with the period, so it counts against the switchover's
 5.000 ns as it did against 5.5555 ns.
+
+Release 1.3 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 recovers power and clock-tree margin on the 100 MHz grade.
+The RTL, pins, outline, SRAMs and power grid do not change. The rows
+below are tighter than the grade's own targets, and every other row of
+the grade's targets must still be met on the grade's limits.
+
+=================================== ===========================================
+item                                target
+=================================== ===========================================
+clk_core insertion delay at ss,     3.2 ns or less in every mode, and 3.5 ns
+every mode                          or less at every corner
+clk_core skew                       0.25 ns or less at ss and ff, every mode
+logic power at tt, bench workload   48.4 mW or less, at least 10% below
+(total less the SRAMs)              release 1.2's 53.8 mW
+clock network power at tt (tree     measured before and after, and lower
+cells, clock nets, clock pins of
+registers, gates and SRAMs)
+setup slack, func_hi at ss          +0.300 ns or more, and positive in every
+                                    other mode and corner
+hold slack at ff, every mode        +0.100 ns or more
+rise-fall difference at the mux     5 ps or less on clk_hi and clk_lo at ss
+output                              and ff
+every other row of the grade        still met, on the grade's limits
+=================================== ===========================================
+
+The 3.2 ns is the clock plan of `Budgets at 10 ns`_. Release 1.2 kept
+within the 3.5 ns limit but not within the plan, with 3.436 ns in func_hi
+and 3.450 ns in func_lo at ss (release-1.2 in the run records). The 5 ps
+is the duty-cycle stage table's limit, which release 1.2 missed on clk_lo
+at ff (+7.1 ps, the open item duty_cycle_100).
+
+The setup floor keeps one more setup uncertainty (0.300 ns) in hand
+beyond the 3% that the constraints already take from the period. The
+hold floor is release 1.2's worst hold slack at ff, +0.113 ns, rounded
+down, so that the recovery spends no hold margin.
+
+Logic power is the workload power at tt less the SRAMs' share. Release
+1.2 drew 142.4 mW, of which 88.6 mW was the SRAMs', which leaves 53.8 mW.
+Clock network power has no fixed target. You measure it on release 1.2's
+layout and on release 1.3's, and release 1.3's must be the lower.
