@@ -133,6 +133,10 @@ driving cell into every arc from an input.
   largest stated offset at that corner plus 0.5 ps. An SDC that lacks the
   offset of a clock with a reference pin, or states one that cannot be
   read, fails the check.
+* Each stated offset lies within 0.1 ps of the offset that the timer
+  measures again at that corner, with the project's constraints, between
+  the reference pin's clock arrival and the mean arrival at the registers.
+  The 0.1 ps covers the header's rounding.
 * That worst setup and hold slack lies within 10 ps of the sign-off run's
   figure for the mode and corner. A figure missing from the sign-off
   report fails the check.
@@ -146,10 +150,11 @@ when each of them fails. The copies are a pin moved by one track in the
 committed table, a timing view with a renamed pin, the func_hi constraints
 without the clk_core setup uncertainty, the sign-off report with its
 func_hi setup figure at ss moved by 20 ps, the ss SPEF without the
-parasitics of its first net (clk_hi), and the func_hi constraints without
-their offset lines. For a grade, a copy of the func_hi constraints that
-states every offset as zero is added. Release 1.1's hand-off slack equals
-the project's, so an understated offset cannot show there.
+parasitics of its first net (clk_hi), the func_hi constraints without
+their offset lines, and the func_hi constraints with every offset stated
+1 ps further from the mean than measured. The last copy fails on every
+layout, because the check measures each offset again. A larger offset
+only widens the allowance on the slack, so the slack alone cannot show it.
 
 =========== ============== ==================== ==================== ==========
 mode        corner         worst setup (ns)     worst hold (ns)      checked

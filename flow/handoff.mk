@@ -204,21 +204,20 @@ handoff-fault: $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt $(if $(GRA
 	! $(HANDOFF_FAULT_CHECK) --handoff $(HANDOFF_FAULT)/offsets --signoff-report $(HANDOFF_REPORT) \
 	  > $(HANDOFF_FAULT)/offsets.log 2>&1
 	grep 'FAIL mousebird_pca.func_hi.sdc states no offset of .* at ss_100C_1v60' $(HANDOFF_FAULT)/offsets.log
-# An understated offset can only show where the hand-off slack differs
-# from the project's by more than 0.5 ps, which depends on the layout
-	@if awk '/^$$/ { exit } NR > 1 { for (i = 3; i <= 5; i += 2) { d = $$i - $$(i + 1); \
-	  if (d < 0) d = -d; if (d > 0.0005) found = 1 } } END { exit !found }' $(HANDOFF)/timing_check.txt; then \
-	  echo "handoff-fault: func_hi constraints stating every offset as zero"; \
-	  mkdir -p $(HANDOFF_FAULT)/understated && \
-	  for file in mousebird_pca.v $(notdir $(HANDOFF_SPEFS)); do \
-	    ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_FAULT)/understated/$$file; done && \
-	  sed -E 's/^(#   offset [^ ]+ [^ ]+ )[-+][0-9.]+ ns$$/\1+0.0000 ns/' $(HANDOFF)/mousebird_pca.func_hi.sdc \
-	    > $(HANDOFF_FAULT)/understated/mousebird_pca.func_hi.sdc && \
-	  ! $(HANDOFF_FAULT_CHECK) --handoff $(HANDOFF_FAULT)/understated --signoff-report $(HANDOFF_REPORT) \
-	    > $(HANDOFF_FAULT)/understated.log 2>&1 && \
-	  grep 'FAIL func_hi ss_100C_1v60: .* slack differs from the project.s by .*, more than the 0.5 ps allowed' \
-	    $(HANDOFF_FAULT)/understated.log; \
-	else \
-	  echo "handoff-fault: no copy with understated offsets, because this layout's hand-off slack equals the project's within 0.5 ps"; \
-	fi
+# State each offset 1 ps further from the mean than written. The check
+# measures every reference pin's offset again and allows 0.1 ps for the
+# SDC's rounding, so this copy fails whatever offsets the layout has.
+	@echo "handoff-fault: func_hi constraints stating every offset 1 ps too large"
+	mkdir -p $(HANDOFF_FAULT)/overstated
+	for file in mousebird_pca.v $(notdir $(HANDOFF_SPEFS)); do \
+	  ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_FAULT)/overstated/$$file; done
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  grow = lambda match: '%s%+.4f ns' % (match[1], float(match[2]) + (0.001 if match[2][0] == '+' else -0.001)); \
+	  text, count = re.subn(r'^(#   offset \S+ \S+ )([-+][0-9.]+) ns$$', grow, text, flags=re.M); \
+	  count or sys.exit('no offset line to change'); open(sys.argv[2], 'w').write(text)" \
+	  $(HANDOFF)/mousebird_pca.func_hi.sdc $(HANDOFF_FAULT)/overstated/mousebird_pca.func_hi.sdc
+	! $(HANDOFF_FAULT_CHECK) --handoff $(HANDOFF_FAULT)/overstated --signoff-report $(HANDOFF_REPORT) \
+	  > $(HANDOFF_FAULT)/overstated.log 2>&1
+	grep -E 'FAIL func_hi (ss_100C_1v60|ff_n40C_1v95): clk_\w+ is stated .* ps off its mean, but its reference pin lies' \
+	  $(HANDOFF_FAULT)/overstated.log
 	@echo "handoff-fault: each changed copy fails, as it must"

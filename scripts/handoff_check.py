@@ -14,14 +14,15 @@ CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 SIDES = ("setup", "hold")
 
 
-def run_session(args, mode, corner, source):
+def run_session(args, mode, corner, source, reference_pins):
     log = Path(args.handoff) / "check" / f"{mode}.{corner}.{source}.log"
     log.parent.mkdir(parents=True, exist_ok=True)
     env = dict(os.environ)
     env.pop("CONSTRAINTS_DIR", None)
     env.update(HANDOFF_OUT=str(Path(args.handoff).resolve()), HANDOFF_MODE=mode, HANDOFF_CORNER=corner,
                HANDOFF_SOURCE=source, HANDOFF_CONSTRAINTS=str(Path(args.constraints).resolve()),
-               HANDOFF_LIBS=f"{args.cell_lib[CORNERS.index(corner)]} {args.macro_lib}")
+               HANDOFF_LIBS=f"{args.cell_lib[CORNERS.index(corner)]} {args.macro_lib}",
+               HANDOFF_REFERENCE_PINS="".join(f"{clock}\n{pin}\n" for clock, pin in sorted(reference_pins.items())))
     try:
         result = subprocess.run([args.timer, "-no_init", "-exit", args.script], env=env, capture_output=True,
                                 text=True, timeout=args.time_limit)
@@ -32,6 +33,8 @@ def run_session(args, mode, corner, source):
         status = -1
     log.write_text(text)
     slacks = dict(re.findall(r"^handoff-timing: (setup|hold) (-?[\d.]+)$", text, re.M))
+    measured = {clock: float(value)
+                for clock, value in re.findall(r"^handoff-timing: offset (\S+) (-?[\d.]+)$", text, re.M)}
     warnings = [line for line in text.splitlines() if re.match(r"\s*(Warning|Error)\b", line)]
     unannotated = re.findall(r"^handoff-timing: unannotated (\d+)$", text, re.M)
     if len(unannotated) == 1:
@@ -39,7 +42,7 @@ def run_session(args, mode, corner, source):
         unannotated = (int(unannotated[0]), drivers)
     else:
         unannotated = None
-    return mode, corner, source, status, slacks, warnings, unannotated, log
+    return mode, corner, source, status, slacks, warnings, unannotated, measured, log
 
 
 def signoff_figures(path, modes):
@@ -71,11 +74,18 @@ def spef_design(path):
 
 
 def stated_offsets(path):
-    """The largest offset of a reference pin from its clock's mean at each corner, in ns, and the problems."""
+    """The reference pin of each clock, the stated offsets from the clock's mean in ns, and the problems."""
     text = Path(path).read_text()
-    clocks = set(re.findall(r"^set_(?:input|output)_delay .*-clock (\S+) -reference_pin ", text, re.M))
-    found = {}
+    pins = {}
     problems = []
+    for clock, pin in re.findall(r"^set_(?:input|output)_delay .*-clock (\S+) -reference_pin \[get_pins \{([^}]*)\}\]",
+                                 text, re.M):
+        if pins.setdefault(clock, pin) != pin:
+            problems.append(f"{path.name} names two reference pins of {clock}: {pins[clock]}, {pin}")
+    clocks = set(re.findall(r"^set_(?:input|output)_delay .*-clock (\S+) -reference_pin ", text, re.M))
+    if clocks != set(pins):
+        problems.append(f"{path.name} has a reference pin that cannot be read")
+    found = {}
     for line in text.splitlines():
         if not re.match(r"#\s+offset\b", line):
             continue
@@ -88,14 +98,11 @@ def stated_offsets(path):
             problems.append(f"{path.name} states the offset of {match[1]} at {match[2]} twice")
         else:
             found[match[1], match[2]] = float(match[3])
-    largest = {}
     for corner in CORNERS:
         missing = sorted(clock for clock in clocks if (clock, corner) not in found)
         if missing:
             problems.append(f"{path.name} states no offset of {', '.join(missing)} at {corner}")
-        else:
-            largest[corner] = max((abs(found[clock, corner]) for clock in clocks), default=0.0)
-    return largest, problems
+    return pins, found, problems
 
 
 def main():
@@ -109,6 +116,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.010, help="ns between the hand-off and sign-off slack")
     parser.add_argument("--margin", type=float, default=0.0005,
                         help="ns between the hand-off and project slack, on top of the SDC's largest stated offset")
+    parser.add_argument("--offset-tolerance", type=float, default=0.0001,
+                        help="ns between a stated offset and the one measured, for the SDC's rounding to 0.1 ps")
     parser.add_argument("--script", default="scripts/handoff_timing.tcl")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--jobs", type=int, default=4)
@@ -130,28 +139,32 @@ def main():
         if design != "mousebird_pca":
             failures.append(f"{spef} names design {design}, not mousebird_pca")
 
-    # Read the offsets that each hand-off SDC states
+    # Read the reference pins and offsets that each hand-off SDC states
     offsets = {}
+    reference_pins = {}
+    stated = {}
     for mode in args.modes:
         sdc = Path(args.handoff) / f"mousebird_pca.{mode}.sdc"
         try:
-            largest, problems = stated_offsets(sdc)
+            reference_pins[mode], stated[mode], problems = stated_offsets(sdc)
         except OSError as error:
-            largest, problems = {}, [f"cannot read {sdc}: {error}"]
+            reference_pins[mode], stated[mode], problems = {}, {}, [f"cannot read {sdc}: {error}"]
         failures += problems
         for corner in CORNERS:
-            if corner in largest:
-                offsets[mode, corner] = largest[corner]
-                print(f"handoff-check: {sdc.name} states at most {largest[corner] * 1000:.1f} ps at {corner}", flush=True)
+            if all((clock, corner) in stated[mode] for clock in reference_pins[mode]):
+                offsets[mode, corner] = max((abs(stated[mode][clock, corner]) for clock in reference_pins[mode]),
+                                            default=0.0)
+                print(f"handoff-check: {sdc.name} states at most {offsets[mode, corner] * 1000:.1f} ps at {corner}",
+                      flush=True)
 
     # Run each session
     jobs = [(mode, corner, source) for mode in args.modes for corner in CORNERS for source in ("handoff", "project")]
     print(f"handoff-check: {len(jobs)} timer sessions, {args.jobs} at a time", flush=True)
     results = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        for mode, corner, source, status, slacks, warnings, unannotated, log in pool.map(
-                lambda job: run_session(args, *job), jobs):
-            results[mode, corner, source] = (status, slacks, warnings, unannotated, log)
+        for mode, corner, source, status, slacks, warnings, unannotated, measured, log in pool.map(
+                lambda job: run_session(args, *job, reference_pins[job[0]]), jobs):
+            results[mode, corner, source] = (status, slacks, warnings, unannotated, measured, log)
             print(f"handoff-check: {mode} {corner} {source} done", flush=True)
 
     # Compare the two sources
@@ -162,7 +175,7 @@ def main():
             row = {}
             problems = []
             for source in ("handoff", "project"):
-                status, slacks, warnings, unannotated, log = results[mode, corner, source]
+                status, slacks, warnings, unannotated, measured, log = results[mode, corner, source]
                 if status != 0:
                     problems.append(f"{source} session ended with {status} ({log})")
                 if set(slacks) != set(SIDES):
@@ -190,6 +203,31 @@ def main():
             lines.append(f"{mode:<11} {corner:<13} {cells[0]:>16} {cells[1]:>15} {cells[2]:>15} {cells[3]:>14} "
                          f"{allowed_text:>13}  " + ("PASS" if not problems else "FAIL"))
             failures += [f"{mode} {corner}: {problem}" for problem in problems]
+
+    # Compare each stated offset with the one the project session measured
+    lines.append("")
+    lines.append(f"{'mode':<11} {'corner':<13} {'clock':<8} {'stated (ps)':>12} {'measured (ps)':>14}  result")
+    for mode in args.modes:
+        for corner in CORNERS:
+            measured = results[mode, corner, "project"][4]
+            for clock in sorted(reference_pins[mode]):
+                ours = stated[mode].get((clock, corner))
+                theirs = measured.get(clock)
+                ours_text = "-" if ours is None else f"{ours * 1000:+.1f}"
+                theirs_text = "-" if theirs is None else f"{theirs * 1000:+.1f}"
+                if theirs is None:
+                    failures.append(f"{mode} {corner}: the project session measured no offset of {clock}")
+                    result = "FAIL"
+                elif ours is None:
+                    result = "FAIL"
+                elif abs(ours - theirs) > args.offset_tolerance:
+                    failures.append(f"{mode} {corner}: {clock} is stated {ours * 1000:+.1f} ps off its mean, but its "
+                                    f"reference pin lies {theirs * 1000:+.1f} ps off it, more than "
+                                    f"{args.offset_tolerance * 1000:.1f} ps apart")
+                    result = "FAIL"
+                else:
+                    result = "PASS"
+                lines.append(f"{mode:<11} {corner:<13} {clock:<8} {ours_text:>12} {theirs_text:>14}  {result}")
 
     # Compare the hand-off slack with sign-off's figures
     lines.append("")
@@ -235,8 +273,8 @@ def main():
         print(f"handoff-check: FAIL {failure}")
     if failures:
         sys.exit(1)
-    print("handoff-check: PASS, the hand-off views read without a warning and give the project's slack, within "
-          "the SDC's stated offsets, and sign-off's figures")
+    print("handoff-check: PASS, the hand-off views read without a warning, state the offsets measured and give the "
+          "project's slack, within those offsets, and sign-off's figures")
 
 
 if __name__ == "__main__":

@@ -54,6 +54,17 @@ if {$::env(HANDOFF_SOURCE) eq "handoff"} {
 } else {
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_CONSTRAINTS)/$mode.sdc
+
+  # Measure each hand-off reference pin off its clock's mean
+  foreach {clock pin} [split [string trim $::env(HANDOFF_REFERENCE_PINS)] "\n"] {
+    lassign [::clock_arrival::measure $clock] name sinks means
+    set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
+    if {[dict size $means] != 1 || ![dict exists $arrivals $name [lindex $means 0]]} {
+      error "no arrival of $name at $pin or no mean"
+    }
+    set offset [sta::time_sta_ui [expr {[dict get $arrivals $name [lindex $means 0]] - [lindex $means 1]}]]
+    puts [format "handoff-timing: offset %s %.6f" $name $offset]
+  }
 }
 
 # Report the worst paths
