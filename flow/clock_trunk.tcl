@@ -137,13 +137,34 @@ set stops [list \
   sample_gates sample_south $inverter [expr {$west_left - [um 60]}] $mux_y \
   channel_hub  channel      $inverter $channel_x                    $mux_y \
   east_column  east         $inverter $::clock_east_split           $mux_y]
+set gate_stop [dict create sample sample_gates channel channel_hub east east_column]
+
+# Where CLOCK_GATE_FEEDS is set, the sample gates get their own feed from
+# the west root, and the channel gates and the channel taps hang on two
+# stops each, one for each half of the channel, the north taps' stop on
+# the east root. One hub for all eleven channel gates carried 0.41 pF and
+# made the readout's channel branch the latest of the tree, so that the
+# balance below delayed every other branch to it, and one stop for the
+# four channel taps carried 0.60 pF at 0.65 ns of slew.
+if {[info exists ::env(CLOCK_GATE_FEEDS)] && $::env(CLOCK_GATE_FEEDS) ne ""} {
+  set stops [lreplace $stops end-14 end]
+  set stops [lreplace $stops 25 29 \
+    channel_taps_south west_root $inverter $mux_x [expr {$mux_y + [um 35]}] \
+    channel_taps_north east_root $inverter $mux_x [expr {$mux_y + [um 80]}]]
+  lappend stops \
+    gate_feed     west_root    $inverter $mux_x                        [expr {$mux_y - [um 65]}] \
+    sample_gates  gate_feed    $inverter [expr {$west_left - [um 60]}] $mux_y \
+    channel_south channel      $inverter $channel_x                    [expr {$mux_y - [um 10]}] \
+    channel_north channel      $inverter $channel_x                    [expr {$mux_y + [um 10]}] \
+    east_column   east         $inverter $::clock_east_split           $mux_y
+  set gate_stop [dict create sample sample_gates channel {channel_south channel_north} east east_column]
+}
 set trunk_nets [dict create core_net [list $core_net 0]]
 foreach {stop input master x y} $stops {
   lassign [dict get $trunk_nets $input] input_net input_inverted
   set net [add_clock_cell clk_core_trunk_$stop $master [expr {$x + [um 10]}] $y $input_net]
   dict set trunk_nets $stop [list $net [expr {$master eq $inverter ? 1 - $input_inverted : $input_inverted}]]
 }
-set gate_stop [dict create sample sample_gates channel channel_hub east east_column]
 
 # Give a branch's cell on a trunk stop: an inverter on an inverted
 # clock, a buffer on a true one
@@ -153,19 +174,20 @@ proc stop_cell {stops stop inverter buffer} {
 
 # Split a list of pins in two at the median of their wider extent until
 # each part has at most a given count
-proc split_pins {iterms limit} {
-  if {[llength $iterms] <= $limit} {
-    return [list $iterms]
-  }
+proc split_pins {iterms limit {span 0}} {
   set xs [lmap iterm $iterms {lindex [iterm_center $iterm] 0}]
   set ys [lmap iterm $iterms {lindex [iterm_center $iterm] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && ($span == 0 || max($width, $height) <= $span)} {
+    return [list $iterms]
+  }
+  set axis [expr {$width > $height ? 0 : 1}]
   set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_center $iterm] $axis]}]]
   set middle [expr {[llength $sorted] / 2}]
   set first [lmap pair [lrange $sorted 0 [expr {$middle - 1}]] {lindex $pair 0}]
   set second [lmap pair [lrange $sorted $middle end] {lindex $pair 0}]
-  return [concat [split_pins $first $limit] [split_pins $second $limit]]
+  return [concat [split_pins $first $limit $span] [split_pins $second $limit $span]]
 }
 
 # Drive the ungated sinks of each region from taps at the centres of
@@ -176,8 +198,10 @@ foreach region [lsort [dict keys $taps]] {
   set index 0
   foreach iterms [split_pins [dict get $taps $region] [dict get $::env(CLOCK_TAP_SINKS) $region]] {
     lassign [centre_of $iterms] x y
-    if {$region eq "channel"} {
+    if {$region eq "channel" && [dict exists $trunk_nets channel_taps]} {
       set stop channel_taps
+    } elseif {$region eq "channel"} {
+      set stop channel_taps_[expr {$y < $mux_y ? "south" : "north"}]
     } else {
       set stop ${region}_[expr {$y < $mux_y ? "south" : "north"}]
     }
@@ -192,6 +216,14 @@ foreach region [lsort [dict keys $taps]] {
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $stop]
     incr index
   }
+}
+
+# Where CLOCK_GATE_SPAN is set, a gate's cluster also spans at most that
+# many microns. The readout's channel gate had 23 loads over 880 um, and
+# its tree behind the gate made that branch the latest of the trunk.
+set gate_span 0
+if {[info exists ::env(CLOCK_GATE_SPAN)] && $::env(CLOCK_GATE_SPAN) ne ""} {
+  set gate_span [um $::env(CLOCK_GATE_SPAN)]
 }
 
 # Give each clock gate a copy for every cluster of its loads in a region,
@@ -211,7 +243,7 @@ foreach gate $gates {
   set clusters {}
   foreach region [dict keys $loads] {
     set index 0
-    foreach cluster [split_pins [dict get $loads $region] $::env(CLOCK_GATE_CLUSTER)] {
+    foreach cluster [split_pins [dict get $loads $region] $::env(CLOCK_GATE_CLUSTER) $gate_span] {
       lappend clusters ${region}_$index $cluster
       incr index
     }
@@ -220,6 +252,9 @@ foreach gate $gates {
     [concat {*}[lmap {name iterms} $clusters {list $name [llength $iterms]}]]] 0]
   foreach {name iterms} $clusters {
     set stop [dict get $gate_stop [lindex [split $name _] 0]]
+    if {[llength $stop] == 2} {
+      set stop [lindex $stop [expr {[lindex [centre_of $iterms] 1] < $mux_y ? 0 : 1}]]
+    }
     lassign [dict get $trunk_nets $stop] stop_net stop_inverted
     if {$stop_inverted} {
       utl::error FLW 54 "trunk stop $stop gives an inverted clock to a clock gate"

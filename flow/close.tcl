@@ -293,6 +293,17 @@ proc pin_slew {iterm} {
   return [get_property [get_pins [$iterm getName /]] slew_max]
 }
 
+# Give the slowest transition at the loads of a net
+proc net_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [pin_slew $iterm])}]
+    }
+  }
+  return $slew
+}
+
 # Try a change on the estimate and undo it: give the arrival that it
 # gives at the probe pin. A change is {remove CELL}, {swap CELL MASTER}
 # or {add PIN MASTER}.
@@ -312,7 +323,7 @@ proc try_change {change probe pin} {
         $iterm disconnect
         $iterm connect $input_net
       }
-      set now [list [late_arrival $probe] [pin_slew $pin]]
+      set now [list [late_arrival $probe] [pin_slew $pin] [net_slew $::trunk_net]]
       foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output_net
@@ -322,13 +333,13 @@ proc try_change {change probe pin} {
     swap {
       set old [$object getMaster]
       $object swapMaster $master
-      set now [list [late_arrival $probe] [pin_slew $pin]]
+      set now [list [late_arrival $probe] [pin_slew $pin] [net_slew $::trunk_net]]
       $object swapMaster $old
       return $now
     }
     add {
       set cell [add_delay_cell $object $master]
-      set now [list [late_arrival $probe] [pin_slew $pin]]
+      set now [list [late_arrival $probe] [pin_slew $pin] [net_slew $::trunk_net]]
       remove_delay_cell $cell
       incr ::added -1
       incr ::removed -1
@@ -350,6 +361,8 @@ foreach branch $branches range $measured {
   set probe [latest_sink $sinks]
   set start [late_arrival $probe]
   set aim [expr {$start + $shift}]
+  set ::trunk_net [$input getNet]
+  set trunk_slew [net_slew $::trunk_net]
   set estimate $start
   set steps {}
 
@@ -382,8 +395,15 @@ foreach branch $branches range $measured {
     set best ""
     set best_error [expr {abs($aim - $estimate) - 0.005}]
     foreach change $changes {
-      lassign [try_change $change $probe $pin] now slew
+      lassign [try_change $change $probe $pin] now slew net_slew
       if {$slew > $::max_slew} {
+        continue
+      }
+
+      # Skip a change that loads the trunk net more. Sign-off read 0.76 ns
+      # on a trunk net where this estimate gave under 0.4 ns, after a
+      # delay cell on it grew from clkbuf_4 to clkbuf_16.
+      if {$net_slew > $trunk_slew + 0.0005} {
         continue
       }
       if {abs($aim - $now) < $best_error} {

@@ -72,7 +72,17 @@ export CLOCK_MUX_FENCE_HEIGHT = 80
 ifeq ($(GRADE),)
 export DUTY_PAIR =
 else
-export DUTY_PAIR = sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4 u_clock_mux.u_func_gate/A
+export DUTY_PAIR = sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__clkinv_4 u_clock_mux.u_func_gate/A
+endif
+
+# The grade's trunk feeds its clock gates from lighter stops and keeps
+# each gate's loads within 300 um
+ifeq ($(GRADE),)
+export CLOCK_GATE_FEEDS =
+export CLOCK_GATE_SPAN =
+else
+export CLOCK_GATE_FEEDS = split
+export CLOCK_GATE_SPAN = 300
 endif
 
 # Power
@@ -106,7 +116,9 @@ export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clk
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_16
 export INSERTION_BUDGET = 3.5
 export SKEW_BUDGET = 0.6
-export HOLD_SLACK_MARGIN = 0.15
+# The grade's closure stage and routing take about 0.07 ns of hold at ff
+# from the tree's estimate, so its hold repair aims 0.05 ns further
+export HOLD_SLACK_MARGIN = $(if $(GRADE),0.2,0.15)
 export SETUP_SLACK_MARGIN = 0.05
 
 # Global route

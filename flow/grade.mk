@@ -79,11 +79,11 @@ HANDOFF_GDS = $(GRADE_GDS)
 endif
 
 # The grade's latest clk_core leaf at ss in func_hi after the closure
-# stage (make clock-report), behind the channel copy of the readout's
-# storage gate, for the timed switchover and the stage table
+# stage (make clock-report), behind a channel copy of the FIFO's storage
+# gate, for the timed switchover and the stage table
 ifneq ($(GRADE),)
-TIMED_LEAF = u_readout.header_q[42]$$_DFF_P_/CLK
-DUTY_STAGE_LEAF = u_readout.header_q[42]$$_DFF_P_/CLK
+TIMED_LEAF = u_async_fifo.storage[6][38]$$_DFFE_PP_/CLK
+DUTY_STAGE_LEAF = u_async_fifo.storage[6][38]$$_DFFE_PP_/CLK
 endif
 
 # Picture of each product's routed layout for the documents: release
