@@ -131,16 +131,17 @@ FAST_CORNER = ff_n40C_1v95
 include tools/fourstate.mk
 include formal/mutants.mk
 include tests/switchover/timed.mk
+include scripts/power_groups.mk
 
 .PHONY: own-checks own-faults own-netlist clock-report clock-report-fault clock-stages port-budgets passthrough passthrough-fault \
   scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault
 
 own-checks: clock-report port-budgets passthrough scan-shift fourstate switchover switchover-bench switchover-netlist switchover-timed \
-  duty-stages own-faults
+  duty-stages $(if $(GRADE),power-groups) own-faults
 
 own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault switchover-fault \
   switchover-netlist-fault switchover-timed-fault switchover-open-fault duty-stages-fault duty-open-fault \
-  handoff-fault
+  handoff-fault $(if $(GRADE),power-groups-fault power-open-fault)
 
 # Write a stage's netlist for the checks below: make own-netlist STAGE=4_cts
 own-netlist: NUM_CORES = 4

@@ -9,6 +9,10 @@ else
 $(error GRADE is empty for the 90 MHz product or 100 for the 100 MHz grade, not $(GRADE))
 endif
 
+# The grade's logic power at tt, total less the SRAMs: 10% under
+# release 1.2's 53.8 mW
+LOGIC_POWER_LIMIT_MW = 48.4
+
 # The grade's final layout and its sign-off name
 GRADE_NAME = mousebird_pca_$(GRADE)
 GRADE_RESULTS = $(CLOSE_RESULTS)

@@ -16,6 +16,8 @@ DUTY_FIGURE = re.compile(
     r"duty: (\S+) (\S+) (mux output|leaf): rise (-?[0-9.]+) fall (-?[0-9.]+) ps, "
     r"distortion ([-+][0-9.]+) ps \(timer [-+][0-9.]+ ps\), high (-?[0-9.]+) low (-?[0-9.]+) ps")
 FUNCTIONAL_LEGS = ("clk_hi", "clk_lo")
+POWER_ROW = re.compile(r"logic_power(_\d+)?")
+POWER_FIGURE = re.compile(r"logic \(all but the SRAMs\)\s+([0-9.]+)")
 
 
 class Unsettled(Exception):
@@ -125,6 +127,26 @@ def duty_cycle(arguments):
             + (f" (within it: {', '.join(within)})" if within else ""))
 
 
+# The logic power at tt against its limit, from the power-by-group table
+def logic_power(arguments):
+    if arguments.power_groups is None:
+        raise Unsettled("no power-by-group table given (--power-groups)")
+    table = arguments.power_groups
+    if not table.is_file():
+        raise Unsettled(f"no power-by-group table at {table}")
+    lines = table.read_text().splitlines()
+    if not any(line.startswith("logic ") and "report.json power_mw less macro_power_mw" in line for line in lines):
+        raise Unsettled(f"{table} lacks the cross-check of its logic total against the sign-off report")
+    figures = [match for match in (POWER_FIGURE.fullmatch(line.strip()) for line in lines) if match]
+    if len(figures) != 1:
+        raise Unsettled(f"{table} gives {len(figures)} logic totals, not exactly one")
+    logic = float(figures[0][1])
+    limit = arguments.power_limit_mw
+    if logic <= limit:
+        raise Unsettled(f"the logic power {logic:.3f} mW meets {limit} mW: remove the {arguments.power_row} row")
+    return f"logic power at tt {logic:.3f} mW, over {limit} mW by {logic - limit:.3f} mW"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
@@ -138,6 +160,10 @@ def main():
     parser.add_argument("--duty-dir", type=pathlib.Path, help="folder of this product's duty-cycle stage table")
     parser.add_argument("--duty-limit-ps", type=float, default=5.0,
                         help="largest rise-fall difference at the mux output on the functional legs")
+    parser.add_argument("--power-row", help="this product's logic power row, such as logic_power_100 for a grade")
+    parser.add_argument("--power-groups", type=pathlib.Path, help="this product's power-by-group table")
+    parser.add_argument("--power-limit-mw", type=float, default=0.0,
+                        help="largest logic power at tt, total less the SRAMs")
     arguments = parser.parse_args()
     if not SWITCHOVER_ROW.fullmatch(arguments.row):
         print(f"open-items: FAILED, {arguments.row} is not a timed switchover row")
@@ -149,6 +175,12 @@ def main():
         print(f"open-items: FAILED, {arguments.row} and {arguments.duty_row} are rows of different products")
         return 1
     items = {arguments.row: switchover_phase, arguments.duty_row: duty_cycle}
+    if arguments.power_row is not None:
+        if not POWER_ROW.fullmatch(arguments.power_row) \
+                or POWER_ROW.fullmatch(arguments.power_row)[1] != DUTY_ROW.fullmatch(arguments.duty_row)[1]:
+            print(f"open-items: FAILED, {arguments.power_row} is not this product's logic power row")
+            return 1
+        items[arguments.power_row] = logic_power
 
     # read the project's rows, leaving NAME:CHECK rows to the sign-off command
     # and the switchover and duty-cycle rows of other products to their own
@@ -161,7 +193,8 @@ def main():
     project_rows = [key for key in rows if ":" not in key]
     signoff_rows = len(rows) - len(project_rows)
     other_rows = [key for key in project_rows
-                  if key not in items and (SWITCHOVER_ROW.fullmatch(key) or DUTY_ROW.fullmatch(key))]
+                  if key not in items
+                  and (SWITCHOVER_ROW.fullmatch(key) or DUTY_ROW.fullmatch(key) or POWER_ROW.fullmatch(key))]
     project_rows = [key for key in project_rows if key not in other_rows]
     print(f"open-items: {arguments.pending}, {len(project_rows)} project {'row' if len(project_rows) == 1 else 'rows'}, "
           f"{signoff_rows} sign-off {'row' if signoff_rows == 1 else 'rows'} left to the sign-off command")

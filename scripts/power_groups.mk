@@ -11,7 +11,7 @@ POWER_SESSION = $(POWER_BUILD)/session
 # clock-pin session runs in the open timer that wrote instances.tsv
 POWER_TIMER ?= $(OPENROAD) -exit -no_init -threads 4
 
-.PHONY: power-groups power-groups-session power-groups-fault
+.PHONY: power-groups power-groups-session power-groups-fault power-open-fault
 
 # Group the run's instances: $(call power_groups_run,OUT[,OPTIONS])
 power_groups_run = $(PYTHON) scripts/power_groups.py --run $(POWER_RUN) --synthesis $(POWER_SYNTH) \
@@ -55,3 +55,29 @@ power-groups-fault: power-groups
 	! $(call power_groups_run,$(POWER_FAULT)/report,--report $(POWER_FAULT)/report.json) > $(POWER_FAULT)/report.log
 	grep 'FAIL: the logic total' $(POWER_FAULT)/report.log
 	@echo "power-groups-fault: a cut table, an unparsed line, a stray instance and a wrong total each fail, as they must"
+
+# open-items on the logic power row must fail with a table whose logic
+# total meets the limit and with no table
+POWER_OPEN_FAULT = $(POWER_BUILD)/open_fault
+power_open_items = $(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(POWER_OPEN_FAULT)/pending \
+  --timed-dir $(TIMED_BUILD) --corners $(SLOW_CORNER) $(FAST_CORNER) --power-groups $(1)
+power-open-fault:
+	@test -n "$(GRADE)" || { echo "power-open-fault: run it as make GRADE=100 power-open-fault"; exit 1; }
+	@rm -rf $(POWER_OPEN_FAULT) && mkdir -p $(POWER_OPEN_FAULT)
+	@test -f $(POWER_BUILD)/groups.txt || { echo "power-open-fault: no $(POWER_BUILD)/groups.txt from make power-groups"; exit 1; }
+	@awk '$$1 == "logic_power_$(GRADE)" { found = 1; print } END { if (!found) print "logic_power_$(GRADE)  a row made up for the fault" }' \
+	  $(PENDING_FILE) > $(POWER_OPEN_FAULT)/pending
+
+	@echo "power-open-fault: a table whose logic total meets $(LOGIC_POWER_LIMIT_MW) mW"
+	@sed -E 's/^(logic \(all but the SRAMs\) +)[0-9.]+/\1 40.0000/' $(POWER_BUILD)/groups.txt > $(POWER_OPEN_FAULT)/met.txt
+	@$(call power_open_items,$(POWER_OPEN_FAULT)/met.txt) > $(POWER_OPEN_FAULT)/met.log; status=$$?; \
+	cat $(POWER_OPEN_FAULT)/met.log; [ $$status != 0 ] || { echo "power-open-fault: open-items passed"; exit 1; }
+	@grep -q '^logic_power_$(GRADE): FAILED, the logic power 40.000 mW meets' $(POWER_OPEN_FAULT)/met.log \
+	  || { echo "power-open-fault: open-items did not fail on the table that meets the limit"; exit 1; }
+
+	@echo "power-open-fault: no table"
+	@$(call power_open_items,$(POWER_OPEN_FAULT)/none.txt) > $(POWER_OPEN_FAULT)/none.log; status=$$?; \
+	cat $(POWER_OPEN_FAULT)/none.log; [ $$status != 0 ] || { echo "power-open-fault: open-items passed"; exit 1; }
+	@grep -q '^logic_power_$(GRADE): FAILED, no power-by-group table' $(POWER_OPEN_FAULT)/none.log \
+	  || { echo "power-open-fault: open-items did not fail without a table"; exit 1; }
+	@echo "power-open-fault: each fails, as it must"

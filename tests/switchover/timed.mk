@@ -76,6 +76,7 @@ SWITCHOVER_ROW = switchover_phase$(if $(GRADE),_$(GRADE))
 DUTY_ROW = duty_cycle$(if $(GRADE),_$(GRADE))
 OPEN_ITEMS_TIMED_DIR ?= $(TIMED_BUILD)
 OPEN_ITEMS_DUTY_DIR ?= $(DUTY_BUILD)
+OPEN_ITEMS_POWER_GROUPS ?= $(POWER_BUILD)/groups.txt
 
 # Judge both corners' verdicts against the list: $(call timed_verdict,FOLDER,PENDING)
 timed_verdict = opens=0; fails=0; \
@@ -117,7 +118,8 @@ switchover-timed-fault: switchover-sdf
 
 # Show every project row of the list open, on its evidence
 OPEN_ITEMS_ROW = --row $(SWITCHOVER_ROW) --period-ns $(CLK_HI_PERIOD) \
-  --duty-row $(DUTY_ROW) --duty-dir $(OPEN_ITEMS_DUTY_DIR) --duty-limit-ps $(DUTY_LIMIT_PS)
+  --duty-row $(DUTY_ROW) --duty-dir $(OPEN_ITEMS_DUTY_DIR) --duty-limit-ps $(DUTY_LIMIT_PS) \
+  $(if $(GRADE),--power-row logic_power_$(GRADE) --power-groups $(OPEN_ITEMS_POWER_GROUPS) --power-limit-mw $(LOGIC_POWER_LIMIT_MW))
 open-items:
 	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(PENDING_FILE) --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
 	  --corners $(SLOW_CORNER) $(FAST_CORNER)
