@@ -56,8 +56,8 @@ proc reach {instance} {
           lappend queue $next
         }
       }
-      if {[dict size $seen] > 20000} {
-        error "the fanout of [plain_name $instance] passes more than 20000 pins"
+      if {[dict size $seen] > 200000} {
+        error "the fanout of [plain_name $instance] passes more than 200000 pins"
       }
     }
   }
