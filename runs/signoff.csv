@@ -14,19 +14,19 @@ mousebird_pca,synth_cells,34062
 mousebird_pca,timed_endpoints,46310
 mousebird_pca,wire_length_um,2.41632e+06
 mousebird_pca_100,bench_samples_per_kcycle,1000
-mousebird_pca_100,cell_area_um2,469548
+mousebird_pca_100,cell_area_um2,468354
 mousebird_pca_100,core_area_um2,5.73058e+06
 mousebird_pca_100,die_area_um2,5.83359e+06
 mousebird_pca_100,excepted_endpoints,4662
 mousebird_pca_100,exceptions,27
-mousebird_pca_100,hold_slack_ns,0.113296
+mousebird_pca_100,hold_slack_ns,0.150738
 mousebird_pca_100,max_delays_ns,66.667
 mousebird_pca_100,period_ns,10
-mousebird_pca_100,power_mw,142.385
-mousebird_pca_100,setup_slack_ns,0.561199
+mousebird_pca_100,power_mw,142.148
+mousebird_pca_100,setup_slack_ns,0.727431
 mousebird_pca_100,synth_cells,36582
-mousebird_pca_100,timed_endpoints,46310
-mousebird_pca_100,wire_length_um,2.47283e+06
+mousebird_pca_100,timed_endpoints,46334
+mousebird_pca_100,wire_length_um,2.46536e+06
 mousebird_pca_duty,bench_samples_per_kcycle,1000
 mousebird_pca_duty,cell_area_um2,467297
 mousebird_pca_duty,core_area_um2,5.73058e+06
