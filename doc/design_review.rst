@@ -195,3 +195,68 @@ two findings changed the design.
        the layout and in the abstract.
      - sign-off ir check, ``scripts/ir_report.py``
        (``runs/pd-ir-feed.rst``)
+
+Release 1.2 review
+------------------
+
+The review of release 1.2 raised five findings, each taken up by
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The grade's clk_core reached 3.436 ns (func_hi) and 3.450 ns
+       (func_lo) at ss against the plan's 3.2 ns, 50 ps inside the
+       3.5 ns limit, because the balance at placement delayed every
+       branch to the readout's channel gate copy behind the loaded
+       channel hub.
+     - medium
+     - The grade's trunk feeds its clock gates and channel taps from
+       lighter stops and keeps each gate copy's loads within 300 um
+       (``CLOCK_GATE_FEEDS``, ``CLOCK_GATE_SPAN``).
+     - ``make GRADE=100 clock-report`` in ``make signoff``: 3.113 ns
+       (func_hi) and 3.096 ns (func_lo) at ss (``runs/pd-power-100.rst``)
+   * - R5-2
+     - Release 1.2 rested on a ``make signoff`` that ended FAILED on a
+       hand-off fault target, and on a rerun of two targets after the
+       mend, never on one whole run at the commit that it named.
+     - medium
+     - Release 1.3 names the commit of one whole ``make signoff`` from a
+       clean clone, and later commits change documents only.
+     - ``runs/release-1.3.rst``
+   * - R5-3
+     - The hand-off fault case with every offset stated as zero passed on
+       the grade's layout, where hand-off and project hold agree within
+       the 0.5 ps always allowed, and was skipped there.
+     - medium
+     - The hand-off check measures each reference pin's offset again and
+       fails a stated offset more than 0.1 ps from it; the fault target
+       states every offset 1 ps too large, which fails on every layout.
+     - ``make handoff-fault`` for both products in ``make signoff``
+   * - R5-4
+     - The README had grown to 483 lines, two pictures and three release
+       sections with two full targets tables.
+     - low
+     - A short README with the grade's picture and one targets table of
+       both products; the history and older tables are in the release
+       records.
+     - ``README.rst``
+   * - R5-5
+     - The grade's worst func_hi path is the reset recovery from
+       u_core_reset_sync.chain_q[2] to the averager's asynchronous
+       clears, about 2.1 mm through 33 buffers.
+     - low
+     - None in release 1.3. Its tree moved the averager's clock so that
+       the recovery path meets by +1.510 ns, and the worst func_hi path
+       is now a u_resampler carry chain at +0.727 ns. If the recovery path
+       ever limits, the RTL needs a reset synchronizer of u_averager's own
+       beside its registers, released from the core's synchronized reset,
+       so that the recovery path stays within the averager.
+     - sign-off slack check, ``runs/pd-power-100.rst``

@@ -13,8 +13,8 @@ Speed grades
 
 The block comes in two grades with the same RTL, pins and outline. The
 90 MHz product is release 1.1, the duty-cycle ECO of release 1.0's
-layout. The 100 MHz grade is release 1.2, its own layout built and closed
-at a clk_hi period of 10.000 ns. The two are drop-ins for each other: the
+layout. The 100 MHz grade is release 1.3, its own layout built and closed
+at a clk_hi period of 10.000 ns (release 1.2 was its first layout). The two are drop-ins for each other: the
 grade's abstract has release 1.1's size and every pin shape of it
 (``make GRADE=100 handoff`` checks this against release 1.1's LEF), and
 the pin order equals ``doc/pin_order.txt`` for both. Take every view of a
@@ -29,7 +29,7 @@ grade          views                         built by
                                              sign-off run in
                                              ``build/signoff/mousebird_pca_duty``
 100 MHz        ``build/handoff_100/``        ``make GRADE=100 handoff``, from
-(release 1.2)                                the layout of ``make GRADE=100
+(release 1.3)                                the layout of ``make GRADE=100
                                              close`` and the sign-off run in
                                              ``build/signoff/mousebird_pca_100``
 ============== ============================= ================================

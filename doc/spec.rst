@@ -627,8 +627,18 @@ and builds in ``build/flow_100``. The grade's ``common.sdc`` sets clk_hi's
 period and setup uncertainty and reads ``constraints/common.sdc`` for
 everything else. The layout starts from release 1.1's floorplan, macro
 placement, power grid and clock trunk. The mux's duty-cycle inverter pair
-(inv_6 and clkinv_4 ahead of ``u_clock_mux.u_func_gate``) is inserted at
-the floorplan, where release 1.1 added it by an ECO on the routed layout.
+(inv_4 and clkinv_4 ahead of ``u_clock_mux.u_func_gate`` from release
+1.3, inv_6 and clkinv_4 before) is inserted at the floorplan, where
+release 1.1 added it by an ECO on the routed layout.
+
+From release 1.3 the grade's trunk differs from release 1.1's in four
+places. The sample gates' inverter has its own feed from the west root.
+The channel gate copies hang on two hubs, one for each half of the
+channel. The channel taps hang on two stops, the southern pair's on the
+west root and the northern pair's on the east root. Each clock gate copy
+takes loads within 300 um of each other. One hub and one tap stop for
+the whole channel had carried 0.41 pF and 0.60 pF and made the channel's
+branches the latest of the tree.
 
 Budgets at 10 ns
 ~~~~~~~~~~~~~~~~
