@@ -240,9 +240,66 @@ decided something are beside this file.
      - 0
      - 44,811
      - 2,745,856
+   * - power-100-attempt1
+     - ee3bd4d with changes
+     - grade: tree at its cause and power recovery, closure stage (router extraction)
+     - 0.009
+     - 0.000
+     - 2.433
+     - 0.081 (ff)
+     -
+     -
+     -
+     -
+   * - power-100-attempt3a
+     - ee3bd4d with changes
+     - grade: tree at its cause, hold margin, duty pair (sign-off parasitics, slack, clocks, power, electrical)
+     - 0.591
+     - 0.000
+     - 2.513
+     - 0.132 (ff)
+     -
+     -
+     -
+     -
+   * - power-100-attempt3b
+     - ee3bd4d with changes
+     - attempt 3a with the closure stage guard on trunk nets
+     - 0.577
+     - 0.000
+     - 2.513
+     - 0.132 (ff)
+     -
+     -
+     -
+     -
+   * - power-100-attempt3c
+     - ee3bd4d with changes
+     - attempt 3b with the channel taps on two stops
+     - 0.727
+     - 0.000
+     - 2.513
+     - 0.151 (ff)
+     -
+     -
+     -
+     -
+   * - release-1.3
+     - d37654d
+     - 100 MHz grade, clean clone, sign-off PASS, switchover_phase_100, duty_cycle_100 and logic_power_100 open
+     - 0.727
+     - 0.000
+     - 2.513
+     - 0.151 (ff)
+     -
+     - 0
+     - 45,212
+     - 2,744,662
 
 The grade's WNS columns are at 10.000 ns (runs/pd-grade-100.rst), and its
-attempts are recorded there. Its area is the cell and macro area that
+attempts are recorded there and in runs/pd-power-100.rst, whose attempt
+runs were made on commit ee3bd4d with the changes that it describes in
+the working tree. Its area is the cell and macro area that
 the sign-off run reports.
 
 The duty-cycle ECO's three attempts (runs/pd-eco-duty.rst) were judged on
