@@ -67,7 +67,8 @@ and the evidence, not the reasons.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed 13 of 13
 steps in 511 seconds at commit d1a00ab, whose changes after d37654d are
-the cell-class script alone.
+the cell-class script alone, and again at commit 62e2e0e, after the
+records, in 8 minutes.
 
 Release run
 -----------
