@@ -23,7 +23,8 @@ include flow/handoff.mk
 
 # Checks that CI runs on every landing, each in a make call of its own
 CI_STEPS = model cases-check function place place-checks place-checks-fault early floorplan-check equiv \
-  equiv-fault grade-place-checks grade-early grade-equiv
+  equiv-fault grade-place-checks grade-early grade-equiv compact-place-checks compact-early compact-floorplan-check \
+  compact-equiv
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -42,6 +43,12 @@ ci:
 .PHONY: grade-place-checks grade-early grade-equiv
 grade-place-checks grade-early grade-equiv:
 	$(MAKE) --no-print-directory GRADE=100 $(patsubst grade-%,%,$@)
+
+# The compact derivative through global placement: the same, and its
+# floorplan check
+.PHONY: compact-place-checks compact-early compact-floorplan-check compact-equiv
+compact-place-checks compact-early compact-floorplan-check compact-equiv:
+	$(MAKE) --no-print-directory GRADE=compact $(patsubst compact-%,%,$@)
 
 # Programs that CI calls
 ci-programs:
@@ -88,9 +95,13 @@ early: $(STAGES)/3_place.def
 	signoff run $(CONFIG) --early $(STAGES)/3_place.def --out build/signoff/early$(if $(GRADE),_$(GRADE)) -j $(SIGNOFF_CORES)
 
 # Floorplan and scan targets on the placed design
+# The derivative's outline has its own utilization and aspect, derived in
+# doc/spec.rst; settings that differ between products go as make has them
 floorplan-check: $(STAGES)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(STAGES)/3_place.def --netlist $(SYNTH_NETLIST_FILES) --config flow/config.mk \
-	  --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef --lef $(ADDITIONAL_LEFS)
+	  --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef --lef $(ADDITIONAL_LEFS) \
+	  $(foreach name,SRAM_REFERENCE_WIDTH SRAM_COLUMN_X SRAM_CHANNEL SRAM_ROW_GAP SRAM_HALO MAX_ROUTING_LAYER,--set $(name)=$($(name))) \
+	  $(if $(filter compact,$(GRADE)),--utilization-target $(COMPACT_UTILIZATION) --aspect-target $(COMPACT_ASPECT) --east-strip)
 
 # Clock switchover on the RTL, and once with the interlock removed, which must fail
 switchover:
@@ -137,11 +148,11 @@ include scripts/power_groups.mk
   scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault
 
 own-checks: clock-report port-budgets passthrough scan-shift fourstate switchover switchover-bench switchover-netlist switchover-timed \
-  duty-stages $(if $(GRADE),power-groups) own-faults
+  duty-stages $(if $(filter 100,$(GRADE)),power-groups) own-faults
 
 own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault switchover-fault \
   switchover-netlist-fault switchover-timed-fault switchover-open-fault duty-stages-fault duty-open-fault \
-  handoff-fault $(if $(GRADE),power-groups-fault power-open-fault)
+  handoff-fault $(if $(filter 100,$(GRADE)),power-groups-fault power-open-fault)
 
 # Write a stage's netlist for the checks below: make own-netlist STAGE=4_cts
 own-netlist: NUM_CORES = 4
@@ -284,7 +295,8 @@ switchover-netlist-fault:
 	@echo "switchover-netlist-fault: the netlist run fails without the interlock, as it must"
 
 # Sign-off from a clean checkout: release 1.0's routed layout and its
-# duty-cycle ECO (release 1.1), then the 100 MHz grade and its closure.
+# duty-cycle ECO (release 1.1), then the 100 MHz grade and the compact
+# derivative, each with its closure.
 # For each product, the hand-off's layout views (the sign-off run
 # compares their pin order with the committed one), the whole sign-off
 # run, the hand-off's timing views on its parasitics, then the project's
@@ -292,17 +304,18 @@ switchover-netlist-fault:
 # failure fails. Items on the pending list leave a product's verdict OPEN.
 ECO_CONFIG = signoff/mousebird_pca_duty.toml
 PRODUCT_CONFIG = $(if $(GRADE),$(CONFIG),$(ECO_CONFIG))
-PRODUCT_NAME = $(if $(GRADE),the $(GRADE) MHz grade,release 1.1)
-.PHONY: signoff signoff-product signoff-100
+PRODUCT_NAME = $(if $(filter compact,$(GRADE)),the compact derivative,$(if $(GRADE),the $(GRADE) MHz grade,release 1.1))
+.PHONY: signoff signoff-product signoff-100 signoff-compact
 signoff: final duty
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-product || status=1; \
 	$(MAKE) --no-print-directory GRADE=100 signoff-100 || status=1; \
+	$(MAKE) --no-print-directory GRADE=compact signoff-compact || status=1; \
 	exit $$status
 
-# The grade alone, on release 1.1's layout as built
-signoff-100:
-	@test "$(GRADE)" = 100 || { echo "signoff-100: run it as make GRADE=100 signoff-100"; exit 1; }
+# The grade or the derivative alone, on release 1.1's layout as built
+signoff-100 signoff-compact:
+	@test "$(GRADE)" = $(patsubst signoff-%,%,$@) || { echo "$@: run it as make GRADE=$(patsubst signoff-%,%,$@) $@"; exit 1; }
 	@$(MAKE) --no-print-directory GRADE= duty handoff-layout || { echo "make signoff: $(PRODUCT_NAME) FAILED"; exit 1; }
 	@$(MAKE) --no-print-directory close || { echo "make signoff: $(PRODUCT_NAME) FAILED"; exit 1; }
 	@$(MAKE) --no-print-directory signoff-product

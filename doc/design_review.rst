@@ -260,3 +260,100 @@ release 1.3.
        beside its registers, released from the core's synchronized reset,
        so that the recovery path stays within the averager.
      - sign-off slack check, ``runs/pd-power-100.rst``
+
+Compact derivative review
+-------------------------
+
+The compact derivative's plan (release 1.4) was read against the
+requirements and release 1.1's layout before its first routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - The plan offered an SRAM field turned by 90 degrees as relief for
+       the sample path, but at the same area it leaves the sample path
+       denser (about 60% against 48%) and the channel 121 um wide, which
+       overflowed in release 1.0. The plan also gave the placed cells 36%
+       of the core outside the SRAMs, where they fill 26%.
+     - medium
+     - The turned field is dropped and the figure corrected; the levers
+       under 4.2 mm² are the margins south and north of the field and
+       the east strip's width (specification, section Compact
+       derivative).
+     - ``make GRADE=compact trial-route`` on the first floorplan and the
+       flow's global route on each of three attempts, recorded before
+       detailed routing (``runs/pd-compact.rst``)
+   * - DR-14
+     - Release 1.1's east strip holds the Q banks' read-data registers
+       and mux, the east taps' registers and their gate copies, not only
+       the readout wiring. Cut to the rd\_ registers, it would push the
+       read-data mux into the channel with about 128 vertical wires, 31%
+       of the channel's tracks.
+     - medium
+     - The east strip stays, 84 um wide after the third attempt, with the
+       Q read data, the east taps and the rd\_ port registers in it.
+     - the floorplan check's east_strip item (``make GRADE=compact
+       floorplan-check``, in CI) and the global route's overflow by
+       region (``runs/pd-compact.rst``)
+   * - DR-15
+     - The plan's 3.0 ns of clk_core insertion left out the duty-cycle
+       pair (0.16 ns at ss), the sample inputs' hold repair follows the
+       insertion delay, and a skew of 0.3 ns needs release 1.3's trunk,
+       since release 1.1's gave 0.473 ns.
+     - low
+     - Plan 3.2 ns with the pair, size the sample-input hold repair from
+       it, start from release 1.3's trunk (specification, section
+       Compact derivative, Clock plan).
+     - ``make GRADE=compact clock-report`` and ``port-budgets`` on the
+       derivative's sign-off parasitics in ``make signoff``
+
+Release 1.3 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - The reason of logic_power_100 said that only clock gating of the
+       free-running sample path could reach 10%, but in the sustained
+       workload a sample arrives on every clock, and no run showed which
+       registers hold their value.
+     - medium
+     - The share of registers that load no new value was measured on the
+       sign-off workload's activity and on a simulation of the same
+       workload, and the row's reason now states only those figures and
+       the bounds they give.
+     - ``make -f Makefile -f scripts/register_hold.mk GRADE=100
+       register-hold register-hold-groups`` (``runs/register-hold-100.rst``)
+   * - R6-2
+     - Release 1.3's duty-cycle pair for the grade, chosen from an
+       estimate that was 8 ps off, moved clk_hi at ss from +1.3 to +11.0
+       ps and made the worst leg 11.0 ps.
+     - medium
+     - The grade goes back to release 1.2's pair (inv_6 and clkinv_4),
+       whose measured worst leg (7.1 ps on release 1.2's layout) was the
+       smaller of the two measured pairs. No new pair was built, because
+       the estimate on the rebuilt layout gave none within 5 ps.
+     - ``make GRADE=100 duty-stages`` on the rebuilt grade in ``make
+       signoff`` (``runs/pd-compact.rst``, section Grade)
+   * - R6-3
+     - The grade had two skew figures, 0.190 ns from the project's clock
+       report and 0.250 ns from sign-off, without a word on what each
+       counts.
+     - low
+     - The integration notes say what each figure counts and which to use,
+       for the grade and the derivative.
+     - ``doc/integration.rst``, section Clocks

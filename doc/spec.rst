@@ -748,3 +748,156 @@ Logic power is the workload power at tt less the SRAMs' share. Release
 1.2 drew 142.4 mW, of which 88.6 mW was the SRAMs', which leaves 53.8 mW.
 Clock network power has no fixed target. You measure it on release 1.2's
 layout and on release 1.3's, and release 1.3's must be the lower.
+
+Compact derivative
+------------------
+
+The compact derivative, ``mousebird_pca_compact``, is the 90 MHz block on
+a smaller outline, for a chip with less room between the front end and
+the host link. It places the 90 MHz product's netlist (the frozen RTL at
+TAPS = 6) with the same SRAMs, clocks, modes, corners, port budgets,
+layers, grid style, scan and clock gates. It keeps every pin's edge and
+its order along the edge (``doc/pin_order.txt`` of release 1.1). Its
+outline, SRAM and cell places, clock trunk, pin positions and strap
+lengths are its own, so it is not a drop-in for release 1.1. You build it
+with ``make GRADE=compact``; its limits are
+``signoff/mousebird_pca_compact.limits.toml``.
+
+Outline
+~~~~~~~
+
+The netlist's cells cover 0.358 mm² at synthesis and its eight SRAMs
+2.276 mm² (683.1 x 416.54 um each), 2.635 mm² in all. Release 1.1 fills a
+core of 2,831.76 x 2,023.68 um to 46%. The derivative keeps release 1.1's
+SRAM field: two columns of four, I west and Q east, mirrored rows about
+60 um apart and the 160 um central channel, 1,526.2 x 1,846.2 um. The
+outline is that field with
+
+* 450 um west of it, for the pins, the clock mux and the sample path;
+* a 64 um east strip;
+* 75 um south and north of it;
+* a 10.12 um margin to the die on the west and east and 10.88 um on the
+  south and north, as in release 1.1.
+
+Snapped to sites (0.46 um) and rows (2.72 um) the core is 2,040.10 x
+1,996.48 um (4.073 mm², 1.022:1) and the die 2,060.34 x 2,018.24 um
+(4.158 mm²), under the 4.2 mm² limit. The netlist fills the core to
+64.7%. The placed cells, with scan, the tree and repair, fill about 0.47
+mm², 27% of the core outside the SRAMs and their halos.
+
+At a height of 2,018.24 um a die of 4.2 mm² is at most 2,081 um wide,
+about 20 um more than this outline. The levers, in order, are the east
+strip's width and the margins south and north of the field: 10 um taken
+from both margins frees about 21 um of width. A field turned by 90
+degrees leaves the sample path less room at the same area and a channel
+narrower than 160 um, so it is not used.
+
+Regions
+~~~~~~~
+
+======================== ================== ==========================================
+region                   x in the core (um) contents
+======================== ================== ==========================================
+west pins and clock mux  0 to 40            clock pins, the clock mux fence (40 x 80
+                                            um at mid-height), resets, rate and scan
+sample path              0 to 450           ingress to resampler in data-flow order,
+                                            about 0.38 mm² of placed cells at 48%
+west SRAM column         450 to 1,133       I banks, row gaps with soft blockages
+central channel          1,133 to 1,293     averager control, FIFO write side,
+                                            readout, pass-through, clock trunk; cell
+                                            density capped at 25% in placement
+east SRAM column         1,293 to 1,976     Q banks
+east strip               1,976 to 2,040     Q read-data registers and mux, the east
+                                            taps' registers and gate copies, the
+                                            rd\_ port registers and the FIFO read side
+south and north margins  75 um each         wiring around the field, pass-through
+                                            registers at the channel's ends
+======================== ================== ==========================================
+
+The east strip is not empty in release 1.1: it holds the Q banks'
+read-data registers and mux, the registers of the east clock taps (65 to
+128 clk_core sinks) and their gate copies. They stay east of the Q column
+in the derivative. Moved into the channel, the read-data mux would bring
+about 128 vertical wires from the row gaps, about 31% of the channel's
+vertical tracks. The floorplan check fails where a register of the rd\_
+port or of the Q read data lies west of the east strip.
+
+Pins
+~~~~
+
+Every pin keeps its edge and its place in the order along the edge. The
+126 west signal pins stand at 3.4 um on met3 around mid-height (428 um of
+the 2,018 um edge). The 67 readout pins stand at 3.4 um at mid-height of
+the east edge. The 72 pass-through pins of each bus stand at 1.67 um on
+met2 within the channel's 160 um on the south and north edges. Supply
+pins end each met5 strap on the west and east edges, every 13.6 um,
+alternately VGND and VPWR, as in release 1.1; the shorter edge changes
+their count, which differs from release 1.1's by design.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.1's style: met1 rails, met4 straps of 1.6 um at
+27.14 um and met5 straps of 3.2 um at 27.2 um, fed only at their ends on
+the west and east edges. The met5 straps are 2,060 um long instead of
+2,852 um and fed at both ends, so the drop along them can only fall.
+
+Clock plan
+~~~~~~~~~~
+
+The trunk starts from release 1.3's structure: the sample gates and the
+channel taps on lighter stops of their own, the channel taps on two
+stops, and each gate copy's loads within 300 um. The farthest SRAM clock
+pin is about 2.4 mm of wire from the mux instead of 2.7 mm, which saves
+about 0.01 ns, since the stage count sets the insertion delay. The
+duty-cycle inverter pair at the mux output is part of the derivative's
+flow and adds about 0.16 ns at ss.
+
+======================================== ================
+segment, latest branch, at ss            budget (ns)
+======================================== ================
+clock pin, the mux's NAND stages, pair   0.77
+root buffer                              0.45
+region root                              0.45
+tap or gate copy driver                  0.55
+clock gate, where there is one           0.39
+tree of the tap or gated net             0.55
+======================================== ================
+
+That is 3.16 ns for a gated branch, against a plan of 3.2 ns at ss in
+every mode and the 3.5 ns limit at every corner, and the balance step
+delays the early branches to the latest. Skew is to be 0.30 ns or less
+for clk_core and clk_sys in every mode and corner.
+
+The sample inputs' hold repair follows the insertion delay: 1.5 ns of
+input delay against 3.2 ns of clock at ss leaves about 1.7 ns of delay to
+add at each sample input, as in release 1.1. The flow's hold repair aims
+0.2 ns beyond zero, as the grade's does.
+
+The duty-cycle pair is chosen from the stage table (``make
+duty-stages``) measured on the derivative's routed layout, starting from
+release 1.1's pair (inv_6 and clkinv_4).
+
+Targets
+~~~~~~~
+
+=================================== ===========================================
+item                                target
+=================================== ===========================================
+die                                 4.2 mm² or less, a rectangle, east-west
+                                    edge at least as long as north-south
+locked limits                       ``signoff/mousebird_pca_compact.limits.toml``
+setup slack, func_hi at ss          +0.500 ns or more
+hold slack at ff, every mode        +0.100 ns or more
+clk_core insertion delay            3.2 ns or less at ss, every mode (plan);
+                                    3.5 ns or less at every corner
+skew, clk_core and clk_sys          0.30 ns or less, every mode and corner
+pin edges and order                 release 1.1's
+mux rise-fall difference            5 ps or less on both legs at ss and ff
+switchover                          first frame equal to the model on the RTL
+                                    and the derivative's netlist; timed phases
+                                    reported
+wire length, power at tt            reported against release 1.1 (2.416 m,
+                                    128.4 mW)
+DRC, LVS, antennas                  clean
+=================================== ===========================================

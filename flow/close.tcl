@@ -375,7 +375,10 @@ foreach branch $branches range $measured {
       set chain [lreverse $chain]
     }
     set changes {}
-    if {[llength $chain]} {
+    # Nor do the delay cells in front of an SRAM clock pin change: on the
+    # compact derivative a clkbuf_4 there, resized to clkbuf_16 for 37 ps
+    # less on the estimate, ended 134 ps later on sign-off's parasitics
+    if {[llength $chain] && ![[[$input getInst] getMaster] isBlock]} {
       set nearest [lindex $chain 0]
       lappend changes [list remove $nearest]
       foreach master $::delay_masters {
@@ -453,6 +456,20 @@ foreach branch $branches range $measured {
     $label [llength $sinks] [lindex $range 1] $shift [expr {$estimate - $start}] [join $steps " "]]
 }
 puts "close: $::added delay cells added, $::removed removed, [llength $touched] branches changed"
+
+# Repair hold on sign-off's parasitics, where CLOSE_HOLD_MARGIN is set.
+# The balance moves branches by up to a few tenths of a nanosecond, and
+# the register-to-register hold that the flow repaired with its margin at
+# the tree can fall below it. Nets that the balance made have no
+# parasitics here, which reads them fast, on the safe side for hold.
+if {[info exists ::env(CLOSE_HOLD_MARGIN)] && $::env(CLOSE_HOLD_MARGIN) ne ""} {
+  read_signoff_parasitics $spef_dir
+  set hold_before [sta::worst_slack -min]
+  repair_timing -hold -hold_margin $::env(CLOSE_HOLD_MARGIN) -verbose
+  set hold_after [sta::worst_slack -min]
+  puts [format "close: hold repair to %.3f ns on sign-off's parasitics, worst hold %.3f ns before, %.3f ns after" \
+    $::env(CLOSE_HOLD_MARGIN) $hold_before $hold_after]
+}
 
 # Place the new cells beside their branches, leaving every other cell
 set held {}

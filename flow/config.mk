@@ -3,14 +3,19 @@
 export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
-# Speed grade: empty for the 90 MHz product (releases 1.0 and 1.1), or 100
-# for the 100 MHz grade, which builds the same RTL with the same scripts
-# in a folder of its own, against the grade's constraints
+# Product: GRADE is empty for the 90 MHz product (releases 1.0 and 1.1),
+# 100 for the 100 MHz grade, which builds the same RTL with the same
+# scripts in a folder of its own against the grade's constraints, or
+# compact for the compact derivative, which builds the 90 MHz netlist
+# against the 90 MHz constraints on a smaller outline of its own
 # These are set here and not taken from the environment, so that a make
 # of one product started from the make of another builds its own.
 export GRADE ?=
 ifeq ($(GRADE),)
 export FLOW_BUILD = $(PROJECT_DIR)/build/flow
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+else ifeq ($(GRADE),compact)
+export FLOW_BUILD = $(PROJECT_DIR)/build/flow_$(GRADE)
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 else
 export FLOW_BUILD = $(PROJECT_DIR)/build/flow_$(GRADE)
@@ -26,8 +31,12 @@ export DESIGN_NICKNAME = mousebird_pca
 export WORK_HOME = $(FLOW_BUILD)
 export NUM_CORES = 8
 
-# Synthesis
+# Synthesis; the compact derivative takes the 90 MHz product's netlist
+ifeq ($(GRADE),compact)
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/mousebird_pca.v
+else
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/mousebird_pca.v
+endif
 export FLOW_SDC = $(CONSTRAINTS_DIR)/func_hi.sdc
 export SDC_FILE = $(FLOW_SDC)
 
@@ -58,6 +67,29 @@ export SRAM_CHANNEL = 160
 export SRAM_CHANNEL_DENSITY = 25
 export SRAM_ROW_GAP = 60
 export SRAM_HALO = 5
+
+# The compact derivative's outline (doc/spec.rst, section Compact
+# derivative): the SRAM field of 1,526.2 x 1,846.2 um with 450 um west of
+# it for the pins, the clock mux and the sample path, an 84 um east strip
+# and 75 um above and below, snapped to sites and rows; release 1.1's
+# field arrangement, with the west column at 450 um of the core's width.
+# Floorplan attempts 1 and 2 overflowed global routing in the south
+# margin under the west column and then beside the readout pins, so the
+# margins are capped at 30% density, the east strip is 20 um wider than
+# planned and the readout pins stand at twice the pitch.
+ifeq ($(GRADE),compact)
+export SRAM_MARGIN_DENSITY = $(COMPACT_MARGIN_DENSITY)
+export PIN_READOUT_PITCH = $(COMPACT_READOUT_PITCH)
+export FLOORPLAN_CORE_SIZE = $(COMPACT_CORE_SIZE)
+export SRAM_REFERENCE_WIDTH = $(firstword $(COMPACT_CORE_SIZE))
+export SRAM_COLUMN_X = $(COMPACT_WEST)
+endif
+COMPACT_WEST ?= 450
+COMPACT_CORE_SIZE ?= 2060.34 1996.48
+COMPACT_MARGIN_DENSITY ?= 30
+COMPACT_READOUT_PITCH ?= 6.8
+COMPACT_UTILIZATION = 64.0
+COMPACT_ASPECT = 1.032
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 
@@ -68,12 +100,19 @@ export CLOCK_MUX_FENCE_HEIGHT = 80
 
 # The grade's layout carries the mux's duty-cycle correction of release
 # 1.1 (eco/duty.mk): an inverter pair ahead of the functional clock gate,
-# inserted at the floorplan and placed in the mux fence
+# inserted at the floorplan and placed in the mux fence. Of the pairs
+# measured on the grade's routed layouts, release 1.2's (inv_6 and
+# clkinv_4, worst leg 7.1 ps) beat release 1.3's (inv_4 and clkinv_4,
+# 11.0 ps). The derivative's pair is chosen from the stage table of its
+# own routed layout.
 ifeq ($(GRADE),)
 export DUTY_PAIR =
+else ifeq ($(GRADE),compact)
+export DUTY_PAIR = $(COMPACT_DUTY_PAIR) u_clock_mux.u_func_gate/A
 else
-export DUTY_PAIR = sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__clkinv_4 u_clock_mux.u_func_gate/A
+export DUTY_PAIR = sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4 u_clock_mux.u_func_gate/A
 endif
+COMPACT_DUTY_PAIR ?= sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4
 
 # The grade's trunk feeds its clock gates from lighter stops and keeps
 # each gate's loads within 300 um

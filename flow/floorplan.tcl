@@ -44,7 +44,14 @@ set width [expr {$height * $aspect}]
 set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($height / $row_height) * $row_height}]
 
-if {$frozen_core_width ne ""} {
+if {[info exists ::env(FLOORPLAN_CORE_SIZE)] && $::env(FLOORPLAN_CORE_SIZE) ne ""} {
+  # A derivative's own outline, derived in its specification from the
+  # frozen netlist's areas and the SRAM field
+  lassign $::env(FLOORPLAN_CORE_SIZE) width height
+  set width [expr {round($width / $site_width) * $site_width}]
+  set height [expr {round($height / $row_height) * $row_height}]
+  puts "floorplan: core of the derivative $width x $height um"
+} elseif {$frozen_core_width ne ""} {
   set width $frozen_core_width
   set height $frozen_core_height
   puts "floorplan: core frozen at $width x $height um"
@@ -62,7 +69,7 @@ puts [format "floorplan: %d cells, %.0f um2" $cell_count $cell_area]
 puts [format "floorplan: %d macros, %.0f um2" $macro_count $macro_area]
 puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), aspect %.3f, utilization %.2f%%" \
   $width $height [expr {$width * $height / 1e6}] [expr {$width / $height}] $utilization]
-puts [format "floorplan: die %.2f x %.2f um" $die_ux $die_uy]
+puts [format "floorplan: die %.2f x %.2f um (%.3f mm2)" $die_ux $die_uy [expr {$die_ux * $die_uy / 1e6}]]
 puts [format "floorplan: to freeze, set frozen_core_width %.2f and frozen_core_height %.2f" $width $height]
 
 # Duty-cycle correction of the clock mux, where DUTY_PAIR names it as

@@ -47,7 +47,7 @@ report_corners = for corner in slow fast; do for mode in $(MODES); do \
   $(call pnr_run,$(FLOW_MK_DIR)/timing.tcl) > $(STAGES)/$(1).timing.$$mode.$$corner.log 2>&1 || exit 1; \
   grep -E '^timing:' $(STAGES)/$(1).timing.$$mode.$$corner.rpt; done; done
 
-.PHONY: synth place cts-trial cts grt route final eco picture views clean-flow
+.PHONY: synth place cts-trial cts grt route final eco picture views clean-flow trial-route
 
 synth: $(SYNTH_NETLIST_FILES)
 place: $(STAGES)/3_place.def
@@ -73,6 +73,15 @@ $(ADDITIONAL_LIBS): $(SRAM_DIR)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
 	mv $@.tmp $@
 
 # Synthesis at the slow corner
+# The compact derivative places the 90 MHz product's netlist, which that
+# product's make brings up to date; the derivative's stages are redone
+# only when it changes.
+ifeq ($(GRADE),compact)
+.PHONY: product-synth
+$(SYNTH_NETLIST_FILES): product-synth ;
+product-synth:
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) GRADE= synth
+else
 $(SYNTH_NETLIST_FILES): $(RTL_SOURCES) $(RTL_INCLUDES) $(SDC_SOURCES) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(SYNTH_SCRIPT) $(TOOLS_MK)
 	mkdir -p $(dir $@)
 	DESIGN_NAME=$(DESIGN_NAME) \
@@ -87,6 +96,7 @@ $(SYNTH_NETLIST_FILES): $(RTL_SOURCES) $(RTL_INCLUDES) $(SDC_SOURCES) $(ADDITION
 	$(SYNTH_CMD) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	$(call synth_summary,$(dir $@)synth.log)
 	mv $@.tmp $@
+endif
 
 # Floorplan and placement, redone whole when the netlist or a setting changes
 $(STAGES)/3_place.def: $(SYNTH_NETLIST_FILES) $(SDC_SOURCES) $(PLACE_SCRIPTS) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
@@ -156,6 +166,22 @@ eco: $(STAGES)/6_final.def
 	  STAGE_DB=$(ECO_RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner REPORT=$(STAGES)/eco_final.timing.$$mode.$$corner.rpt \
 	  $(call pnr_run,$(FLOW_MK_DIR)/timing.tcl) > $(STAGES)/eco_final.timing.$$mode.$$corner.log 2>&1 || exit 1; \
 	  grep -E '^timing:' $(STAGES)/eco_final.timing.$$mode.$$corner.rpt; done; done
+
+# Trial global route of the placed design, to judge a floorplan before
+# the tree: overflow, the congestion map by region and its picture. The
+# congestion map needs OpenROAD's GUI, on a virtual display.
+TRIAL = $(FLOW_BUILD)/trial
+trial-route: $(STAGES)/3_place.def $(PROJECT_DIR)/scripts/trial_route.tcl $(PROJECT_DIR)/scripts/trial_congestion.py
+	rm -rf $(TRIAL)
+	mkdir -p $(TRIAL)
+	TRIAL_DEF=$(STAGES)/3_place.def TRIAL_OUT=$(TRIAL) \
+	TRIAL_LEFS="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+	  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)" \
+	  timeout 1200 xvfb-run -a $(OPENROAD) -gui -no_init -threads 4 $(PROJECT_DIR)/scripts/trial_route.tcl \
+	  > $(TRIAL)/trial.log 2>&1 || { tail -5 $(TRIAL)/trial.log; exit 1; }
+	grep -A8 'GRT-0096' $(TRIAL)/trial.log | grep -E '^(met|Total)'
+	$(PYTHON) $(PROJECT_DIR)/scripts/trial_congestion.py --map $(TRIAL)/congestion.csv --def $(STAGES)/3_place.def \
+	  --png $(TRIAL)/congestion.png | tee $(TRIAL)/summary.txt
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAGES)

@@ -5,8 +5,10 @@ ifeq ($(GRADE),)
 export CLK_HI_PERIOD = 11.111
 else ifeq ($(GRADE),100)
 export CLK_HI_PERIOD = 10.0
+else ifeq ($(GRADE),compact)
+export CLK_HI_PERIOD = 11.111
 else
-$(error GRADE is empty for the 90 MHz product or 100 for the 100 MHz grade, not $(GRADE))
+$(error GRADE is empty for the 90 MHz product, 100 for the 100 MHz grade or compact for the compact derivative, not $(GRADE))
 endif
 
 # The grade's logic power at tt, total less the SRAMs: 10% under
@@ -31,6 +33,10 @@ CLOSE_TOLERANCE ?= 0.02
 # Transition at a branch input, on the estimate, that no change may exceed:
 # a clkbuf_1 that met 0.4 ns there reached 0.77 ns on the routed wire
 CLOSE_MAX_SLEW ?= 0.4
+# Hold margin of the repair after the balance, on sign-off's parasitics:
+# the floor is 0.100 ns at ff, and a rebuild of the grade with release
+# 1.2's duty pair left 0.098 ns on a scan shift path after the balance
+CLOSE_HOLD_MARGIN ?= 0.13
 CLOSE_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_1 \
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOSE_SETTINGS = $(STAGES)/close_settings.txt
@@ -42,7 +48,7 @@ close-rc: $(CLOSE_RC)/parasitics/ss_100C_1v60.spef
 
 $(CLOSE_SETTINGS): close-settings-file
 	@mkdir -p $(dir $@)
-	@echo "$(CLOSE_TOLERANCE) $(CLOSE_MAX_SLEW) $(CLOSE_TARGET) $(CLOSE_DELAY_CELLS)" > $@.tmp
+	@echo "$(CLOSE_TOLERANCE) $(CLOSE_MAX_SLEW) $(CLOSE_TARGET) $(CLOSE_HOLD_MARGIN) $(CLOSE_DELAY_CELLS)" > $@.tmp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 close-settings-file:
 
@@ -59,7 +65,7 @@ $(CLOSE_DEF) $(CLOSE_RESULTS)/6_final.gds: $(CLOSE_RC)/parasitics/ss_100C_1v60.s
 	mkdir -p $(CLOSE_RESULTS) $(CLOSE_LOGS)
 	CLOSE_INPUT=$(RESULTS)/6_final.odb CLOSE_OUTPUT=$(CLOSE_RESULTS)/6_1_fill.odb CLOSE_REPORTS=$(STAGES) \
 	CLOSE_SPEF_DIR=$(CLOSE_RC)/parasitics CLOSE_TOLERANCE=$(CLOSE_TOLERANCE) CLOSE_TARGET=$(CLOSE_TARGET) \
-	CLOSE_DELAY_CELLS="$(CLOSE_DELAY_CELLS)" CLOSE_MAX_SLEW=$(CLOSE_MAX_SLEW) \
+	CLOSE_DELAY_CELLS="$(CLOSE_DELAY_CELLS)" CLOSE_MAX_SLEW=$(CLOSE_MAX_SLEW) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) \
 	  $(call pnr_run,$(FLOW_MK_DIR)/close.tcl) > $(STAGES)/close.log 2>&1 || { tail -20 $(STAGES)/close.log; exit 1; }
 	grep -E '^close:' $(STAGES)/close.log
 	$(ORFS_MAKE) FLOW_VARIANT=close KLAYOUT_TECH_FILE=$(FLOW_BUILD)/views/$(PLATFORM).lyt do-6_report do-gds \

@@ -17,6 +17,9 @@ HANDOFF_FAULT = $(HANDOFF)/fault
 HANDOFF_REFERENCE_LEF ?= build/handoff/mousebird_pca.lef
 HANDOFF_LEF_CHECK = $(HANDOFF)/lef_check.txt
 endif
+ifeq ($(GRADE),compact)
+HANDOFF_LEF_ORDER = --order
+endif
 HANDOFF_CORNERS = ss_100C_1v60 ff_n40C_1v95
 HANDOFF_CELL_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 HANDOFF_LAYOUT = $(HANDOFF)/mousebird_pca.gds $(HANDOFF)/mousebird_pca.lef $(HANDOFF)/mousebird_pca.v \
@@ -27,7 +30,7 @@ HANDOFF_SDCS = $(foreach mode,$(MODES),$(HANDOFF)/mousebird_pca.$(mode).sdc)
 HANDOFF_REPORT = $(HANDOFF)/check/signoff_report.json
 HANDOFF_JOBS ?= 6
 STA ?= sta
-PIN_ORDER = doc/pin_order.txt
+PIN_ORDER = doc/pin_order$(if $(filter compact,$(GRADE)),_compact).txt
 
 # Replace a file only when its content changes: $(call handoff_update,FILE)
 # Make then rebuilds what depends on it exactly when the source or its
@@ -119,26 +122,41 @@ $(HANDOFF)/views_check.txt: $(HANDOFF_LIBS) $(HANDOFF)/mousebird_pca.lef $(HANDO
 	mv $@.tmp $@
 
 # Copy the pin order of a new layout into the committed table
-# A grade keeps release 1.1's pins, so its layout never writes the table.
-ifeq ($(GRADE),)
-pin-order: $(HANDOFF)/pin_order.txt
-	cp $(HANDOFF)/pin_order.txt $(PIN_ORDER)
-else
+# A grade keeps release 1.1's pins, so its layout never writes the table;
+# the compact derivative has a table of its own.
+ifneq ($(filter-out compact,$(GRADE)),)
 pin-order:
 	@echo "pin-order: $(PIN_ORDER) is release 1.1's pin order, which the grade must match, so it is not copied"
 	@exit 1
+else
+pin-order: $(HANDOFF)/pin_order.txt
+	cp $(HANDOFF)/pin_order.txt $(PIN_ORDER)
 endif
 
 # Check a grade's abstract against release 1.1's: the outline and every
-# pin shape
+# pin shape; for the compact derivative, each signal pin's edge and order
 ifneq ($(GRADE),)
 $(HANDOFF_LEF_CHECK): $(HANDOFF)/mousebird_pca.lef scripts/handoff_lef.py handoff-always
 	@rm -f $@
 	set -o pipefail; $(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF)/mousebird_pca.lef \
-	  --reference $(HANDOFF_REFERENCE_LEF) | tee $@.tmp
+	  --reference $(HANDOFF_REFERENCE_LEF) $(HANDOFF_LEF_ORDER) | tee $@.tmp
 	mv $@.tmp $@
 
-# The same check on a copy with clk_hi moved by one met3 track, which must fail
+# The same check on a copy with clk_hi moved by one met3 track, which must
+# fail; for the derivative, on a copy with clk_hi and clk_lo swapped
+ifeq ($(GRADE),compact)
+handoff-lef-fault: $(HANDOFF_LEF_CHECK)
+	rm -rf $(HANDOFF)/lef_fault
+	mkdir -p $(HANDOFF)/lef_fault
+	awk '$$1 == "PIN" { pin = $$2 } $$1 == "RECT" && pin == "clk_hi" && !hi { hi = $$0 } $$1 == "RECT" && pin == "clk_lo" && !lo { lo = $$0 } \
+	  { lines[NR] = $$0; pins[NR] = pin } END { for (i = 1; i <= NR; i++) { line = lines[i]; \
+	  if (pins[i] == "clk_hi" && line == hi) line = lo; else if (pins[i] == "clk_lo" && line == lo) line = hi; print line } }' \
+	  $(HANDOFF)/mousebird_pca.lef > $(HANDOFF)/lef_fault/mousebird_pca.lef
+	! $(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF)/lef_fault/mousebird_pca.lef --reference $(HANDOFF_REFERENCE_LEF) \
+	  --order > $(HANDOFF)/lef_fault/lef_check.log
+	grep '^handoff-lef: FAIL west edge order: .*pin [0-9]* is clk_lo, reference clk_hi' $(HANDOFF)/lef_fault/lef_check.log
+	@echo "handoff-lef-fault: the check fails with clk_hi and clk_lo swapped, as it must"
+else
 handoff-lef-fault: $(HANDOFF_LEF_CHECK)
 	rm -rf $(HANDOFF)/lef_fault
 	mkdir -p $(HANDOFF)/lef_fault
@@ -149,6 +167,7 @@ handoff-lef-fault: $(HANDOFF_LEF_CHECK)
 	  > $(HANDOFF)/lef_fault/lef_check.log
 	grep '^handoff-lef: FAIL pin clk_hi: ' $(HANDOFF)/lef_fault/lef_check.log
 	@echo "handoff-lef-fault: the check fails with clk_hi moved, as it must"
+endif
 endif
 
 # The same checks on changed copies, each of which must fail

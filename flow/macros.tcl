@@ -120,5 +120,20 @@ set field_ly [lindex $row_bottoms 0]
 set field_uy [expr {[lindex $row_bottoms 3] + $sram_height}]
 create_blockage -region [list $channel_lx $field_ly $channel_ux $field_uy] -max_density $::env(SRAM_CHANNEL_DENSITY)
 
+# Where SRAM_MARGIN_DENSITY is set, cap the density in the margins south
+# and north of the field as well. On the compact derivative's 75 um
+# margins the placer's spill from the sample path took the horizontal
+# tracks under the west column, where the wires from the sample path pass
+# round the field, and global routing overflowed there.
+if {[info exists ::env(SRAM_MARGIN_DENSITY)] && $::env(SRAM_MARGIN_DENSITY) ne ""} {
+  set field_lx [expr {$west_x - $halo}]
+  set field_ux [expr {$east_x + $sram_width + $halo}]
+  create_blockage -region [list $field_lx $core_ly $field_ux [expr {$field_ly - $halo}]] \
+    -max_density $::env(SRAM_MARGIN_DENSITY)
+  create_blockage -region [list $field_lx [expr {$field_uy + $halo}] $field_ux [expr {$core_ly + $core_height}]] \
+    -max_density $::env(SRAM_MARGIN_DENSITY)
+  puts "macros: margins south and north of the field capped at $::env(SRAM_MARGIN_DENSITY)% density"
+}
+
 puts [format "macros: west column at x %.2f, east column at x %.2f, channel %.2f um" \
   $west_x $east_x [expr {$east_x - $west_x - $sram_width}]]

@@ -69,10 +69,15 @@ set test [concat {test_mode scan_en} [ports_matching $block {scan_in* scan_out*}
 set test_start [expr {$south_start - (2 + [llength $test]) * $side_pitch}]
 place_row $test left $test_start $side_pitch $die_width $die_height
 
-# Readout at mid-height of the east edge
+# Readout at mid-height of the east edge, at a pitch of its own where
+# PIN_READOUT_PITCH sets one
+set readout_pitch $side_pitch
+if {[info exists ::env(PIN_READOUT_PITCH)] && $::env(PIN_READOUT_PITCH) ne ""} {
+  set readout_pitch $::env(PIN_READOUT_PITCH)
+}
 set readout [ports_matching $block {rd_valid rd_last rd_ready rd_data*}]
-set readout_start [expr {$middle - [llength $readout] * $side_pitch / 2.0}]
-place_row $readout right $readout_start $side_pitch $die_width $die_height
+set readout_start [expr {$middle - [llength $readout] * $readout_pitch / 2.0}]
+place_row $readout right $readout_start $readout_pitch $die_width $die_height
 
 # Pass-through bus under and above the central channel
 set sram_width [expr {double([[[ord::get_db] findMaster $::env(SRAM_MASTER)] getWidth]) / $dbu}]

@@ -211,6 +211,13 @@ def main():
     parser.add_argument("--netlist", default=os.path.join(root, "build/flow/synth/mousebird_pca.v"))
     parser.add_argument("--config", default=os.path.join(root, "flow/config.mk"))
     parser.add_argument("--lef", action="append", default=None)
+    parser.add_argument("--utilization-target", type=float, default=UTILIZATION_TARGET,
+                        help="the outline's utilization in percent at the floorplan")
+    parser.add_argument("--aspect-target", type=float, default=ASPECT_TARGET)
+    parser.add_argument("--east-strip", action="store_true",
+                        help="judge that the readout port's and the Q read data's registers lie east of the Q column")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a setting as make resolves it, in place of the configuration file's")
     args = parser.parse_args()
     lefs = args.lef or [
         os.path.join(flow_home, "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"),
@@ -223,6 +230,12 @@ def main():
 
     print(f"check_floorplan: reading {args.def_path}", flush=True)
     config = read_config(args.config)
+    for setting in args.set:
+        name, separator, value = setting.partition("=")
+        if not separator or not name:
+            print(f"check_floorplan: FAIL unreadable setting {setting!r}")
+            return 1
+        config[name] = value
     masters = read_lefs(lefs)
     design = read_def(args.def_path)
     units = design["units"]
@@ -246,12 +259,12 @@ def main():
     # Utilization at the floorplan
     cells, area = read_netlist_area(args.netlist, masters)
     utilization = 100.0 * area / (core_width * core_height)
-    check.item("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+    check.item("utilization", abs(utilization - args.utilization_target) <= UTILIZATION_TOLERANCE,
                f"{utilization:.2f}% of the core {core_width:.2f} x {core_height:.2f} um by the "
-               f"{cells} cells and macros of the netlist ({area:.0f} um2), target {UTILIZATION_TARGET}%")
+               f"{cells} cells and macros of the netlist ({area:.0f} um2), target {args.utilization_target}%")
     aspect = core_width / core_height
-    check.item("aspect", abs(aspect / ASPECT_TARGET - 1) <= ASPECT_TOLERANCE,
-               f"core width over height {aspect:.4f}, target {ASPECT_TARGET} +-{100 * ASPECT_TOLERANCE:.0f}%")
+    check.item("aspect", abs(aspect / args.aspect_target - 1) <= ASPECT_TOLERANCE,
+               f"core width over height {aspect:.4f}, target {args.aspect_target} +-{100 * ASPECT_TOLERANCE:.0f}%")
 
     # Placed area, for the record
     placed_area = 0.0
@@ -365,6 +378,24 @@ def main():
         check.item(f"pins_{name}", len(bus) == 72 and set(edges(bus).values()) == {side} and inside,
                    f"{len(bus)} pins on {sorted(set(edges(bus).values()))}, x {min(xs, default=0):.1f} to "
                    f"{max(xs, default=0):.1f} um, channel {channel_box[0]:.1f} to {channel_box[1]:.1f}")
+
+    # East strip: the readout port's registers and the Q banks' read-data
+    # registers stay east of the Q column, so that the Q read data does not
+    # cross the channel
+    if len(east) == 4 and args.east_strip:
+        east_edge = min(s[1] for s in east) + sram_width
+        strip = {"readout port": re.compile(r"^u_async_fifo\.rd_(data|last|valid)"),
+                 "Q read data": re.compile(r"^u_averager\.u_sram_q\d\.")}
+        counts = []
+        ok = True
+        for label, pattern in strip.items():
+            members = [c[1] for n, c in design["components"].items()
+                       if pattern.match(plain(n)) and c[1] and PLAIN_FLOP.match(c[0]) or
+                       pattern.match(plain(n)) and c[1] and SCAN_FLOP.match(c[0])]
+            inside = sum(1 for place in members if place[0] / units >= east_edge)
+            ok = ok and members and inside == len(members)
+            counts.append(f"{inside} of {len(members)} {label} registers")
+        check.item("east_strip", ok, f"east of the Q column (x {east_edge:.1f} um): " + ", ".join(counts))
 
     # Routing layers
     top = config.get("MAX_ROUTING_LAYER", "")

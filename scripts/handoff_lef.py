@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Outline and pins of a hand-off LEF against a reference LEF."""
+"""Outline and pins of a hand-off LEF against a reference LEF.
+
+With --order, only each signal pin's edge and its order along the edge
+are compared, for a derivative whose outline and pin positions are its
+own; the supply pins' count per edge is printed, not judged.
+"""
 
 import argparse
 import re
@@ -121,10 +126,78 @@ def shape_text(shape):
     return f"{shape[0]} ({' '.join(f'{value:g}' for value in shape[1:])})"
 
 
+def edges(outline, pins):
+    """Each edge's pins in order from its west or south end, and the pins
+    on no edge."""
+    width, height = (float(value) for value in outline["SIZE"].replace("BY", " ").split())
+    found = {"west": [], "east": [], "south": [], "north": []}
+    inside = []
+    for name, fields in pins.items():
+        _, x0, y0, x1, y1 = fields["shapes"][0]
+        if abs(x0) < 1e-3:
+            found["west"].append(((y0 + y1) / 2, name))
+        elif abs(x1 - width) < 1e-3:
+            found["east"].append(((y0 + y1) / 2, name))
+        elif abs(y0) < 1e-3:
+            found["south"].append(((x0 + x1) / 2, name))
+        elif abs(y1 - height) < 1e-3:
+            found["north"].append(((x0 + x1) / 2, name))
+        else:
+            inside.append(name)
+    return {edge: [name for _, name in sorted(places)] for edge, places in found.items()}, inside
+
+
+def compare_order(macro, outline, pins, reference_macro, reference_outline, reference_pins, shown):
+    failures = []
+    if macro != reference_macro:
+        failures.append(f"macro {macro}, reference {reference_macro}")
+    supply = {name for name, fields in list(pins.items()) + list(reference_pins.items()) if fields["use"] in ("POWER", "GROUND")}
+    for name in sorted(set(reference_pins) - set(pins)):
+        failures.append(f"pin {name}: missing")
+    for name in sorted(set(pins) - set(reference_pins)):
+        failures.append(f"pin {name}: not in the reference")
+    for name in sorted(set(pins) & set(reference_pins)):
+        for field in ("direction", "use"):
+            if pins[name][field] != reference_pins[name][field]:
+                failures.append(f"pin {name}: {field} {pins[name][field]}, reference {reference_pins[name][field]}")
+    ours, ours_inside = edges(outline, pins)
+    theirs, theirs_inside = edges(reference_outline, reference_pins)
+    for name in ours_inside:
+        failures.append(f"pin {name}: on no edge")
+    signals = 0
+    for edge in ("west", "south", "east", "north"):
+        order = [name for name in ours[edge] if name not in supply]
+        reference_order = [name for name in theirs[edge] if name not in supply]
+        signals += len(order)
+        if order != reference_order:
+            moved = [name for name in order if name not in reference_order]
+            gone = [name for name in reference_order if name not in order]
+            first = next((i for i, (a, b) in enumerate(zip(order, reference_order)) if a != b), None)
+            detail = [f"{len(order)} signal pins, reference {len(reference_order)}"]
+            if moved:
+                detail.append(f"{moved[0]} from another edge")
+            if gone:
+                detail.append(f"{gone[0]} on another edge")
+            if first is not None:
+                detail.append(f"pin {first + 1} is {order[first]}, reference {reference_order[first]}")
+            failures.append(f"{edge} edge order: " + ", ".join(detail))
+        print(f"handoff-lef: {edge} edge {len(order)} signal pins, "
+              f"{len(ours[edge]) - len(order)} supply pins (reference {len(theirs[edge]) - len(reference_order)})")
+    for failure in failures[:shown]:
+        print(f"handoff-lef: FAIL {failure}")
+    if len(failures) > shown:
+        print(f"handoff-lef: FAIL {len(failures) - shown} more differences")
+    if failures:
+        sys.exit(1)
+    print(f"handoff-lef: PASS, {signals} signal pins on the reference's edges in the reference's order; "
+          f"size {outline['SIZE']}, reference {reference_outline['SIZE']}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", type=Path, required=True)
     parser.add_argument("--reference", type=Path, required=True)
+    parser.add_argument("--order", action="store_true", help="compare only the signal pins' edges and order")
     parser.add_argument("--shown", type=int, default=20, help="differences printed")
     args = parser.parse_args()
 
@@ -138,6 +211,9 @@ def main():
     except (OSError, Unreadable) as error:
         print(f"handoff-lef: FAIL {error}")
         sys.exit(1)
+    if args.order:
+        compare_order(macro, outline, pins, reference_macro, reference_outline, reference_pins, args.shown)
+        return
 
     # Compare the outline
     failures = []

@@ -7,17 +7,20 @@ import re
 import sys
 
 VERDICT = re.compile(r"(PASS|OPEN|FAIL) timed switchover (\S+):\s*(.*)")
-SWITCHOVER_ROW = re.compile(r"switchover_phase(_\d+)?")
+SWITCHOVER_ROW = re.compile(r"switchover_phase(_(\d+|compact))?")
 PHASE_MISS = re.compile(
     r"mux output (?:high ([0-9.]+) ps)?(?: and )?(?:low ([0-9.]+) ps)? "
     r"under half a clk_hi period \(([0-9.]+) ps\)")
-DUTY_ROW = re.compile(r"duty_cycle(_\d+)?")
+DUTY_ROW = re.compile(r"duty_cycle(_(\d+|compact))?")
 DUTY_FIGURE = re.compile(
     r"duty: (\S+) (\S+) (mux output|leaf): rise (-?[0-9.]+) fall (-?[0-9.]+) ps, "
     r"distortion ([-+][0-9.]+) ps \(timer [-+][0-9.]+ ps\), high (-?[0-9.]+) low (-?[0-9.]+) ps")
 FUNCTIONAL_LEGS = ("clk_hi", "clk_lo")
 POWER_ROW = re.compile(r"logic_power(_\d+)?")
 POWER_FIGURE = re.compile(r"logic \(all but the SRAMs\)\s+([0-9.]+)")
+CLOCK_ROW = re.compile(r"clock_(insertion|skew)(_(\d+|compact))?")
+CLOCK_FIGURE = re.compile(
+    r"clock: (\S+) (\S+) clk_core +(\d+) sinks, insertion ([0-9.]+) ns \(limit [0-9.]+\), skew ([0-9.]+) ns .*")
 
 
 class Unsettled(Exception):
@@ -147,6 +150,35 @@ def logic_power(arguments):
     return f"logic power at tt {logic:.3f} mW, over {limit} mW by {logic - limit:.3f} mW"
 
 
+# A clk_core figure of the clock report against the product's target:
+# the largest insertion delay or skew over the modes, at one corner or at
+# every corner
+def clock_figure(arguments, row):
+    kind = CLOCK_ROW.fullmatch(row)[1]
+    limit, corners = arguments.clock_targets[row]
+    folder = arguments.clock_dir
+    if folder is None or not folder.is_dir():
+        raise Unsettled(f"no clock report folder at {folder}")
+    figures = []
+    for mode in arguments.modes:
+        for corner in corners:
+            report = folder / f"{mode}.{corner}.rpt"
+            if not report.is_file():
+                raise Unsettled(f"no clock report {report}")
+            found = [CLOCK_FIGURE.fullmatch(line) for line in report.read_text().splitlines()
+                     if line.startswith(f"clock: {mode} {corner} clk_core ")]
+            if len(found) != 1 or found[0] is None:
+                raise Unsettled(f"{report} gives no single readable clk_core line")
+            value = float(found[0][4] if kind == "insertion" else found[0][5])
+            figures.append((value, mode, corner))
+    worst = max(figures)
+    if worst[0] <= limit:
+        raise Unsettled(f"the clk_core {kind} meets {limit} ns ({worst[0]:.3f} ns, {worst[1]} at {worst[2]}): "
+                        f"remove the {row} row")
+    over = [f"{mode} {value:.3f} ns at {corner}" for value, mode, corner in figures if value > limit]
+    return f"clk_core {kind} over {limit} ns in {', '.join(over)}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
@@ -162,6 +194,10 @@ def main():
                         help="largest rise-fall difference at the mux output on the functional legs")
     parser.add_argument("--power-row", help="this product's logic power row, such as logic_power_100 for a grade")
     parser.add_argument("--power-groups", type=pathlib.Path, help="this product's power-by-group table")
+    parser.add_argument("--clock-target", action="append", default=[], metavar="ROW,LIMIT_NS,CORNER[,CORNER]",
+                        help="a clock row of this product, such as clock_skew_100,0.25,ss_100C_1v60,ff_n40C_1v95")
+    parser.add_argument("--clock-dir", type=pathlib.Path, help="folder of this product's clock report")
+    parser.add_argument("--modes", nargs="+", default=["func_hi", "func_lo", "scan_shift"])
     parser.add_argument("--power-limit-mw", type=float, default=0.0,
                         help="largest logic power at tt, total less the SRAMs")
     arguments = parser.parse_args()
@@ -181,6 +217,20 @@ def main():
             print(f"open-items: FAILED, {arguments.power_row} is not this product's logic power row")
             return 1
         items[arguments.power_row] = logic_power
+    arguments.clock_targets = {}
+    for target in arguments.clock_target:
+        fields = target.split(",")
+        try:
+            row, limit, corners = fields[0], float(fields[1]), fields[2:]
+        except (IndexError, ValueError):
+            print(f"open-items: FAILED, unreadable clock target {target}")
+            return 1
+        match = CLOCK_ROW.fullmatch(row)
+        if not match or not corners or match[2] != DUTY_ROW.fullmatch(arguments.duty_row)[1]:
+            print(f"open-items: FAILED, {row} is not a clock row of this product")
+            return 1
+        arguments.clock_targets[row] = (limit, corners)
+        items[row] = lambda arguments, row=row: clock_figure(arguments, row)
 
     # read the project's rows, leaving NAME:CHECK rows to the sign-off command
     # and the switchover and duty-cycle rows of other products to their own
@@ -194,7 +244,8 @@ def main():
     signoff_rows = len(rows) - len(project_rows)
     other_rows = [key for key in project_rows
                   if key not in items
-                  and (SWITCHOVER_ROW.fullmatch(key) or DUTY_ROW.fullmatch(key) or POWER_ROW.fullmatch(key))]
+                  and (SWITCHOVER_ROW.fullmatch(key) or DUTY_ROW.fullmatch(key) or POWER_ROW.fullmatch(key)
+                       or CLOCK_ROW.fullmatch(key))]
     project_rows = [key for key in project_rows if key not in other_rows]
     print(f"open-items: {arguments.pending}, {len(project_rows)} project {'row' if len(project_rows) == 1 else 'rows'}, "
           f"{signoff_rows} sign-off {'row' if signoff_rows == 1 else 'rows'} left to the sign-off command")

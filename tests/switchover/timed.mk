@@ -77,6 +77,14 @@ DUTY_ROW = duty_cycle$(if $(GRADE),_$(GRADE))
 OPEN_ITEMS_TIMED_DIR ?= $(TIMED_BUILD)
 OPEN_ITEMS_DUTY_DIR ?= $(DUTY_BUILD)
 OPEN_ITEMS_POWER_GROUPS ?= $(POWER_BUILD)/groups.txt
+OPEN_ITEMS_CLOCK_DIR ?= $(OWN_BUILD)/clock
+# The clock targets of the grade's release 1.3 and of the derivative,
+# judged where their rows stand on the list: ROW,LIMIT_NS,CORNERS
+CLOCK_TARGETS = $(if $(filter 100,$(GRADE)),clock_skew_100$(comma)0.25$(comma)$(SLOW_CORNER)$(comma)$(FAST_CORNER) \
+  clock_insertion_100$(comma)3.2$(comma)$(SLOW_CORNER)) \
+  $(if $(filter compact,$(GRADE)),clock_skew_compact$(comma)0.3$(comma)$(SLOW_CORNER)$(comma)$(FAST_CORNER) \
+  clock_insertion_compact$(comma)3.2$(comma)$(SLOW_CORNER))
+comma := ,
 
 # Judge both corners' verdicts against the list: $(call timed_verdict,FOLDER,PENDING)
 timed_verdict = opens=0; fails=0; \
@@ -119,7 +127,8 @@ switchover-timed-fault: switchover-sdf
 # Show every project row of the list open, on its evidence
 OPEN_ITEMS_ROW = --row $(SWITCHOVER_ROW) --period-ns $(CLK_HI_PERIOD) \
   --duty-row $(DUTY_ROW) --duty-dir $(OPEN_ITEMS_DUTY_DIR) --duty-limit-ps $(DUTY_LIMIT_PS) \
-  $(if $(GRADE),--power-row logic_power_$(GRADE) --power-groups $(OPEN_ITEMS_POWER_GROUPS) --power-limit-mw $(LOGIC_POWER_LIMIT_MW))
+  $(if $(filter 100,$(GRADE)),--power-row logic_power_$(GRADE) --power-groups $(OPEN_ITEMS_POWER_GROUPS) --power-limit-mw $(LOGIC_POWER_LIMIT_MW)) \
+  $(foreach target,$(CLOCK_TARGETS),--clock-target $(target)) --clock-dir $(OPEN_ITEMS_CLOCK_DIR)
 open-items:
 	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(PENDING_FILE) --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
 	  --corners $(SLOW_CORNER) $(FAST_CORNER)
