@@ -152,7 +152,7 @@ own-checks: clock-report port-budgets passthrough scan-shift fourstate switchove
 
 own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault switchover-fault \
   switchover-netlist-fault switchover-timed-fault switchover-open-fault duty-stages-fault duty-open-fault \
-  handoff-fault $(if $(filter 100,$(GRADE)),power-groups-fault power-open-fault)
+  handoff-fault $(if $(filter 100,$(GRADE)),power-groups-fault power-open-fault) $(if $(GRADE),clock-open-fault)
 
 # Write a stage's netlist for the checks below: make own-netlist STAGE=4_cts
 own-netlist: NUM_CORES = 4

@@ -297,11 +297,15 @@ requirements and release 1.1's layout before its first routed layout.
        read-data mux into the channel with about 128 vertical wires, 31%
        of the channel's tracks.
      - medium
-     - The east strip stays, 84 um wide after the third attempt, with the
-       Q read data, the east taps and the rd\_ port registers in it.
-     - the floorplan check's east_strip item (``make GRADE=compact
-       floorplan-check``, in CI) and the global route's overflow by
-       region (``runs/pd-compact.rst``)
+     - The east strip stays, 84 um wide after the third attempt, for the
+       Q read data, the east taps and the rd\_ port registers. A
+       placement region that held every Q read-data register east of the
+       channel cost 0.84 ns of placed setup slack and was dropped; the
+       placer keeps 95 of the 132 there unaided.
+     - the floorplan check's east_strip item (every rd\_ port register
+       east of the Q column; ``make GRADE=compact floorplan-check``, in
+       CI; it fails on attempt 1's placement) and the global route's
+       overflow by region (``runs/pd-compact.rst``)
    * - DR-15
      - The plan's 3.0 ns of clk_core insertion left out the duty-cycle
        pair (0.16 ns at ss), the sample inputs' hold repair follows the

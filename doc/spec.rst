@@ -774,16 +774,16 @@ SRAM field: two columns of four, I west and Q east, mirrored rows about
 outline is that field with
 
 * 450 um west of it, for the pins, the clock mux and the sample path;
-* a 64 um east strip;
+* an east strip, planned at 64 um and built at 84 um (see below);
 * 75 um south and north of it;
 * a 10.12 um margin to the die on the west and east and 10.88 um on the
   south and north, as in release 1.1.
 
-Snapped to sites (0.46 um) and rows (2.72 um) the core is 2,040.10 x
-1,996.48 um (4.073 mm², 1.022:1) and the die 2,060.34 x 2,018.24 um
-(4.158 mm²), under the 4.2 mm² limit. The netlist fills the core to
-64.7%. The placed cells, with scan, the tree and repair, fill about 0.47
-mm², 27% of the core outside the SRAMs and their halos.
+Snapped to sites (0.46 um) and rows (2.72 um) the planned core is
+2,040.10 x 1,996.48 um (4.073 mm², 1.022:1) and the die 2,060.34 x
+2,018.24 um (4.158 mm²), under the 4.2 mm² limit. The netlist fills that
+core to 64.7%. The placed cells, with scan, the tree and repair, fill
+about 0.47 mm², 27% of the core outside the SRAMs and their halos.
 
 At a height of 2,018.24 um a die of 4.2 mm² is at most 2,081 um wide,
 about 20 um more than this outline. The levers, in order, are the east
@@ -791,6 +791,16 @@ strip's width and the margins south and north of the field: 10 um taken
 from both margins frees about 21 um of width. A field turned by 90
 degrees leaves the sample path less room at the same area and a channel
 narrower than 160 um, so it is not used.
+
+The first two floorplans overflowed global routing, under the west
+column's south-west corner and then beside the readout pins at
+mid-height of the east edge (``runs/pd-compact.rst``). The built outline
+therefore caps the cell density in the margins south and north of the
+field at 30% during global placement, as in the channel, widens the east
+strip by the 20 um to spare to 84 um, and stands the readout pins at
+6.8 um instead of 3.4 um. The core is 2,060.34 x 1,996.48 um (4.113 mm²,
+1.032:1), the die 2,080.58 x 2,018.24 um (4.1992 mm²), and the netlist
+fills the core to 64.0%.
 
 Regions
 ~~~~~~~
@@ -807,7 +817,7 @@ central channel          1,133 to 1,293     averager control, FIFO write side,
                                             readout, pass-through, clock trunk; cell
                                             density capped at 25% in placement
 east SRAM column         1,293 to 1,976     Q banks
-east strip               1,976 to 2,040     Q read-data registers and mux, the east
+east strip               1,976 to 2,060     Q read-data registers and mux, the east
                                             taps' registers and gate copies, the
                                             rd\_ port registers and the FIFO read side
 south and north margins  75 um each         wiring around the field, pass-through
@@ -820,14 +830,17 @@ read-data registers and mux, the registers of the east clock taps (65 to
 in the derivative. Moved into the channel, the read-data mux would bring
 about 128 vertical wires from the row gaps, about 31% of the channel's
 vertical tracks. The floorplan check fails where a register of the rd\_
-port or of the Q read data lies west of the east strip.
+port lies west of the east strip, and counts the Q read-data registers
+east of the channel. The placer keeps them there unaided; a placement
+region that forced all of them east cost 0.84 ns of placed setup slack
+and was dropped.
 
 Pins
 ~~~~
 
 Every pin keeps its edge and its place in the order along the edge. The
 126 west signal pins stand at 3.4 um on met3 around mid-height (428 um of
-the 2,018 um edge). The 67 readout pins stand at 3.4 um at mid-height of
+the 2,018 um edge). The 67 readout pins stand at 6.8 um at mid-height of
 the east edge. The 72 pass-through pins of each bus stand at 1.67 um on
 met2 within the channel's 160 um on the south and north edges. Supply
 pins end each met5 strap on the west and east edges, every 13.6 um,
@@ -839,7 +852,7 @@ Power grid
 
 The grid keeps release 1.1's style: met1 rails, met4 straps of 1.6 um at
 27.14 um and met5 straps of 3.2 um at 27.2 um, fed only at their ends on
-the west and east edges. The met5 straps are 2,060 um long instead of
+the west and east edges. The met5 straps are 2,081 um long instead of
 2,852 um and fed at both ends, so the drop along them can only fall.
 
 Clock plan

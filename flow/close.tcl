@@ -375,10 +375,7 @@ foreach branch $branches range $measured {
       set chain [lreverse $chain]
     }
     set changes {}
-    # Nor do the delay cells in front of an SRAM clock pin change: on the
-    # compact derivative a clkbuf_4 there, resized to clkbuf_16 for 37 ps
-    # less on the estimate, ended 134 ps later on sign-off's parasitics
-    if {[llength $chain] && ![[[$input getInst] getMaster] isBlock]} {
+    if {[llength $chain]} {
       set nearest [lindex $chain 0]
       lappend changes [list remove $nearest]
       foreach master $::delay_masters {

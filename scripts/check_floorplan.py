@@ -379,23 +379,24 @@ def main():
                    f"{len(bus)} pins on {sorted(set(edges(bus).values()))}, x {min(xs, default=0):.1f} to "
                    f"{max(xs, default=0):.1f} um, channel {channel_box[0]:.1f} to {channel_box[1]:.1f}")
 
-    # East strip: the readout port's registers and the Q banks' read-data
-    # registers stay east of the Q column, so that the Q read data does not
-    # cross the channel
+    # East strip: the readout port's registers stay east of the Q column;
+    # the Q banks' read-data registers east of the channel are counted for
+    # the record (a region that held them there cost 0.84 ns of placed
+    # setup slack on the compact derivative, and was dropped)
     if len(east) == 4 and args.east_strip:
-        east_edge = min(s[1] for s in east) + sram_width
-        strip = {"readout port": re.compile(r"^u_async_fifo\.rd_(data|last|valid)"),
-                 "Q read data": re.compile(r"^u_averager\.u_sram_q\d\.")}
-        counts = []
-        ok = True
-        for label, pattern in strip.items():
+        east_left = min(s[1] for s in east)
+        east_edge = east_left + sram_width
+
+        def count(pattern, edge):
             members = [c[1] for n, c in design["components"].items()
-                       if pattern.match(plain(n)) and c[1] and PLAIN_FLOP.match(c[0]) or
-                       pattern.match(plain(n)) and c[1] and SCAN_FLOP.match(c[0])]
-            inside = sum(1 for place in members if place[0] / units >= east_edge)
-            ok = ok and members and inside == len(members)
-            counts.append(f"{inside} of {len(members)} {label} registers")
-        check.item("east_strip", ok, f"east of the Q column (x {east_edge:.1f} um): " + ", ".join(counts))
+                       if pattern.match(plain(n)) and c[1] and (PLAIN_FLOP.match(c[0]) or SCAN_FLOP.match(c[0]))]
+            return sum(1 for place in members if place[0] / units >= edge), len(members)
+        inside, total = count(re.compile(r"^u_async_fifo\.rd_(data|last|valid)"), east_edge)
+        check.item("east_strip", total > 0 and inside == total,
+                   f"{inside} of {total} readout port registers east of the Q column (x {east_edge:.1f} um)")
+        inside, total = count(re.compile(r"^u_averager\.u_sram_q\d\."), east_left)
+        print(f"check_floorplan: note {inside} of {total} Q read-data registers east of the channel "
+              f"(x {east_left:.1f} um), in the Q column's row gaps or the east strip", flush=True)
 
     # Routing layers
     top = config.get("MAX_ROUTING_LAYER", "")

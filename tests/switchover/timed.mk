@@ -1,6 +1,6 @@
 # Timed clock switchover on the final netlist
 
-.PHONY: switchover-sdf switchover-timed switchover-timed-fault open-items switchover-open-fault
+.PHONY: switchover-sdf switchover-timed switchover-timed-fault open-items switchover-open-fault clock-open-fault
 
 TIMED_BUILD = $(OWN_BUILD)/switchover_timed
 TIMED_SEED ?= 1
@@ -202,3 +202,29 @@ switchover-open-fault:
 	@grep -q '^$(SWITCHOVER_ROW): FAILED, no timed switchover log' $(OPEN_FAULT)/empty.log \
 	  || { echo "switchover-open-fault: open-items did not fail on the missing logs"; exit 1; }
 	@echo "switchover-open-fault: each fails, as it must"
+
+# The clock rows of the list on a clock report whose figures meet their
+# targets and on no clock report: open-items must fail on both
+CLOCK_OPEN_FAULT = $(OWN_BUILD)/clock_open_fault
+clock-open-fault:
+	@test -n "$(CLOCK_TARGETS)" || { echo "clock-open-fault: run it as make GRADE=100 or GRADE=compact clock-open-fault"; exit 1; }
+	@rm -rf $(CLOCK_OPEN_FAULT) && mkdir -p $(CLOCK_OPEN_FAULT)/met
+	@test -d $(OPEN_ITEMS_CLOCK_DIR) || { echo "clock-open-fault: no clock report in $(OPEN_ITEMS_CLOCK_DIR)"; exit 1; }
+	@$(foreach target,$(CLOCK_TARGETS),echo "$(firstword $(subst $(comma), ,$(target)))  a row made up for the fault" \
+	  >> $(CLOCK_OPEN_FAULT)/pending;)
+	@for report in $(OPEN_ITEMS_CLOCK_DIR)/*.rpt; do \
+	  sed -E 's/(clk_core +[0-9]+ sinks, insertion )[0-9.]+( ns .*skew )[0-9.]+ ns/\11.000\20.010 ns/' $$report \
+	  > $(CLOCK_OPEN_FAULT)/met/$$(basename $$report); done
+	@echo "clock-open-fault: a clock report whose clk_core figures meet every target"
+	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(CLOCK_OPEN_FAULT)/pending --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
+	  --corners $(SLOW_CORNER) $(FAST_CORNER) --clock-dir $(CLOCK_OPEN_FAULT)/met > $(CLOCK_OPEN_FAULT)/met.log; status=$$?; \
+	cat $(CLOCK_OPEN_FAULT)/met.log; [ $$status != 0 ] || { echo "clock-open-fault: open-items passed"; exit 1; }
+	@test "$$(grep -c -E '^clock_(skew|insertion)_$(GRADE): FAILED, the clk_core (skew|insertion) meets' $(CLOCK_OPEN_FAULT)/met.log)" \
+	  = $(words $(CLOCK_TARGETS)) || { echo "clock-open-fault: open-items did not fail every clock row on met figures"; exit 1; }
+	@echo "clock-open-fault: no clock report"
+	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(CLOCK_OPEN_FAULT)/pending --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
+	  --corners $(SLOW_CORNER) $(FAST_CORNER) --clock-dir $(CLOCK_OPEN_FAULT)/none > $(CLOCK_OPEN_FAULT)/none.log; status=$$?; \
+	cat $(CLOCK_OPEN_FAULT)/none.log; [ $$status != 0 ] || { echo "clock-open-fault: open-items passed"; exit 1; }
+	@grep -q 'FAILED, no clock report folder' $(CLOCK_OPEN_FAULT)/none.log \
+	  || { echo "clock-open-fault: open-items did not fail without a clock report"; exit 1; }
+	@echo "clock-open-fault: each fails, as it must"
