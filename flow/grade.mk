@@ -90,7 +90,8 @@ endif
 
 # The grade's latest clk_core leaf at ss in func_hi after the closure
 # stage (make clock-report), behind a channel copy of the FIFO's storage
-# gate, for the timed switchover and the stage table
+# gate, for the timed switchover and the stage table. The derivative
+# takes the same register; its latest sink is an SRAM clock pin.
 ifneq ($(GRADE),)
 TIMED_LEAF = u_async_fifo.storage[6][38]$$_DFFE_PP_/CLK
 DUTY_STAGE_LEAF = u_async_fifo.storage[6][38]$$_DFFE_PP_/CLK

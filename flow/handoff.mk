@@ -65,7 +65,7 @@ $(filter-out %.gds,$(HANDOFF_LAYOUT)): NUM_CORES = 4
 $(HANDOFF)/mousebird_pca.lef $(HANDOFF)/mousebird_pca.v $(HANDOFF)/mousebird_pca.supply.v $(HANDOFF)/pin_order.txt &: \
   $(HANDOFF_DEF) $(HANDOFF)/layout_source.txt flow/handoff.tcl
 	@echo "handoff: layout views of $(HANDOFF_DEF)"
-	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(HANDOFF) \
+	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(HANDOFF) PIN_ORDER=$(PIN_ORDER) \
 	  $(call pnr_run,flow/handoff.tcl) > $(HANDOFF)/handoff_layout.log 2>&1 || { tail -20 $(HANDOFF)/handoff_layout.log; exit 1; }
 	grep '^handoff:' $(HANDOFF)/handoff_layout.log
 
