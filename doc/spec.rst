@@ -627,9 +627,11 @@ and builds in ``build/flow_100``. The grade's ``common.sdc`` sets clk_hi's
 period and setup uncertainty and reads ``constraints/common.sdc`` for
 everything else. The layout starts from release 1.1's floorplan, macro
 placement, power grid and clock trunk. The mux's duty-cycle inverter pair
-(inv_4 and clkinv_4 ahead of ``u_clock_mux.u_func_gate`` from release
-1.3, inv_6 and clkinv_4 before) is inserted at the floorplan, where
-release 1.1 added it by an ECO on the routed layout.
+(inv_6 and clkinv_4 ahead of ``u_clock_mux.u_func_gate``; inv_4 and
+clkinv_4 in release 1.3 only) is inserted at the floorplan, where release
+1.1 added it by an ECO on the routed layout. From release 1.4 the
+grade's closure stage also repairs hold on sign-off's parasitics after
+its balance, to 0.13 ns.
 
 From release 1.3 the grade's trunk differs from release 1.1's in four
 places. The sample gates' inverter has its own feed from the west root.
@@ -885,7 +887,8 @@ for clk_core and clk_sys in every mode and corner.
 The sample inputs' hold repair follows the insertion delay: 1.5 ns of
 input delay against 3.2 ns of clock at ss leaves about 1.7 ns of delay to
 add at each sample input, as in release 1.1. The flow's hold repair aims
-0.2 ns beyond zero, as the grade's does.
+0.2 ns beyond zero, as the grade's does, and the closure stage repairs
+hold again on sign-off's parasitics to 0.13 ns after its balance.
 
 The duty-cycle pair is chosen from the stage table (``make
 duty-stages``) measured on the derivative's routed layout, starting from

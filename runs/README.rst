@@ -295,6 +295,77 @@ decided something are beside this file.
      - 0
      - 45,212
      - 2,744,662
+   * - compact-a1
+     - 9df5cc0 with changes
+     - compact derivative, plan outline (4.158 mm²), global route
+     - 0.883
+     - 0.000
+     - 2.660
+     - 0.200 (ff)
+     - 91
+     - -
+     - -
+     - -
+   * - compact-a2
+     - 9df5cc0 with changes
+     - margins capped at 30%, global route
+     - 1.007
+     - 0.000
+     - 2.650
+     - 0.200 (ff)
+     - 55
+     - -
+     - -
+     - -
+   * - compact-a3 (c3, c5)
+     - a32858e (c5)
+     - east strip 84 um, readout pins at 6.8 um (4.199 mm²), routed and closed, sign-off parasitics
+     - 0.761
+     - 0.000
+     - 2.605
+     - 0.137 (ff)
+     - 2
+     - 0
+     - 43,890
+     - 2,741,383
+   * - compact-c4
+     - a32858e with changes
+     - closure without changes at SRAM clock pins (dropped)
+     - 0.761
+     - 0.000
+     - 2.605
+     - 0.137 (ff)
+     - -
+     - -
+     - -
+     - -
+   * - grade-14b (g14e)
+     - a32858e
+     - grade on release 1.2's duty pair, closure with hold repair, sign-off parasitics
+     - 0.507
+     - 0.000
+     - 2.459
+     - 0.137 (ff)
+     - -
+     - -
+     - -
+     - -
+   * - grade-14a
+     - 9df5cc0 with changes
+     - grade on release 1.2's duty pair, closure without hold repair
+     - 0.507
+     - 0.000
+     - 2.459
+     - 0.098 (ff)
+     - -
+     - -
+     - -
+     - -
+
+The compact derivative's rows are recorded in runs/pd-compact.rst; the
+overflow column gives the tracks over the adjusted capacity at the flow's
+global route. grade-14a and grade-14b rebuild the grade for release 1.4
+(runs/pd-compact.rst, section Grade).
 
 The grade's WNS columns are at 10.000 ns (runs/pd-grade-100.rst), and its
 attempts are recorded there and in runs/pd-power-100.rst, whose attempt
