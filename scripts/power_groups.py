@@ -62,7 +62,9 @@ RULES = [
      or n.startswith("scan_out_buffer_")),
     ("hold", "hold cells",
      lambda n, c, s: re.fullmatch(r"(hold|eco_hold_)\S+", n) is not None
-     or (re.fullmatch(r"input\d+", n) is not None and DELAY_MASTER.fullmatch(c) is not None)),
+     or (re.fullmatch(r"input\d+", n) is not None and DELAY_MASTER.fullmatch(c) is not None)
+     or (re.fullmatch(r"(rebuffer|load_slew|max_cap|split|wire)\d+", n) is not None and n not in s
+         and DELAY_MASTER.fullmatch(c) is not None)),
     ("antenna", "antenna diodes and buffers", lambda n, c, s: re.match(r"ANTENNA|antbuf|antload", n) is not None),
     ("tie", "tie cells", lambda n, c, s: TIE_MASTER.fullmatch(c) is not None and n not in s),
     ("sram", "SRAMs, Liberty power", lambda n, c, s: c == SRAM_MASTER),
