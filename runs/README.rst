@@ -361,6 +361,17 @@ decided something are beside this file.
      - -
      - -
      - -
+   * - release-1.4
+     - 1e3f500
+     - clean clone, make signoff: release 1.1, grade and derivative OPEN; figures of the derivative (the grade: 0.507, TNS 0, 2.459, 0.137 ff, 45,454 cells)
+     - 0.761
+     - 0.000
+     - 2.605
+     - 0.137 (ff)
+     - 2
+     - 0
+     - 43,890
+     - 2,741,383
 
 The compact derivative's rows are recorded in runs/pd-compact.rst; the
 overflow column gives the tracks over the adjusted capacity at the flow's
