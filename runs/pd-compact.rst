@@ -167,8 +167,11 @@ Final figures
 -------------
 
 From the whole sign-off run of the closed layout (build c5, equal to
-c3; ``signoff run signoff/mousebird_pca_compact.toml``: 31 checks passed,
-record not yet written) and the project's own checks on its parasitics.
+c3, ``signoff run signoff/mousebird_pca_compact.toml``: 31 checks passed,
+the record not yet written) and the project's own checks on its
+parasitics. Run release-1.4 (``make signoff`` on a clean clone of
+1e3f500, ``runs/release-1.4.rst``) built a closed layout byte-equal to
+c5 and gave the same figures.
 
 =============== ================ ============== ============= ============
 mode            corner           setup WNS (ns) TNS (ns)      hold (ns)
