@@ -109,4 +109,5 @@ CI
 
 ``.ci/run`` on a fresh clone of 1e3f500 with an empty HOME: 17 passed,
 0 failed, in 702 s (started beside the sign-off run, at a lower
-priority); on 5d00b07, 17 passed in 578 s.
+priority); on 5d00b07, 17 passed in 578 s; on c57f75a, the commit of
+these records, 17 passed in 497 s.
