@@ -15,6 +15,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include eco/duty.mk
+include eco/gate.mk
 include flow/grade.mk
 include flow/handoff.mk
 
@@ -24,7 +25,7 @@ include flow/handoff.mk
 # Checks that CI runs on every landing, each in a make call of its own
 CI_STEPS = model cases-check function place place-checks place-checks-fault early floorplan-check equiv \
   equiv-fault grade-place-checks grade-early grade-equiv compact-place-checks compact-early compact-floorplan-check \
-  compact-equiv
+  compact-equiv gated-bench
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -119,7 +120,12 @@ switchover-fault:
 # empty FINAL_SPEF_DIR estimates parasitics from placement), such as
 # release 1.0's layout with $(STAGES)/6_final.def, $(RESULTS)/6_final.v
 # and build/signoff/mousebird_pca/parasitics.
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(ECO),gated)
+OWN_BUILD = $(PROJECT_DIR)/build/own_gated
+FINAL_DEF ?= $(GATE_DEF)
+FINAL_NETLIST ?= $(GATE_RESULTS)/6_final.v
+FINAL_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(GATE_NAME)/parasitics
+else ifeq ($(GRADE),)
 OWN_BUILD = $(PROJECT_DIR)/build/own
 FINAL_DEF ?= $(DUTY_DEF)
 FINAL_NETLIST ?= $(DUTY_RESULTS)/6_final.v
@@ -143,16 +149,19 @@ include tools/fourstate.mk
 include formal/mutants.mk
 include tests/switchover/timed.mk
 include scripts/power_groups.mk
+include scripts/port_duty.mk
+-include tests/gated/gated.mk
 
 .PHONY: own-checks own-faults own-netlist clock-report clock-report-fault clock-stages port-budgets passthrough passthrough-fault \
   scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault
 
 own-checks: clock-report port-budgets passthrough scan-shift fourstate switchover switchover-bench switchover-netlist switchover-timed \
-  duty-stages $(if $(filter 100,$(GRADE)),power-groups) own-faults
+  duty-stages $(if $(filter 100,$(GRADE)),power-groups) $(if $(ECO),$(GATE_CHECKS)) own-faults
 
 own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault switchover-fault \
   switchover-netlist-fault switchover-timed-fault switchover-open-fault duty-stages-fault duty-open-fault \
-  handoff-fault $(if $(filter 100,$(GRADE)),power-groups-fault power-open-fault) $(if $(GRADE),clock-open-fault)
+  handoff-fault $(if $(filter 100,$(GRADE)),power-groups-fault power-open-fault) $(if $(GRADE)$(ECO),clock-open-fault) \
+  $(if $(ECO),$(GATE_FAULTS))
 
 # Write a stage's netlist for the checks below: make own-netlist STAGE=4_cts
 own-netlist: NUM_CORES = 4
@@ -303,12 +312,13 @@ switchover-netlist-fault:
 # own checks. Each step runs even when an earlier one fails, and any
 # failure fails. Items on the pending list leave a product's verdict OPEN.
 ECO_CONFIG = signoff/mousebird_pca_duty.toml
-PRODUCT_CONFIG = $(if $(GRADE),$(CONFIG),$(ECO_CONFIG))
-PRODUCT_NAME = $(if $(filter compact,$(GRADE)),the compact derivative,$(if $(GRADE),the $(GRADE) MHz grade,release 1.1))
-.PHONY: signoff signoff-product signoff-100 signoff-compact
+PRODUCT_CONFIG = $(if $(GRADE),$(CONFIG),$(if $(ECO),$(GATE_CONFIG),$(ECO_CONFIG)))
+PRODUCT_NAME = $(if $(filter compact,$(GRADE)),the compact derivative,$(if $(GRADE),the $(GRADE) MHz grade,$(if $(ECO),release 1.5,release 1.1)))
+.PHONY: signoff signoff-product signoff-100 signoff-compact signoff-gated
 signoff: final duty
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-product || status=1; \
+	$(MAKE) --no-print-directory ECO=gated signoff-gated || status=1; \
 	$(MAKE) --no-print-directory GRADE=100 signoff-100 || status=1; \
 	$(MAKE) --no-print-directory GRADE=compact signoff-compact || status=1; \
 	exit $$status
@@ -318,6 +328,14 @@ signoff-100 signoff-compact:
 	@test "$(GRADE)" = $(patsubst signoff-%,%,$@) || { echo "$@: run it as make GRADE=$(patsubst signoff-%,%,$@) $@"; exit 1; }
 	@$(MAKE) --no-print-directory GRADE= duty handoff-layout || { echo "make signoff: $(PRODUCT_NAME) FAILED"; exit 1; }
 	@$(MAKE) --no-print-directory close || { echo "make signoff: $(PRODUCT_NAME) FAILED"; exit 1; }
+	@$(MAKE) --no-print-directory signoff-product
+
+# The clock gating ECO on release 1.1's layout as built, after release
+# 1.1's sign-off, whose extraction and abstract it reads
+signoff-gated:
+	@test "$(ECO)" = gated || { echo "$@: run it as make ECO=gated $@"; exit 1; }
+	@$(MAKE) --no-print-directory ECO= duty handoff-layout || { echo "make signoff: $(PRODUCT_NAME) FAILED"; exit 1; }
+	@$(MAKE) --no-print-directory gated-synth gated || { echo "make signoff: $(PRODUCT_NAME) FAILED"; exit 1; }
 	@$(MAKE) --no-print-directory signoff-product
 
 signoff-product:

@@ -8,11 +8,11 @@ HANDOFF_SIGNOFF ?= build/signoff/$(HANDOFF_NAME)
 
 # A grade's views go to a folder of its own under the same names, and
 # its abstract must keep release 1.1's outline and pins
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(ECO),)
 HANDOFF = build/handoff
 HANDOFF_FAULT = build/handoff_fault
 else
-HANDOFF = build/handoff_$(GRADE)
+HANDOFF = build/handoff_$(GRADE)$(ECO)
 HANDOFF_FAULT = $(HANDOFF)/fault
 HANDOFF_REFERENCE_LEF ?= build/handoff/mousebird_pca.lef
 HANDOFF_LEF_CHECK = $(HANDOFF)/lef_check.txt
@@ -124,7 +124,7 @@ $(HANDOFF)/views_check.txt: $(HANDOFF_LIBS) $(HANDOFF)/mousebird_pca.lef $(HANDO
 # Copy the pin order of a new layout into the committed table
 # A grade keeps release 1.1's pins, so its layout never writes the table;
 # the compact derivative has a table of its own.
-ifneq ($(filter-out compact,$(GRADE)),)
+ifneq ($(filter-out compact,$(GRADE))$(ECO),)
 pin-order:
 	@echo "pin-order: $(PIN_ORDER) is release 1.1's pin order, which the grade must match, so it is not copied"
 	@exit 1
@@ -135,7 +135,7 @@ endif
 
 # Check a grade's abstract against release 1.1's: the outline and every
 # pin shape; for the compact derivative, each signal pin's edge and order
-ifneq ($(GRADE),)
+ifneq ($(GRADE)$(ECO),)
 $(HANDOFF_LEF_CHECK): $(HANDOFF)/mousebird_pca.lef scripts/handoff_lef.py handoff-always
 	@rm -f $@
 	set -o pipefail; $(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF)/mousebird_pca.lef \
@@ -173,7 +173,7 @@ endif
 # The same checks on changed copies, each of which must fail
 HANDOFF_FAULT_CHECK = $(PYTHON) scripts/handoff_check.py --constraints $(CONSTRAINTS_DIR) --modes func_hi \
   --cell-lib $(HANDOFF_CELL_LIBS) --macro-lib $(ADDITIONAL_LIBS) --timer $(STA) --jobs 4
-handoff-fault: $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt $(if $(GRADE),handoff-lef-fault)
+handoff-fault: $(HANDOFF)/timing_check.txt $(HANDOFF)/views_check.txt $(if $(GRADE)$(ECO),handoff-lef-fault)
 	rm -rf $(HANDOFF_FAULT)
 	mkdir -p $(HANDOFF_FAULT)
 	@echo "handoff-fault: a pin of the committed table moved by one track"

@@ -18,7 +18,7 @@ DUTY_FIGURE = re.compile(
 FUNCTIONAL_LEGS = ("clk_hi", "clk_lo")
 POWER_ROW = re.compile(r"logic_power(_\d+)?")
 POWER_FIGURE = re.compile(r"logic \(all but the SRAMs\)\s+([0-9.]+)")
-CLOCK_ROW = re.compile(r"clock_(insertion|skew)(_(\d+|compact))?")
+CLOCK_ROW = re.compile(r"clock_(insertion|skew)(_(\d+|compact|gated))?")
 CLOCK_FIGURE = re.compile(
     r"clock: (\S+) (\S+) clk_core +(\d+) sinks, insertion ([0-9.]+) ns \(limit [0-9.]+\), skew ([0-9.]+) ns .*")
 
@@ -266,6 +266,21 @@ def main():
         except Unsettled as problem:
             print(f"{key}: FAILED, {problem}")
             failures += 1
+
+    # a clock target whose row is not on the list must be met
+    for row in arguments.clock_targets:
+        if row in project_rows:
+            continue
+        try:
+            over = clock_figure(arguments, row)
+            print(f"{row}: FAILED, {over}, and the row is not on the pending list")
+            failures += 1
+        except Unsettled as problem:
+            if "meets" not in str(problem):
+                print(f"{row}: FAILED, {problem}")
+                failures += 1
+            else:
+                print(f"{row}: met, {str(problem).split(': remove')[0]}")
 
     if failures:
         print(f"open-items: FAILED, {failures} of {len(project_rows)} rows not shown open")

@@ -54,6 +54,8 @@ RULES = [
      lambda n, c, s: n in s and (re.fullmatch(r"_\d+_", n) or n.startswith("u_"))
      and not n.startswith("u_clock_mux.") and not is_register(c) and not GATE_MASTER.fullmatch(c)
      and not TIE_MASTER.fullmatch(c) and c != SRAM_MASTER),
+    ("gate_enables", "SRAM clock gate enables, ECO",
+     lambda n, c, s: re.fullmatch(r"u_averager\.(u_sram_[iq]\d\.)?eco_\S+", n) is not None),
     ("remap_logic", "logic remapped by repair",
      lambda n, c, s: re.fullmatch(r"remap\d+", n) is not None and n not in s and not BUFFER_MASTER.fullmatch(c)),
     ("repair_buffers", "repair buffers", lambda n, c, s: is_repair_buffer(n, c, s)),

@@ -83,7 +83,8 @@ OPEN_ITEMS_CLOCK_DIR ?= $(OWN_BUILD)/clock
 CLOCK_TARGETS = $(if $(filter 100,$(GRADE)),clock_skew_100$(comma)0.25$(comma)$(SLOW_CORNER)$(comma)$(FAST_CORNER) \
   clock_insertion_100$(comma)3.2$(comma)$(SLOW_CORNER)) \
   $(if $(filter compact,$(GRADE)),clock_skew_compact$(comma)0.3$(comma)$(SLOW_CORNER)$(comma)$(FAST_CORNER) \
-  clock_insertion_compact$(comma)3.2$(comma)$(SLOW_CORNER))
+  clock_insertion_compact$(comma)3.2$(comma)$(SLOW_CORNER)) \
+  $(if $(ECO),clock_skew_$(ECO)$(comma)0.5$(comma)$(SLOW_CORNER) clock_insertion_$(ECO)$(comma)3.35$(comma)$(SLOW_CORNER))
 comma := ,
 
 # Judge both corners' verdicts against the list: $(call timed_verdict,FOLDER,PENDING)
@@ -207,7 +208,7 @@ switchover-open-fault:
 # targets and on no clock report: open-items must fail on both
 CLOCK_OPEN_FAULT = $(OWN_BUILD)/clock_open_fault
 clock-open-fault:
-	@test -n "$(CLOCK_TARGETS)" || { echo "clock-open-fault: run it as make GRADE=100 or GRADE=compact clock-open-fault"; exit 1; }
+	@test -n "$(CLOCK_TARGETS)" || { echo "clock-open-fault: run it as make GRADE=100, GRADE=compact or ECO=gated clock-open-fault"; exit 1; }
 	@rm -rf $(CLOCK_OPEN_FAULT) && mkdir -p $(CLOCK_OPEN_FAULT)/met
 	@test -d $(OPEN_ITEMS_CLOCK_DIR) || { echo "clock-open-fault: no clock report in $(OPEN_ITEMS_CLOCK_DIR)"; exit 1; }
 	@$(foreach target,$(CLOCK_TARGETS),echo "$(firstword $(subst $(comma), ,$(target)))  a row made up for the fault" \
@@ -219,7 +220,7 @@ clock-open-fault:
 	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(CLOCK_OPEN_FAULT)/pending --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
 	  --corners $(SLOW_CORNER) $(FAST_CORNER) --clock-dir $(CLOCK_OPEN_FAULT)/met > $(CLOCK_OPEN_FAULT)/met.log; status=$$?; \
 	cat $(CLOCK_OPEN_FAULT)/met.log; [ $$status != 0 ] || { echo "clock-open-fault: open-items passed"; exit 1; }
-	@test "$$(grep -c -E '^clock_(skew|insertion)_$(GRADE): FAILED, the clk_core (skew|insertion) meets' $(CLOCK_OPEN_FAULT)/met.log)" \
+	@test "$$(grep -c -E '^clock_(skew|insertion)_$(GRADE)$(ECO): FAILED, the clk_core (skew|insertion) meets' $(CLOCK_OPEN_FAULT)/met.log)" \
 	  = $(words $(CLOCK_TARGETS)) || { echo "clock-open-fault: open-items did not fail every clock row on met figures"; exit 1; }
 	@echo "clock-open-fault: no clock report"
 	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(CLOCK_OPEN_FAULT)/pending --timed-dir $(OPEN_ITEMS_TIMED_DIR) \

@@ -1,0 +1,153 @@
+include = "signoff/mousebird_pca.limits.toml"
+design = "design_gated.json"
+
+# The SRAM port clock gating ECO of release 1.1's routed layout: a clock
+# gate in front of each SRAM clock pin and the logic of its enable, placed
+# and routed with every other cell of the release kept in place
+
+[files]
+synth = "build/gated/synth/mousebird_pca.v"
+def = "build/flow/stages/gated_final.def"
+gds = "build/flow/results/sky130hd/mousebird_pca/gated/6_final.gds"
+
+[frozen]
+start = "build/flow/stages/duty_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = [
+  "clkbuf_1_0__f_clk_core_tap_channel_0_net",
+  "clkbuf_1_2__f_clk_core_tap_channel_1_net",
+  "clkbuf_1_6__f_clk_core_tap_channel_0_net",
+  "clkbuf_leaf_0_clk_core_tap_channel_0_net",
+  "clkbuf_leaf_1_clk_core_tap_east_0_net",
+  "clkbuf_leaf_28_clk_core_tap_sample_5_net",
+  "clkbuf_leaf_2_clk_core_tap_channel_1_net",
+  "clkbuf_leaf_31_clk_core_tap_sample_7_net",
+  "clkbuf_leaf_3_clk_core_tap_channel_1_net",
+  "clkbuf_leaf_6_clk_core_tap_channel_0_net",
+  "clkbuf_leaf_6_clk_core_tap_east_1_net",
+  "clkbuf_leaf_7_clk_core_tap_channel_0_net"
+]
+reason = "the ECO adds a clock gate in front of each of the 16 SRAM clock pins and the cells of the gates' enables, and keeps the place of every other cell of release 1.1; each gate is fed from the point of its pin's branch whose arrival plus the gate's delay lands nearest the pin's own arrival, so the clock leaf drivers in except, which drove only SRAM clock pins, drive nothing and are taken out"
+
+# the port clock gating bench (tests/gated): readouts cut by clk_sys resets
+# after an odd number of readouts, core resets in traffic, and rate
+# switches with traffic before and after
+[[extra_bench]]
+top = "pca_gated_tb"
+files = ["tests/gated/pca_gated_tb.sv"]
+plusargs = ["+test=secondreadout", "+test=coretraffic", "+test=ratetraffic"]
+
+# the pin order, a deliverable, as make handoff reads it from the layout
+[[rebuilt]]
+committed = "doc/pin_order.txt"
+built = "build/handoff_gated/pin_order.txt"
+
+[[mode]]
+name = "func_hi"
+sdc = ["constraints/func_hi.sdc"]
+
+[[mode]]
+name = "func_lo"
+sdc = ["constraints/func_lo.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# the functional budgets, kept in shift, where the tester drives the ports
+[[timing.port]]
+name = ["smp_*"]
+modes = ["scan_shift"]
+input_ns = [1.5, 5.0]
+
+[[timing.port]]
+name = ["rd_*"]
+modes = ["scan_shift"]
+input_ns = [1.0, 9.0]
+output_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = ["pt_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 9.0]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# scan ports, 30% of the fastest clock that times them (clk_core in func_hi)
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
+# scan chains are stitched after placement
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# SRAM address and mask pins, whose 40 ps limit no cell meets
+[[timing.macro_pin]]
+name = ["u_averager.u_sram_*.u_macro/addr0*", "u_averager.u_sram_*.u_macro/addr1*", "u_averager.u_sram_*.u_macro/wmask0*"]
+reason = "the SRAM's typical view limits the transition on its address and mask pins to 0.04 ns, which no cell of the kit meets; these pins are held to the constraints' 0.75 ns instead"
+
+# Crossings between clock domains and from asynchronous inputs
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_mux.u_hi_reset_sync.chain_q", "u_clock_mux.u_lo_reset_sync.chain_q", "u_core_reset_sync.chain_q"]
+reason = "core reset pin, asserted asynchronously and released through a synchronizer on clk_core and on each mux leg's falling edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["sys_rst_n"]
+to = ["u_sys_reset_sync.chain_q"]
+reason = "clk_sys reset pin, asserted asynchronously and released through a synchronizer on clk_sys"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.chain_q", "u_sys_reset_sync.chain_q"]
+reason = "each domain's synchronized reset clears the FIFO side of the other domain through a two-flop synchronizer there, on assertion and on release"
+
+[[crossing]]
+scheme = "other"
+from = ["rate_sel", "u_rate_control.select"]
+to = ["u_clock_mux.u_hi_select_sync.stage_q", "u_clock_mux.u_lo_select_sync.stage_q"]
+reason = "each mux leg takes the rate_sel pin while clk_core is in reset and the controller's select after it, through a mux on the synchronized core reset and then a two-flop synchronizer; the select is loaded from the synchronized rate_sel during reset and rate_sel is held from reset until core_ready, so both inputs agree when the mux switches, and a leg acts only on eight equal samples in a row"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+to = ["u_rate_control.u_rate_sync.stage_q"]
+reason = "rate request pin, through a two-flop synchronizer in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.hi_enable", "u_clock_mux.lo_enable"]
+reason = "each leg's enable is seen by the other leg and by the rate controller through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_async_fifo.read_pointer_gray", "u_async_fifo.write_pointer_gray", "u_async_fifo.last_toggle"]
+reason = "Gray-coded FIFO pointers and the last-word toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_async_fifo.storage"]
+to = ["u_async_fifo.rd_data", "u_async_fifo.rd_last"]
+reason = "FIFO words, read on clk_sys only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["smp_data", "smp_valid"]
+modes = ["func_hi", "func_lo"]
+reason = "the sample stream is launched by the front end from the clock that the selected leg takes at its pin, and clk_core is that clock through the mux, so the path is synchronous and timed by the port budget against the pin"
