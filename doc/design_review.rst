@@ -361,3 +361,122 @@ Release 1.3 review
      - The integration notes say what each figure counts and which to use,
        for the grade and the derivative.
      - ``doc/integration.rst``, section Clocks
+
+Clock gating ECO review (release 1.5)
+-------------------------------------
+
+The plan of the SRAM port clock gating ECO was read against the
+specification and release 1.1's layout before the first script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - A gate that closes right after an access holds its port clock low
+       with csb latched low, so the macro keeps that row's wordline on
+       with unprecharged bitlines, without limit after a run's last
+       frame, while the other port may write the same row. The
+       behavioural model and the Liberty view act only on edges, so no
+       bench, netlist run or equivalence would show it.
+     - high
+     - Each gate stays open for the edge after its port's last access
+       (read_pending for port 1, the bank's write_hold for port 0), and
+       core reset opens every gate (specification, section SRAM port
+       clock gating).
+     - the port clock monitor on every run of both benches, on the
+       patched RTL and on the ECO's netlist (``make gated-port-clocks
+       gated-port-clocks-netlist``), and the same monitor failing on a
+       patch without the extra edge (``make gated-port-clocks-fault``),
+       all in ``make signoff``
+   * - DR-17
+     - After one readout the last-word toggle and its clk_core copy both
+       stand at 1. A clk_sys reset during a second readout returns the
+       source to 0, and a receiver that kept 1 would end the readout as
+       complete.
+     - medium
+     - None needed: the receiver is cleared with the clk_sys reset, one
+       stage longer than the toggle (specification, section Resets).
+     - the extra bench's run with a clk_sys reset during a second
+       readout (``tests/gated/pca_gated_tb.sv``)
+   * - DR-18
+     - A run start that only waits to begin its run would clear all
+       2,048 points in 5.7 us, before the host has read them while it
+       holds rd_ready low.
+     - medium
+     - None needed: the whole run start, clear included, waits until the
+       run and its readout have ended.
+     - bench ``backpressure``
+   * - DR-19
+     - Half of 11.111 ns is 5,555.5 ps, so a limit of 5.556 ns measured
+       to 1 ps fails on every cycle of an ideal clk_hi.
+     - medium
+     - None needed: the switchover check measures to 0.1 ps against
+       5,555.5 ps. The steady phase stays open (switchover_phase).
+     - ``make switchover-timed`` and ``duty-stages`` on the ECO's layout
+       in ``make signoff``
+   * - DR-20
+     - With 3-sample frames, a second configuration change that waits
+       until the first has left the 26-stage pipeline takes effect near
+       frame k+10.
+     - low
+     - None needed: configuration words travel down the pipeline in
+       stream order and each unit takes its fields at the frame start
+       that reaches it.
+     - bench ``config``
+
+Release 1.4 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - All 16 SRAM port clocks run in every cycle, although a cycle
+       accesses at most 4 of them outside the clear, so the SRAMs' typical
+       view charges 39.8 mW for edges that do no work.
+     - medium
+     - Release 1.5 gates each port clock by its access and the edge
+       after it.
+     - ``make port-duty-check`` on the ECO's sign-off run
+       (``runs/pd-eco-gate.rst``)
+   * - R7-2
+     - A cell in front of an SRAM clock pin landed 0.13 to 0.15 ns later
+       on the routed wire than on the estimate, without a diagnosed
+       cause, and limited the grade's skew and the derivative's
+       insertion.
+     - medium
+     - The cause is the cell's place: release 1.3's closure put it at
+       the macro's origin, up to 1,077 um from the pin, so the cell and
+       the net that feeds it drive long wires along the macro's edge that
+       extract with more coupling than the estimate gives. The ECO puts
+       every gate within 20 um of its pin.
+     - the estimate against sign-off's extraction on release 1.1 and on
+       the grade (``runs/pd-eco-gate.rst``, section Cause of the late
+       landing)
+   * - R7-3
+     - duty_cycle_compact's reason said that no pair can bring both legs
+       within 5 ps, but only the shared pair was tried, not the legs' own
+       stages.
+     - low
+     - The row's reason and ``runs/pd-compact.rst`` now say that the
+       legs' own stages (DUTY_RESIZE) were not tried.
+     - ``make GRADE=compact open-items`` in ``make signoff``
+   * - R7-4
+     - The grade's clock_skew_100 (0.253 ns against 0.25 ns) opened with
+       release 1.4's rebuild.
+     - low
+     - It stays listed with its figure; its reason now gives R7-2's
+       cause instead of a fixed error of 0.13 to 0.15 ns.
+     - ``make GRADE=100 open-items`` in ``make signoff``

@@ -917,3 +917,119 @@ wire length, power at tt            reported against release 1.1 (2.416 m,
                                     128.4 mW)
 DRC, LVS, antennas                  clean
 =================================== ===========================================
+
+SRAM port clock gating (release 1.5)
+------------------------------------
+
+Release 1.5, ``mousebird_pca_gated``, is a functional ECO of release
+1.1's routed layout that stops the clock of each SRAM port in the cycles
+that do not access it. It keeps release 1.1's pins, pin order, LEF
+abstract, outline, SRAM places, power grid, clock mux and the place of
+every other cell, so it is a drop-in for release 1.1. You build it with
+``make gated`` after ``make duty``; the frozen RTL in ``rtl/`` does not
+change. The change is the patch ``eco/gate.patch``, which make applies
+to a copy of ``rtl/`` in ``build/gated/rtl``.
+
+Why
+~~~
+
+The SRAMs' typical Liberty view charges 13.8 pJ to every rise and fall
+of clk0 and clk1, whatever csb0 and csb1 are, so each port costs about
+2.5 mW at 90 MHz and the 16 ports 39.8 mW of release 1.1's 128.4 mW at
+tt. A bank is point_index[10:9]. Outside the 512-cycle clear a cycle
+reads at most one bank of each column through port 1 and writes at most
+one through port 0, so at most 4 of the 16 port clocks do work.
+
+The gates
+~~~~~~~~~
+
+pca_sram drives clk0 and clk1 through two pca_clock_gate instances,
+``u_write_gate`` and ``u_read_gate``, whose test enable is scan_en as
+for the other gates. csb0 stays !write_enable and csb1 !read_enable, and
+read_pending and the read-data register stay on the ungated clock.
+
+================ ================================================================
+port clock       enable
+================ ================================================================
+clk0 (write)     write_enable, or write_hold of the bank
+clk1 (read)      read_enable, or read_pending, or core reset
+================ ================================================================
+
+The macro starts an access on the rising edge and runs it while the
+clock is low. A clock held low after an edge that selected the port
+would leave that row's wordline on and its bitlines unprecharged while
+the other port may write the same row. Each gate therefore stays open
+for the edge after its port's last access, so that the macro latches
+csb high before its clock stops. This costs one edge pair per burst of
+accesses.
+
+The enables are built from registers that already exist, so the ECO
+adds no flop and no scan cell:
+
+* read_pending is the last cycle's read_enable.
+* write_hold of bank b is high when w1_valid is set and w1_index[10:9]
+  is b, or the averager is in the armed state, or core reset is
+  asserted. A stream write to bank b in cycle n-1 has s2_valid and
+  s2_index there, and w1_valid and w1_index hold exactly those in cycle
+  n, because the pipeline clock runs whenever s2_valid is set. The
+  clear's writes end with the move from the clear state to the armed
+  state, which no other state enters, so the cycle after the clear's
+  last write is always an armed cycle.
+* Core reset clears read_pending and w1_valid, so both enables take
+  rst_n directly. While reset is asserted every gate is open and csb0
+  and csb1 are high, so the macros get edges with csb high until the
+  clock mux stops clk_core, as in release 1.1. Note that the mux stops
+  clk_core at the first falling edge after core_rst_n falls, so a reset
+  asserted in the cycle after an access leaves that access's wordline
+  on until clk_core runs again, in release 1.1 as here. No port writes
+  while clk_core is stopped.
+
+In scan shift the gates are open and the macros see every scan_clk
+edge with whatever csb the chains hold, as in release 1.1. When scan_en
+falls the gates follow their enables.
+
+Layout
+~~~~~~
+
+The ECO adds 16 sky130_fd_sc_hd__sdlclkp_2 gates, each within 20 um of
+the pin that it drives (clk0 on the macro's left edge near its bottom
+corner, clk1 on its top edge near its right corner, in the macro's own
+orientation), and 25 enable cells: a nand2b and a nand3b beside each
+macro, and the decode of the armed state and the four write holds
+beside w1_valid. Each gate takes the SRAM pin's place on its branch of
+the tree. Where the pin's leaf driver would make the gated pin later
+than the registers, the gate is fed from the same-polarity point two
+stages up, and leaf drivers left with no load are taken out. A cell in
+front of an SRAM clock pin must stand at the pin: placed at the macro's
+origin, as release 1.3's closure did, it lands 0.11 to 0.18 ns later on
+the routed wire than on the estimate (``runs/pd-eco-gate.rst``).
+
+Clock and power targets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate's enable is timed as clock-gating setup and hold at the gate,
+whose CLK is earlier than the SRAM pin by the gate's delay. Every SRAM
+clock pin counts as a clk_core sink behind its gate.
+
+=================================== =======================================
+item                                target
+=================================== =======================================
+setup at ss, func_hi                at least +0.5 ns (release 1.1: +1.070)
+hold at ff, every mode              at least +0.100 ns (release 1.1: +0.132)
+clk_core insertion at ss            at most 3.35 ns in every mode
+clk_core skew at ss                 at most 0.50 ns in every mode
+SRAMs' Liberty power, tt, workload  at most half of release 1.1's 39.8 mW,
+                                    within 10% of the port-enable duty's
+                                    prediction
+everything but the SRAMs, tt        at most 2% above release 1.1's 48.6 mW
+=================================== =======================================
+
+The prediction counts each port's gated edges in simulation of the
+patched RTL over the bench workload and charges each edge pair the
+view's 2 x 13.8 pJ. The workload runs 17,155 cycles. Port 0 of each
+macro runs 3,253 edges (19.0%) for 3,072 writes, and port 1 about 3,895
+(22.7%) for 3,072 reads, so the SRAMs' internal power falls from 39.6 mW
+to 8.25 mW, and with release 1.1's switching and leakage the SRAMs'
+Liberty power to 8.43 mW. These figures rest on the SRAMs' typical view
+and are estimates. Sign-off adds 5 mW to each macro for the IR drop
+case, which the gates do not change.

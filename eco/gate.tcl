@@ -205,7 +205,7 @@ lassign [centre $valid_flop] logic_x logic_y
 
 # Decode the armed state (2)
 set armed_cell [add_cell sky130_fd_sc_hd__nor3b_2 u_averager.eco_armed $logic_x $logic_y]
-set armed [odb::dbNet_create $block u_averager.eco_armed]
+set armed [odb::dbNet_create $block u_averager.armed]
 connect $armed_cell A [lindex $state_nets 2]
 connect $armed_cell B [lindex $state_nets 0]
 connect $armed_cell C_N [lindex $state_nets 1]
@@ -216,7 +216,7 @@ connect $armed_cell Y $armed
 set holds {}
 foreach bank {0 1 2 3} {
   set name "u_averager.eco_write_last\\\[$bank\\\]"
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "u_averager.write_last\\\[$bank\\\]"]
   switch $bank {
     0 {
       set cell [add_cell sky130_fd_sc_hd__nor3b_1 $name $logic_x $logic_y]

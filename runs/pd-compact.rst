@@ -220,8 +220,10 @@ outputs +7.433 / +1.770; pt_in +9.484 / +0.778, ff hold +0.235; pt_out
 Duty cycle at the mux output (``make GRADE=compact duty-stages``,
 release 1.1's pair inv_6 and clkinv_4, rise less fall): clk_hi +7.2 ps at
 ss and +1.3 ps at ff, clk_lo -4.0 and +3.4 ps. The two legs differ by
-11.2 ps at ss ahead of the pair, which moves both alike, so no pair meets
-5 ps on both. The stage table's ranking of every pair of the kit's
+11.2 ps at ss ahead of the pair, which moves both alike, so no shared
+pair meets 5 ps on both. The legs' own stages ahead of the pair, which
+the duty-cycle ECO can resize (DUTY_RESIZE), were not tried, so the
+derivative's duty_cycle_compact row stands on the shared pair alone. The stage table's ranking of every pair of the kit's
 inverters (``make -f Makefile -f scripts/duty_pairs.mk GRADE=compact
 duty-pairs``, whose arc sums came within 0.4 ps of the SDF on this
 layout) puts inv_8 and clkinv_4 first at an estimated 6.8 ps, 0.4 ps

@@ -1,0 +1,193 @@
+Release 1.5: SRAM port clock gating ECO
+=======================================
+
+Release 1.5 is a functional ECO of release 1.1's routed database
+(``make gated``, ``eco/gate.tcl``) that puts a clock gate in front of each
+of the 16 SRAM clock pins, so that a port's clock runs only in the cycles
+that access it and in the cycle after (specification, section SRAM port
+clock gating). This record gives the cause of the late landing that
+release 1.3 saw at SRAM clock pins, the gates' places, each run and the
+power figures.
+
+Cause of the late landing
+-------------------------
+
+In release 1.3's closure of the 100 MHz grade, a delay cell put in front
+of an SRAM clock pin landed 0.13 to 0.15 ns later on the routed wire than
+on the placement estimate that the closure stage sized it with, so the
+stage stopped adding cells there (``flow/close.tcl``). Release 1.5 puts a
+clock gate in front of each of the 16 SRAM clock pins, so the cause was
+measured before the gates are placed.
+
+The cause is where the closure stage stands the new cell, not the wire
+model at the SRAM pin. ``add_delay_cell`` places the cell at the sink
+instance's origin. For a register branch that is the tap buffer, and the
+cell lands within 10 um of it. For an SRAM it is the macro's lower left
+corner, which is 375 um from ``clk0`` on a mirrored (MX) macro and 660 to
+1,080 um from every ``clk1``. The cell then drives a long wire to its pin,
+and the net that feeds it is rerouted along the macro edge. Both wires
+come out longer and more coupled than the estimate prices them.
+
+Existing clock nets
+~~~~~~~~~~~~~~~~~~~
+
+On release 1.1's routed layout (``duty/6_final.odb`` with sign-off's
+``ss_100C_1v60.spef``) every clk_core stage was timed on the placement
+estimate, the global-routing estimate (both after the platform's RC
+settings, as the closure stage sets them) and sign-off's extraction.
+The estimates are as good at the 16 SRAM clock pins as at the 6,055
+register clock pins, so nothing about the pin itself needs correcting.
+
+================= ====== ================= ================= =================
+sinks             count  stage, placement  stage, global     pin slew,
+                         minus sign-off    route minus       placement minus
+                         (ps)              sign-off (ps)     sign-off (ps)
+================= ====== ================= ================= =================
+SRAM clock pins   16     -3.4 (-25, +11)   -1.0 (-14, +16)   +1.8 (-17, +16)
+register clock    6,055  +0.7 (-70, +24)   +4.9 (-19, +56)   +4.1 (-77, +26)
+pins
+================= ====== ================= ================= =================
+
+Figures are the mean with the range in parentheses.
+
+The net ``clknet_leaf_6_clk_core_tap_channel_0_net`` (inv_1 into
+``u_sram_q1.u_macro/clk0``, 28 um) shows the usual size of the
+differences:
+
+=============== ========= ========= ======== ======= ======= ======== =======
+view            wire C    coupling  wire R   driver  wire    driver   pin
+                (fF)      (fF)      (ohm)    delay   delay   slew     slew
+                                             (ps)    (ps)    (ps)     (ps)
+=============== ========= ========= ======== ======= ======= ======== =======
+placement       6.07      0         48.6     258.1   0.5     181.9    242.6
+global route    6.76      0         43.8     287.4   0.5     198.6    264.7
+sign-off        4.63      2.02      66.1     274.3   0.7     183.0    244.0
+=============== ========= ========= ======== ======= ======= ======== =======
+
+The other contributors named in the finding are too small to matter. The
+Liberty capacitance of ``clk0`` and ``clk1`` (6.89 fF) is the same in all
+three views, because the extraction stops at the macro's pin. The pin is
+a 1.06 x 0.38 um met3 stub (``clk1`` a met4 stub), and the last hop to it
+is 6 to 10 um with two vias and 26 ohm. Sign-off's via3 resistance
+(3.41 ohm against the platform's 0.38 ohm) moves such a net by far less
+than 1 ps. Arrival at a clock pin does not depend on the SRAM's timing
+tables, and the derates are equal in every view.
+
+Reproduction on the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's routed input to the closure
+(``build/flow_100/results/sky130hd/mousebird_pca/base/6_final.odb`` with
+``build/flow_100/stages/close_rc``) was given a clkbuf_2 in front of each
+``clk0`` of the I column, as run a of ``runs/pd-grade-100.rst`` did. The
+cells were legalized with every other cell held, the touched nets were
+rerouted by the router (incremental global route and detailed route, 4
+threads) and the layout was extracted with sign-off's rules file and via
+resistances in openroad. On unchanged pins this extraction gives sign-off's
+arrivals to 0.1 ps (``u_sram_i0.u_macro/clk0`` 2.8735 ns,
+``u_sram_q1.u_macro/clk0`` 2.9283 ns). Error is the shift on the
+extraction less the shift on the estimate, both from the same unchanged
+layout.
+
+========== ========= =============== ============= ============= ========
+cell at    pin       cell from pin   shift on      shift on      error
+                     after legal     estimate (ns) extraction    (ns)
+                     (um)                          (ns)
+========== ========= =============== ============= ============= ========
+origin     i1 clk0   382             +0.747        +0.907        +0.160
+origin     i2 clk0   50              +0.395        +0.578        +0.183
+origin     i3 clk0   382             +0.688        +0.801        +0.114
+pin        i1 clk0   12              +0.195        +0.281        +0.086
+pin        i2 clk0   8               +0.192        +0.276        +0.084
+pin        i3 clk0   10              +0.217        +0.224        +0.007
+========== ========= =============== ============= ============= ========
+
+With the closure's own placement the errors are +0.114 to +0.183 ns,
+which brackets the 0.13 to 0.15 ns of release 1.3. The estimated shifts
+are larger than run a's (+0.20 to +0.23 ns). The input is a later build
+of the grade, whose tree feeds i1 and i2 from one clkinv_4, and run a's
+own layout was not kept.
+
+Split by stage, the error at the origin is mostly in the net that feeds
+the new cells. ``clknet_leaf_5_clk_core_tap_sample_6_net`` (clkinv_4 at
+(736.0, 1033.6) um) feeds the cells of both i1 and i2. It extracts at
+112.5 fF (57.7 fF of it coupling) against 63.8 fF on the estimate, over
+522 um, 433 um of it on met4 beside the macro edge. That is +0.10 to +0.11
+ns before the cells. The cell stage adds +0.05 to +0.09 ns, from the
+slower input transition (0.41 against 0.25 ns) and, for i1, a 350 um run
+on met2 to ``clk0`` (640 ohm against 356 ohm estimated). Standing the
+cells at the pin removes the long cell output wire, but the shared feed net
+still extracts at 44.3 fF (20.0 fF coupling, 193 um routed against about
+150 um of Steiner length) against 19.7 fF estimated, which is +0.054 ns
+before the cells and +0.033 ns through them. i3, with a feed net of its
+own, lands within 7 ps.
+
+Cells next to the driver, as in run b, and cells at ``clk1`` and in front
+of register branches were timed on the router's own extraction with the
+same rules file (a few ps to 40 ps off sign-off's on long nets). Against
+their estimates they land at:
+
+============================================ =============================
+case                                         error (ns)
+============================================ =============================
+beside the driver, i1, i2, i3 clk0           +0.031, +0.028, -0.001
+at the pin, i0, i1, q2 clk1                  -0.010, -0.009, -0.065
+at the tap buffer, sample_2 and channel_0    +0.013, +0.001
+============================================ =============================
+
+The global-routing estimate follows the extraction much better on the
+new nets (102.7 against 112.5 fF on the feed net at the origin, 34.0
+against 44.3 fF at the pin).
+
+Consequences
+~~~~~~~~~~~~
+
+For release 1.5's clock gates:
+
+* Stand each gate just outside the macro edge at its pin, within 10 um
+  (``clk0`` west of the left edge at the pin's height, ``clk1`` beyond the
+  top edge in the macro's own orientation, which is the bottom edge of an
+  MX macro). Never place it from the macro's origin.
+* Give each SRAM pin's gate a feed net of its own from the tap, or keep
+  the shared run short. The error that remains at the pin comes from a
+  feed net shared by two gates along the channel.
+* The gate's own output net is 6 to 10 um and 1 to 2 fF, so its
+  transition at the pin is set by the drive strength against the 6.89 fF
+  pin. A clkbuf_2 there gave 0.11 to 0.12 ns at the pin and a stage of
+  0.23 to 0.27 ns at ss. The sdlclkp sizes were not timed.
+* Stay on met3 and met4 for the feed. The one long met2 run (350 um into
+  i1 from the origin) cost 280 ohm over its estimate.
+* Size the gates on the global-routing estimate or on an extraction, not
+  on the placement estimate.
+
+For the open rows:
+
+* ``clock_skew_100`` (0.253 ns, 3 ps over): the reason given, that a cell
+  in front of an SRAM clock pin lands 0.13 to 0.15 ns off its estimate,
+  holds only for the closure's placement at the macro origin. The try
+  that aimed 0.14 ns short assumed a fixed offset. The measured error
+  runs from -0.065 to +0.183 ns with the placement and the feed net, so a
+  fixed allowance cannot work. A closure that places the cell at the pin
+  and checks it on the global-routing estimate could give
+  ``u_sram_q0.u_macro/clk0`` its delay. That has not been run.
+* ``clock_insertion_compact`` (3.358 ns against the 3.2 ns plan): the
+  latest sink is an SRAM clock pin, and a cell only adds delay, so this
+  finding does not bring it down. A gate in front of every SRAM pin adds
+  a stage of about 0.2 to 0.3 ns at ss to those pins unless the tree is
+  rebalanced around it.
+
+Not checked
+~~~~~~~~~~~
+
+Run a's own layout was not kept, so its 0.13 to 0.15 ns was rebuilt from
+the grade's later routed input with today's router, not repeated. The
+driver, ``clk1`` and register cases were timed on the router's own
+extraction, not on sign-off's. No sdlclkp cell was placed or timed, and
+no closure run was made with the cell at the pin. Only the ss corner was
+measured.
+
+Files: ``scripts/sram_clock_rc/`` (``compare.tcl`` for the stage figures on
+release 1.1, ``repro.tcl`` for the cells in front of pins on the grade,
+``extract.tcl`` and ``time_spef.tcl`` for sign-off's extraction and timing
+of a routed DEF, ``spef_nets.py`` and ``stage_table.py`` for the tables).
+Their outputs were not kept in the repository.
