@@ -25,7 +25,7 @@ include flow/handoff.mk
 # Checks that CI runs on every landing, each in a make call of its own
 CI_STEPS = model cases-check function place place-checks place-checks-fault early floorplan-check equiv \
   equiv-fault grade-place-checks grade-early grade-equiv compact-place-checks compact-early compact-floorplan-check \
-  compact-equiv gated-bench
+  compact-equiv gated-cases-check gated-bench
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -150,7 +150,7 @@ include formal/mutants.mk
 include tests/switchover/timed.mk
 include scripts/power_groups.mk
 include scripts/port_duty.mk
--include tests/gated/gated.mk
+include tests/gated/gated.mk
 
 .PHONY: own-checks own-faults own-netlist clock-report clock-report-fault clock-stages port-budgets passthrough passthrough-fault \
   scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault

@@ -117,7 +117,7 @@ HANDOFF_DEF = $(GATE_DEF)
 HANDOFF_GDS = $(GATE_RESULTS)/6_final.gds
 endif
 GATE_CHECKS = port-duty-check gated-port-clocks gated-port-clocks-netlist
-GATE_FAULTS = port-duty-fault gated-port-clocks-fault
+GATE_FAULTS = port-duty-fault gated-port-clocks-fault gated-port-clocks-netlist-fault
 
 # Lock, design description and benches on the patched RTL, for CI
 .PHONY: gated-bench

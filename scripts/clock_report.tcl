@@ -121,7 +121,8 @@ foreach pin [all_registers -clock_pins] {
 
 # Measure each domain: the latest and earliest late arrival, and the
 # shift of the high phase where both edges of the clock arrive
-set lines [list "clock: $mode $corner, $parasitics, layout [file tail $layout]"]
+set lines [list "clock: $mode $corner, $parasitics, layout [file tail $layout]" \
+  "clock: sinks are the clock pins of every flop, latch and SRAM port, behind the tree, the mux and the clock gates, whose own CLK pins are not sinks; insertion is the latest late arrival, skew the latest less the earliest late arrival"]
 set failures {}
 set domains {}
 foreach clock [all_clocks] {
