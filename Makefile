@@ -278,8 +278,10 @@ scan-shift-fault: scan-shift
 
 # The testbench's switch case on the RTL and on the final netlist, with
 # every phase of clk_core measured
-switchover-bench:
-	BUILD_DIR=$(OWN_BUILD)/switch_rtl tests/switchover/bench.sh
+# The ECO's bench runs on the patched RTL
+switchover-bench: $(if $(ECO),$(GATE_RTL_STAMP))
+	BUILD_DIR=$(OWN_BUILD)/switch_rtl $(if $(ECO),DESIGN_JSON=design_gated.json RTL_INCLUDE=$(GATE_RTL_DIR)) \
+	  tests/switchover/bench.sh
 
 # Netlist runs go through the team simulator's hook, because Verilator
 # with the kit's cell models clocks the flops behind a clock gate late and

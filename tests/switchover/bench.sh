@@ -28,10 +28,11 @@ rm -f "$log"
 cell_dir=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram_model=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 if [ -z "${DUT_FILES:-}" ]; then
-  DUT_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $sram_model"
+  DUT_FILES="$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    "${DESIGN_JSON:-design.json}") $sram_model"
 fi
 file_list=$build/files.f
-printf '+incdir+rtl\n' > "$file_list"
+printf '+incdir+%s\n' "${RTL_INCLUDE:-rtl}" > "$file_list"
 for define in FUNCTIONAL UNIT_DELAY= ${DEFINES:-}; do
   echo "+define+$define" >> "$file_list"
 done
