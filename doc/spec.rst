@@ -994,10 +994,14 @@ Layout
 The ECO adds 16 sky130_fd_sc_hd__sdlclkp_2 gates, each within 20 um of
 the pin that it drives (clk0 on the macro's left edge near its bottom
 corner, clk1 on its top edge near its right corner, in the macro's own
-orientation), and 25 enable cells: a nand2b and a nand3b beside each
-macro, and the decode of the armed state and the four write holds
-beside w1_valid. Each gate takes the SRAM pin's place on its branch of
-the tree. Where the pin's leaf driver would make the gated pin later
+orientation), and the enables' cells: a nand2b of csb and the hold
+beside each gate, an or2b of read_pending and rst_n beside each
+read_pending register, and the decode of the armed state and the four
+write holds beside w1_valid. The new nets that cross the block, the
+write holds and the read holds, are buffered by a repair that may touch
+no cell or net of release 1.1, and each gate takes scan_en from the
+nearest scan register's leaf of the scan_en tree. Each gate takes the
+SRAM pin's place on its branch of the tree. Where the pin's leaf driver would make the gated pin later
 than the registers, the gate is fed from the same-polarity point two
 stages up, and leaf drivers left with no load are taken out. A cell in
 front of an SRAM clock pin must stand at the pin: placed at the macro's

@@ -99,14 +99,20 @@ $(GATE_DEF) $(GATE_RESULTS)/6_final.gds: $(DUTY_DEF) $(DUTY_RESULTS)/6_final.gds
 	STAGE_DB=$(GATE_RESULTS)/6_final.odb STAGE_DEF=$(GATE_DEF) \
 	  $(call pnr_run,$(FLOW_MK_DIR)/write_def.tcl) > $(STAGES)/gated_final.def.log 2>&1 || (tail -5 $(STAGES)/gated_final.def.log; exit 1)
 
-# Timing of the ECO database in every mode at both corners, on the
-# router's extraction
+# Timing of the ECO database in every mode at both corners, and its
+# slew, capacitance and fanout in func_hi, on the router's extraction
 gated-timing: NUM_CORES = 4
 gated-timing: $(GATE_DEF)
 	export CLOCK_TREE_BUILT=1 EXTRACT=1; for corner in slow fast; do for mode in $(MODES); do \
 	  STAGE_DB=$(GATE_RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner REPORT=$(STAGES)/gated_final.timing.$$mode.$$corner.rpt \
 	  $(call pnr_run,$(FLOW_MK_DIR)/timing.tcl) > $(STAGES)/gated_final.timing.$$mode.$$corner.log 2>&1 || exit 1; \
 	  grep -E '^timing:' $(STAGES)/gated_final.timing.$$mode.$$corner.rpt; done; done
+	@export CLOCK_TREE_BUILT=1 EXTRACT=1; status=0; for corner in slow fast; do \
+	  STAGE_DB=$(GATE_RESULTS)/6_final.odb MODE=func_hi CORNER=$$corner REPORT=$(STAGES)/gated_final.electrical.$$corner \
+	  $(call pnr_run,$(PROJECT_DIR)/eco/gate_electrical.tcl) > $(STAGES)/gated_final.electrical.$$corner.log 2>&1 || exit 1; \
+	  grep '^electrical:' $(STAGES)/gated_final.electrical.$$corner.log || exit 1; \
+	  grep -q '^electrical: .* slew 0 over, capacitance 0 over, fanout 0 over' $(STAGES)/gated_final.electrical.$$corner.log \
+	    || status=1; done; exit $$status
 
 # Sign-off of the ECO: its configuration, hand-off and own checks
 GATE_NAME = mousebird_pca_gated
@@ -123,3 +129,6 @@ GATE_FAULTS = port-duty-fault gated-port-clocks-fault gated-port-clocks-netlist-
 .PHONY: gated-bench
 gated-bench: gated-rtl
 	signoff run $(GATE_CONFIG) --only lock,design,bench --out build/signoff/gated_bench -j $(SIGNOFF_CORES)
+
+# A part of the die for the picture, x0 y0 x1 y1 in um, or the whole die
+GATE_PICTURE_AREA ?=

@@ -151,6 +151,12 @@ foreach bank {0 1 2 3} {
   }
 }
 
+# Note the release's nets, which the repair below must leave alone
+set release_nets [dict create]
+foreach net [$block getNets] {
+  dict set release_nets [$net getName] 1
+}
+
 global_route -start_incremental
 
 # Take out every filler cell, so that the new cells find room, and refill
@@ -261,6 +267,7 @@ foreach bank {0 1 2 3} {
 # or a point further up, and sits just outside the macro at the pin
 set gates {}
 set old_nets {}
+set local_pins {}
 foreach entry $ports {
   lassign $entry bank column port clock_pin select_pin gate_name feed_name
   set sram u_averager.u_sram_$column$bank
@@ -296,10 +303,15 @@ foreach entry $ports {
     connect $enable_cell A_N [lindex $holds $bank]
     connect $enable_cell B $select_net
   } else {
-    set enable_cell [add_cell sky130_fd_sc_hd__nand3b_1 $sram.eco_read_enable $gate_x $gate_y]
-    connect $enable_cell A_N [pin_net $pending_flop Q]
+    lassign [centre $pending_flop] pending_x pending_y
+    set hold_cell [add_cell sky130_fd_sc_hd__or2b_2 $sram.eco_read_hold $pending_x $pending_y]
+    set hold_net [odb::dbNet_create $block $sram.read_hold]
+    connect $hold_cell A [pin_net $pending_flop Q]
+    connect $hold_cell B_N [pin_net $pending_flop RESET_B]
+    connect $hold_cell X $hold_net
+    set enable_cell [add_cell sky130_fd_sc_hd__nand2b_1 $sram.eco_read_enable $gate_x $gate_y]
+    connect $enable_cell A_N $hold_net
     connect $enable_cell B $select_net
-    connect $enable_cell C [pin_net $pending_flop RESET_B]
   }
   connect $enable_cell Y $enable_net
 
@@ -309,7 +321,7 @@ foreach entry $ports {
   $clock_iterm disconnect
   connect $gate CLK $feed_net
   connect $gate GATE $enable_net
-  connect $gate SCE [pin_net $pending_flop SCE]
+  lappend local_pins [list $gate SCE SCE $sram.eco_${port}_scan_buffer]
   connect $gate GCLK $gated_net
   $clock_iterm connect $gated_net
   lappend gates [list $gate $clock_iterm $old_net]
@@ -360,6 +372,83 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Take scan_en from the nearest scan register, so that no leaf of its
+# tree gets a long branch. Every scan input is on scan_en.
+set new_names [dict create]
+foreach inst $added_cells {
+  dict set new_names [$inst getName] 1
+}
+set sources [dict create SCE {}]
+foreach flop [$block getInsts] {
+  set iterm [$flop findITerm SCE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $new_names [$flop getName]]} {
+    dict lappend sources SCE [concat [centre $flop] [list $iterm]]
+  }
+}
+puts "eco: [llength [dict get $sources SCE]] scan inputs"
+set buffer_distance 100
+foreach entry $local_pins {
+  lassign $entry inst pin flop_pin buffer_name
+  lassign [centre $inst] x y
+  set nearest NULL
+  set best 1e18
+  foreach source [dict get $sources $flop_pin] {
+    lassign $source flop_x flop_y iterm
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $iterm
+    }
+  }
+  if {$nearest eq "NULL"} {
+    error "eco: no register with $flop_pin near [$inst getName]"
+  }
+  set net [$nearest getNet]
+
+  # Buffer a far leaf at its register, so that its own wire stays short
+  if {$best > $buffer_distance * $dbu} {
+    lassign [centre [$nearest getInst]] flop_x flop_y
+    set buffer [add_cell sky130_fd_sc_hd__buf_2 $buffer_name $flop_x $flop_y]
+    connect $buffer A $net
+    set net [odb::dbNet_create $block [string map {eco_ {}} $buffer_name]]
+    connect $buffer X $net
+    dict set new_names $buffer_name 1
+  }
+  connect $inst $pin $net
+  puts [format "eco: %s/%s on %s from %s, %.1f um away" [$inst getName] $pin [$net getName] \
+    [[$nearest getInst] getName] [expr {$best / double($dbu)}]]
+}
+
+# Buffer the new long nets, the write holds to both columns and the
+# pending copies, with every cell and net of the release kept
+set kept {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $release_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
+estimate_parasitics -placement
+repair_design
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [lsearch $added_cells $inst] < 0} {
+    lappend added_cells $inst
+    incr buffered
+  }
+}
+puts "eco: $buffered buffers from the repair of the new nets"
+foreach object $kept {
+  $object setDoNotTouch 0
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
