@@ -99,7 +99,11 @@ endif
 
 # Picture of each product's routed layout for the documents: release
 # 1.1's in doc/layout.png, a grade's in doc/layout_GRADE.png
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(ECO),gated)
+PICTURE_SOURCE = $(GATE_DEF)
+PICTURE_FILE = $(PROJECT_DIR)/doc/layout_gated.png
+PICTURE_AREA = $(GATE_PICTURE_AREA)
+else ifeq ($(GRADE),)
 PICTURE_SOURCE = $(DUTY_DEF)
 PICTURE_FILE = $(PROJECT_DIR)/doc/layout.png
 else
@@ -107,7 +111,7 @@ PICTURE_SOURCE = $(CLOSE_DEF)
 PICTURE_FILE = $(PROJECT_DIR)/doc/layout_$(GRADE).png
 endif
 picture: $(PICTURE_SOURCE) $(PROJECT_DIR)/scripts/layout_picture.tcl
-	PICTURE_DEF=$(PICTURE_SOURCE) PICTURE_PNG=$(PICTURE_FILE) PICTURE_WIDTH=800 \
+	PICTURE_DEF=$(PICTURE_SOURCE) PICTURE_PNG=$(PICTURE_FILE) PICTURE_WIDTH=800 PICTURE_AREA="$(PICTURE_AREA)" \
 	PICTURE_LEFS="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd.tlef \
 	  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PROJECT_DIR)/scripts/layout_picture.tcl

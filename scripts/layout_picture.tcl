@@ -2,7 +2,8 @@
 
 # Run as: openroad -no_init -exit scripts/layout_picture.tcl, with
 # PICTURE_DEF, PICTURE_LEFS (technology LEF first) and PICTURE_PNG set,
-# and PICTURE_WIDTH in pixels (800 if unset)
+# PICTURE_WIDTH in pixels (800 if unset) and PICTURE_AREA, x0 y0 x1 y1
+# in um, for a part of the die
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
@@ -13,8 +14,15 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
 set resolution [expr {double([$die dx]) / $dbu / $width}]
+set area {}
+if {[info exists ::env(PICTURE_AREA)] && [llength $::env(PICTURE_AREA)] == 4} {
+  lassign $::env(PICTURE_AREA) x0 y0 x1 y1
+  set area [list -area [list $x0 $y0 $x1 $y1]]
+  set resolution [expr {double($x1 - $x0) / $width}]
+}
+
 # Show cells, macros and signal routing, without the power grid
-save_image -resolution $resolution \
+save_image -resolution $resolution {*}$area \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
 
 # Note the generator in the picture's text chunk, after the header chunk
