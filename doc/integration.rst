@@ -11,8 +11,9 @@ repeated here.
 Products
 --------
 
-The block comes as three products built from the same RTL. The 90 MHz
-product is release 1.1, the duty-cycle ECO of release 1.0's layout. The
+The block comes as four products. The 90 MHz product is release 1.5, the
+SRAM port clock gating ECO of release 1.1's layout, and release 1.1, the
+duty-cycle ECO of release 1.0's layout, stays available. The
 100 MHz grade is its own layout built and closed at a clk_hi period of
 10.000 ns (release 1.2 was its first layout, release 1.4 its latest). The
 compact derivative (release 1.4) is the 90 MHz netlist on a smaller
@@ -35,6 +36,10 @@ because the netlists, parasitics and timing views differ.
 ============== ============================= ================================
 product        views                         built by
 ============== ============================= ================================
+90 MHz         ``build/handoff_gated/``      ``make ECO=gated handoff``, from
+(release 1.5)                                the layout of ``make gated`` and
+                                             the sign-off run in
+                                             ``build/signoff/mousebird_pca_gated``
 90 MHz         ``build/handoff/``            ``make handoff``, from the
 (release 1.1)                                layout of ``make duty`` and the
                                              sign-off run in
@@ -62,6 +67,40 @@ closure stage, ``make GRADE=100 picture``) and ``doc/layout_compact.png``
 (the compact derivative after its closure stage, ``make GRADE=compact
 picture``). The congestion maps of the derivative's three floorplans are
 ``runs/pd-compact-congestion-a1.png`` to ``-a3.png``.
+
+Release 1.5 in place of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a drop-in for release 1.1. Its abstract equals release
+1.1's in size and in every pin shape (``make ECO=gated handoff`` checks
+this against release 1.1's LEF), its pin order is ``doc/pin_order.txt``,
+and its ports, constraints, modes and port budgets are release 1.1's.
+What changes for the chip:
+
+* Power. The block draws 97.0 mW at tt on the bench workload against
+  128.4 mW, because each SRAM port's clock now runs only in the cycles
+  that access it and in the cycle after. The SRAMs' Liberty power falls
+  from 39.8 to 8.4 mW; the rest is 48.6 mW as before. The sign-off
+  figure still adds 5 mW to each SRAM for the IR drop case, and the
+  static drop falls from 0.227% to 0.157%. The saving follows the
+  workload: a block that streams samples without pause saves about three
+  quarters of the SRAMs' clock power, and an idle block all of it.
+* SRAM clock arrival. Each SRAM clock pin now sits behind a clock gate,
+  and 14 of the 16 gates are fed from earlier points of their branches,
+  so the pins keep release 1.1's range of arrival. clk_core's insertion
+  delay is 3.132 ns at ss in func_hi (3.135 ns in release 1.1), 3.118 ns
+  in func_lo and 2.700 ns in scan_shift, and its skew 0.470 ns at ss and
+  0.159 ns at ff (0.473 and 0.156 ns). The table of arrivals below holds
+  for both releases within 5 ps.
+* Scan shift. While scan_en is high the gates pass every clock edge, as
+  in release 1.1, so the SRAMs see every scan_clk edge with whatever csb
+  the chains hold. Once scan_en falls each gate follows its enable: a
+  port that the chains' contents do not select stops after one more edge
+  with csb high. The chains, their lengths and the scan ports are release
+  1.1's; the ECO adds no flop.
+* Core reset. While core reset is asserted every gate is open, so the
+  SRAMs get edges with csb high until the clock mux stops clk_core, as
+  in release 1.1.
 
 Hand-off views
 --------------

@@ -122,7 +122,7 @@ HANDOFF_NAME = $(GATE_NAME)
 HANDOFF_DEF = $(GATE_DEF)
 HANDOFF_GDS = $(GATE_RESULTS)/6_final.gds
 endif
-GATE_CHECKS = port-duty-check gated-port-clocks gated-port-clocks-netlist
+GATE_CHECKS = port-duty-check gated-port-clocks gated-port-clocks-netlist gated-slack
 GATE_FAULTS = port-duty-fault gated-port-clocks-fault gated-port-clocks-netlist-fault
 
 # Lock, design description and benches on the patched RTL, for CI
@@ -132,3 +132,17 @@ gated-bench: gated-rtl
 
 # A part of the die for the picture, x0 y0 x1 y1 in um, or the whole die
 GATE_PICTURE_AREA ?=
+
+# Setup and hold at the gates' enables and at the SRAMs' pins, per mode
+# and corner, on the sign-off run's parasitics
+.PHONY: gated-slack
+gated-slack: NUM_CORES = 4
+gated-slack: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+	@mkdir -p $(OWN_BUILD)/gate_slack
+	@for mode in $(MODES); do for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	  MODE=$$mode CORNER=$$corner CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
+	  CORNER_LIBS="$$(if [ $$corner = $(FAST_CORNER) ]; then echo $(FAST_LIB_FILES); else echo $(SLOW_LIB_FILES); fi)" \
+	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEFS="$(CELL_LEFS) $(ADDITIONAL_LEFS)" SPEF=$(FINAL_SPEF_DIR)/$$corner.spef \
+	  timeout 900 $(call pnr_run,$(PROJECT_DIR)/eco/gate_slack.tcl) > $(OWN_BUILD)/gate_slack/$$mode.$$corner.log 2>&1 \
+	    || { tail -5 $(OWN_BUILD)/gate_slack/$$mode.$$corner.log; exit 1; }; \
+	  grep '^gate_slack:' $(OWN_BUILD)/gate_slack/$$mode.$$corner.log; done; done

@@ -191,3 +191,167 @@ release 1.1, ``repro.tcl`` for the cells in front of pins on the grade,
 ``extract.tcl`` and ``time_spef.tcl`` for sign-off's extraction and timing
 of a routed DEF, ``spef_nets.py`` and ``stage_table.py`` for the tables).
 Their outputs were not kept in the repository.
+
+Gates and feeds
+---------------
+
+``eco/gate.tcl`` reads release 1.1's routed database with sign-off's
+extraction of it (``build/gated/start_rc``), so that each SRAM clock
+pin's arrival is the one that sign-off saw. At ss in func_hi the
+registers' clk_core pins arrive between 2.662 and 3.036 ns under the late
+derate, and the SRAM clock pins between 2.779 and 3.135 ns. The four
+latest SRAM pins (q1 and q2 clk0 behind an inv_1 each, q0 and q1 clk1)
+are the tree's latest sinks, so a gate fed from their own leaf would have
+raised the insertion delay by the gate's delay and the skew past 0.6 ns.
+The script walks up each pin's branch and feeds the gate from the
+same-polarity point whose arrival plus 0.30 ns, the gate's estimated
+stage at ss, lands nearest the pin's own arrival held inside the
+registers' range. Two gates keep their pin's leaf, two take the
+non-inverting leaf's input, and twelve are fed from their tap two stages
+up. The 12 leaf drivers that then drove no pin are taken out and listed
+under the frozen check's except.
+
+========= ========== ========================================= ============ =========
+SRAM pin  arrival    feed                                      feed arrival gate (um
+          (ns, ss)                                             (ns, ss)     from pin)
+========= ========== ========================================= ============ =========
+i0 clk0   2.819      own leaf (tap sample_1)                   2.816        9.8
+i0 clk1   2.858      tap channel_0                             2.409        15.8
+q0 clk0   2.840      tap channel_0                             2.409        9.8
+q0 clk1   2.971      tap east_0                                2.593        18.6
+i1 clk0   2.779      tap sample_5                              2.249        11.1
+i1 clk1   2.858      tap channel_0                             2.409        12.1
+q1 clk0   3.125      tap channel_0                             2.409        11.1
+q1 clk1   2.971      tap east_0                                2.593        16.2
+i2 clk0   2.779      tap sample_5                              2.249        13.0
+i2 clk1   2.886      tap channel_1                             2.330        15.8
+q2 clk0   3.135      tap channel_0                             2.409        9.8
+q2 clk1   2.960      tap east_1 (input of the buf_8 leaf)      2.703        18.6
+i3 clk0   2.841      tap sample_7                              2.315        10.1
+i3 clk1   2.841      tap channel_1                             2.330        13.5
+q3 clk0   2.783      own leaf (tap channel_1)                  2.781        11.1
+q3 clk1   2.960      tap east_1 (input of the buf_8 leaf)      2.703        16.2
+========= ========== ========================================= ============ =========
+
+Each gate is a sky130_fd_sc_hd__sdlclkp_2 placed just outside the macro
+at its pin, which the cause above calls for. Its output net is 6 to 20
+um long and drives the pin's 6.9 fF, so a larger gate buys little edge
+rate and loads the tap more. The enables are built from cells beside
+the gates (a nand2b of csb and the hold), an or2b of read_pending and
+rst_n beside each read_pending register, and the armed decode and the
+four write holds beside w1_valid. A repair that may touch no cell or net
+of release 1.1 then buffered the new nets that cross the block (11
+buffers on the write holds and the Q column's read holds), and each
+gate's scan_en comes from the nearest scan register's leaf, through a
+buf_2 for i3's write gate, whose nearest scan register stands 400 um
+away. The ECO adds 61 cells and takes out 12; no cell of release 1.1
+moved. The detailed route of the 117 changed nets ended with 0
+violations and 0 antenna violations.
+
+Runs
+----
+
+Each ECO was judged on the router's extraction (``make gated-timing``)
+before a sign-off run. The timing did not move between the runs, so the
+table gives it once.
+
+===================================== ============================================================
+run                                   result
+===================================== ============================================================
+ECO a                                 router: setup func_hi ss +0.996 ns, hold ff +0.125 ns, 0
+                                      DRC; sign-off could not read its netlist, because a cell and
+                                      a net were both named ``u_averager.eco_armed``
+ECO b, sign-off run                   FAIL electrical: each gate's scan_en came from the SCE net of
+                                      its SRAM's read_pending register, which took branches across
+                                      the block (3.0 ns at the gates' SCE pins at ss, 122 pins
+                                      over 0.75 ns) and read_pending's Q drove the enable at the
+                                      gate (159.7 fF against 115.4 fF); every other check passed
+ECO c, d                              router only: scan_en taken from the nearest register of the
+                                      averager, then of the same scan_en subtree, left 400 to 1,800
+                                      um branches (41 and 14 pins over 0.75 ns at ss on the new
+                                      electrical check, which was first seen failing on ECO b)
+ECO e                                 router: 0 pins over, setup +0.996 ns, hold ff +0.125 ns;
+                                      sign-off electrical 28 of 28, then the whole run SIGNOFF PASS
+===================================== ============================================================
+
+ECO e, on sign-off's parasitics (the whole sign-off run, ``--record``):
+
+=========== ========= ========= ========= ========= ========= =========
+mode        setup ss  setup tt  setup ff  hold ss   hold tt   hold ff
+=========== ========= ========= ========= ========= ========= =========
+func_hi     +1.070    +3.915    +4.260    +0.534    +0.243    +0.119
+func_lo     +2.690    +4.049    +4.521    +0.551    +0.243    +0.119
+scan_shift  +2.690    +4.049    +4.521    +0.561    +0.243    +0.119
+=========== ========= ========= ========= ========= ========= =========
+
+TNS is 0 everywhere. Release 1.1 had +1.070 ns and +0.132 ns. The worst
+setup path is still in the CORDIC and the worst hold a scan shift path.
+At the gates (``make ECO=gated gated-slack``) the enables have +1.380 ns
+of clock-gating setup at ss in func_hi and +0.436 ns of clock-gating hold
+at ff; the paths into the SRAMs +1.385 ns and +0.438 ns, and the SRAM
+read data into the capture registers +3.024 ns of setup at ss.
+
+clk_core insertion and skew (``make ECO=gated clock-report``, every SRAM
+clock pin counted behind its gate):
+
+=========== ================= ================= =================
+mode        insertion ss      skew ss           insertion / skew ff
+=========== ================= ================= =================
+func_hi     3.132 (3.135)     0.470 (0.473)     1.182 / 0.159
+func_lo     3.118 (3.121)     0.470 (0.473)     1.181 / 0.159
+scan_shift  2.700 (2.703)     0.470 (0.473)     1.031 / 0.159
+=========== ================= ================= =================
+
+Release 1.1's figures are in parentheses. The latest sink is now the
+gated ``u_sram_i0.u_macro/clk0``, which kept its leaf, and the earliest
+is still a register of the reference mixer. Sign-off's own figures are
+a latency of 2.744 ns and a skew of 0.366 ns.
+
+Power
+-----
+
+The workload's port duty, counted on the patched RTL (``make
+port-duty``), is 19.0% for every write port (3,253 edges for 3,072
+writes) and 22.7% for the read ports (3,889 to 3,899 edges for 3,072
+reads) over 17,155 cycles. At the typical view's 13.8 pJ an edge this
+predicts 8.251 mW of SRAM internal power and, with release 1.1's switching
+and leakage, 8.428 mW of Liberty power.
+
+=================================== ============= ============= =========
+group (tt, bench workload)          release 1.1   release 1.5   change
+=================================== ============= ============= =========
+clock tree                          12.532        12.486        -0.05
+register clock pins                 20.694        20.694        0
+logic, repair, ports, hold, others  15.371        15.390        +0.02
+SRAMs, Liberty power                39.775        8.428         -31.35
+SRAMs, the limits' 5 mW each        40.000        40.000        0
+total                               128.372       96.998        -31.37
+=================================== ============= ============= =========
+
+The SRAMs' Liberty power is 21.2% of release 1.1's, within 0.01% of the
+prediction, and everything else is 48.570 mW against 48.597 mW (-0.06%).
+In the clock tree the 16 gates add 0.056 mW and the taps that now feed
+them 0.068 mW, while the 12 leaf drivers taken out and the branches above
+them save 0.172 mW. The 34 enable cells draw 0.003 mW. The figures come from
+``make port-duty-check`` and ``make port-duty-groups`` on both sign-off
+runs, and rest on the SRAMs' typical view.
+
+The static IR drop is 2.82 mV (0.157%), against 4.09 mV (0.227%) in
+release 1.1, because the SRAMs draw less.
+
+What failed or went unchecked
+-----------------------------
+
+- The router's extraction gave 0.95 ns on a scan_en branch where
+  sign-off's gave 3.0 ns, and 115 fF or less where sign-off's gave
+  159.7 fF, so the electrical check on the router's extraction is a
+  screen, not a substitute: ECO e was also run through sign-off's
+  electrical check before its whole run.
+- The gates' scan_en nets were not balanced against the other scan
+  registers'; they only carry the static test enable.
+- No gate size but sdlclkp_2 was tried.
+- The grade's clock_skew_100 and the derivative's clock_insertion_compact
+  were not rebuilt in this release. For the grade the cause above says
+  that a cell at the pin would land within about 0.09 ns of its estimate,
+  but that was not run. For the derivative a gate would add delay at its
+  latest sinks, which are SRAM pins.

@@ -114,10 +114,11 @@ port-duty-fault: port-duty
 
 # Power by group of a sign-off run, release 1.1's unless told:
 # make port-duty-groups [PORT_DUTY_GROUPS_RUN=build/signoff/NAME]
-# The synthesis netlist is the one that the run's configuration names.
+# The synthesis netlist is release 1.1's, whose cells the ECO keeps; the
+# ECO's own synthesis of the patched RTL names its cells differently.
 PORT_DUTY_GROUPS_RUN ?= $(PORT_DUTY_BASE)
 PORT_DUTY_GROUPS = $(PORT_DUTY_BUILD)/groups/$(notdir $(PORT_DUTY_GROUPS_RUN))
-PORT_DUTY_GROUPS_CONFIG = signoff/$(notdir $(PORT_DUTY_GROUPS_RUN)).toml
+PORT_DUTY_GROUPS_CONFIG = signoff/mousebird_pca_duty.toml
 
 port-duty-groups:
 	@synthesis=$$($(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["synth"])' \
