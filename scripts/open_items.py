@@ -197,6 +197,8 @@ def main():
     parser.add_argument("--clock-target", action="append", default=[], metavar="ROW,LIMIT_NS,CORNER[,CORNER]",
                         help="a clock row of this product, such as clock_skew_100,0.25,ss_100C_1v60,ff_n40C_1v95")
     parser.add_argument("--clock-dir", type=pathlib.Path, help="folder of this product's clock report")
+    parser.add_argument("--clock-suffix", help="suffix of this product's clock rows, where it differs from its "
+                        "duty-cycle row's, such as _gated for the clock gating ECO")
     parser.add_argument("--modes", nargs="+", default=["func_hi", "func_lo", "scan_shift"])
     parser.add_argument("--power-limit-mw", type=float, default=0.0,
                         help="largest logic power at tt, total less the SRAMs")
@@ -226,7 +228,8 @@ def main():
             print(f"open-items: FAILED, unreadable clock target {target}")
             return 1
         match = CLOCK_ROW.fullmatch(row)
-        if not match or not corners or match[2] != DUTY_ROW.fullmatch(arguments.duty_row)[1]:
+        suffix = DUTY_ROW.fullmatch(arguments.duty_row)[1] if arguments.clock_suffix is None else arguments.clock_suffix
+        if not match or not corners or (match[2] or "") != (suffix or ""):
             print(f"open-items: FAILED, {row} is not a clock row of this product")
             return 1
         arguments.clock_targets[row] = (limit, corners)
