@@ -372,6 +372,33 @@ decided something are beside this file.
      - 0
      - 43,890
      - 2,741,383
+   * - gated-b
+     - 4148430
+     - clock gating ECO, sign-off FAIL on electrical (scan_en branches)
+     - 1.070
+     - 0.000
+     - 2.690
+     - 0.119 (ff)
+     - -
+     - 0
+     - 42,243
+     - -
+   * - gated-e
+     - 1bb5095
+     - clock gating ECO, sign-off PASS
+     - 1.070
+     - 0.000
+     - 2.690
+     - 0.119 (ff)
+     - -
+     - 0
+     - 42,262
+     - 2,744,179
+
+The clock gating ECO's runs are recorded in runs/pd-eco-gate.rst. Its
+runs a, c and d were judged on the router's extraction alone and reached
+no sign-off run; each ECO routes only its changed nets, so the overflow
+column does not apply.
 
 The compact derivative's rows are recorded in runs/pd-compact.rst; the
 overflow column gives the tracks over the adjusted capacity at the flow's
