@@ -394,6 +394,17 @@ decided something are beside this file.
      - 0
      - 42,262
      - 2,744,179
+   * - release-1.5
+     - 529ccc3
+     - clean clone, make signoff: release 1.1, the ECO, grade and derivative OPEN; figures of the ECO
+     - 1.070
+     - 0.000
+     - 2.690
+     - 0.119 (ff)
+     - -
+     - 0
+     - 42,262
+     - 2,744,179
 
 The clock gating ECO's runs are recorded in runs/pd-eco-gate.rst. Its
 runs a, c and d were judged on the router's extraction alone and reached

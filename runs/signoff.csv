@@ -55,3 +55,17 @@ mousebird_pca_duty,setup_slack_ns,1.07049
 mousebird_pca_duty,synth_cells,34062
 mousebird_pca_duty,timed_endpoints,46310
 mousebird_pca_duty,wire_length_um,2.41631e+06
+mousebird_pca_gated,bench_samples_per_kcycle,1000
+mousebird_pca_gated,cell_area_um2,467871
+mousebird_pca_gated,core_area_um2,5.73058e+06
+mousebird_pca_gated,die_area_um2,5.83359e+06
+mousebird_pca_gated,excepted_endpoints,4694
+mousebird_pca_gated,exceptions,27
+mousebird_pca_gated,hold_slack_ns,0.119312
+mousebird_pca_gated,max_delays_ns,67.778
+mousebird_pca_gated,period_ns,11.111
+mousebird_pca_gated,power_mw,96.9979
+mousebird_pca_gated,setup_slack_ns,1.06957
+mousebird_pca_gated,synth_cells,35547
+mousebird_pca_gated,timed_endpoints,46358
+mousebird_pca_gated,wire_length_um,2.42756e+06
