@@ -78,3 +78,18 @@ The derivative's closed DEF was equal, byte for byte, to release 1.4's::
 The whole ``make signoff`` took 161 minutes. Every own check of each
 product passed or ended OPEN on its listed rows, and every fault target
 failed as it must.
+
+Release run
+-----------
+
+``signoff run signoff/mousebird_pca_gated.toml --release`` on the same
+build, with its own output folder, took 21 minutes. The record compared
+all 16 figures with the rows that the first run wrote::
+
+    PASS  drc          3 of 3 items passed, 1275 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mousebird_pca_gated: 32 passed; not applicable: levels, faults
+
+The report gives release: true.
