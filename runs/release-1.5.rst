@@ -93,3 +93,10 @@ all 16 figures with the rows that the first run wrote::
     SIGNOFF PASS mousebird_pca_gated: 32 passed; not applicable: levels, faults
 
 The report gives release: true.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit f5e97d7 with an empty HOME ended
+``19 passed, 0 failed`` in 484 s; the clock gating ECO's steps
+(gated-cases-check and gated-bench) took 17 s of it.
