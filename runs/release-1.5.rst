@@ -99,4 +99,4 @@ CI
 
 ``.ci/run`` on a fresh clone of commit f5e97d7 with an empty HOME ended
 ``19 passed, 0 failed`` in 484 s; the clock gating ECO's steps
-(gated-cases-check and gated-bench) took 17 s of it.
+(gated-cases-check and gated-bench) took 11 s of it.
