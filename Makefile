@@ -24,8 +24,8 @@ include flow/handoff.mk
 
 # Checks that CI runs on every landing, each in a make call of its own
 CI_STEPS = model cases-check function place place-checks place-checks-fault early floorplan-check equiv \
-  equiv-fault grade-place-checks grade-early grade-equiv compact-place-checks compact-early compact-floorplan-check \
-  compact-equiv gated-cases-check gated-bench
+  equiv-fault grade-place-checks grade-early grade-equiv compact-place-checks compact-place-checks-fault compact-early \
+  compact-floorplan-check compact-equiv gated-cases-check gated-bench
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -39,16 +39,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The 100 MHz grade through global placement: its constraints on the
-# placed design in every mode, the early sign-off check and equivalence
+# The 100 MHz grade through global placement, from the patched RTL: its
+# constraints and port gates on the placed design in every mode, the
+# early sign-off check and equivalence
 .PHONY: grade-place-checks grade-early grade-equiv
 grade-place-checks grade-early grade-equiv:
 	$(MAKE) --no-print-directory GRADE=100 $(patsubst grade-%,%,$@)
 
-# The compact derivative through global placement: the same, and its
-# floorplan check
-.PHONY: compact-place-checks compact-early compact-floorplan-check compact-equiv
-compact-place-checks compact-early compact-floorplan-check compact-equiv:
+# The compact derivative through global placement: the same, the placed
+# design's checks on faulty copies (a port gate moved from its pin among
+# them) and its floorplan check
+.PHONY: compact-place-checks compact-place-checks-fault compact-early compact-floorplan-check compact-equiv
+compact-place-checks compact-place-checks-fault compact-early compact-floorplan-check compact-equiv:
 	$(MAKE) --no-print-directory GRADE=compact $(patsubst compact-%,%,$@)
 
 # Programs that CI calls
@@ -79,7 +81,7 @@ function:
 # run by every placement
 place: place-checks
 place-checks: $(STAGES)/3_place.def
-	for check in layout $(MODES); do \
+	for check in layout $(if $(PORT_GATES),port_gates) $(MODES); do \
 	  echo "place-checks: $$check"; \
 	  STAGE_DB=$(RESULTS)/3_place.odb PLACE_CHECK=$$check \
 	  $(call pnr_run,$(PROJECT_DIR)/flow/place_checks.tcl) > $(STAGES)/3_place.checks.$$check.log 2>&1; \
@@ -156,12 +158,19 @@ include tests/gated/gated.mk
   scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault
 
 own-checks: clock-report port-budgets passthrough scan-shift fourstate switchover switchover-bench switchover-netlist switchover-timed \
-  duty-stages $(if $(filter 100,$(GRADE)),power-groups) $(if $(ECO),$(GATE_CHECKS)) own-faults
+  duty-stages $(if $(filter 100,$(GRADE)),power-groups) $(if $(ECO),$(GATE_CHECKS)) \
+  $(if $(PORT_GATES),$(PORT_GATE_CHECKS)) own-faults
 
 own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault switchover-fault \
   switchover-netlist-fault switchover-timed-fault switchover-open-fault duty-stages-fault duty-open-fault \
   handoff-fault $(if $(filter 100,$(GRADE)),power-groups-fault power-open-fault) $(if $(GRADE)$(ECO),clock-open-fault) \
-  $(if $(ECO),$(GATE_FAULTS))
+  $(if $(ECO),$(GATE_FAULTS)) $(if $(PORT_GATES),$(PORT_GATE_FAULTS))
+
+# The gated grade and derivative (release 1.6): the port clock monitor on
+# the product's netlist, the gate enables' slack and the port duty; the
+# patched RTL's runs stand in release 1.5's checks
+PORT_GATE_CHECKS = port-duty-check gated-port-clocks-netlist gated-slack
+PORT_GATE_FAULTS = port-duty-fault gated-port-clocks-netlist-fault gated-slack-fault
 
 # Write a stage's netlist for the checks below: make own-netlist STAGE=4_cts
 own-netlist: NUM_CORES = 4
@@ -279,8 +288,8 @@ scan-shift-fault: scan-shift
 # The testbench's switch case on the RTL and on the final netlist, with
 # every phase of clk_core measured
 # The ECO's bench runs on the patched RTL
-switchover-bench: $(if $(ECO),$(GATE_RTL_STAMP))
-	BUILD_DIR=$(OWN_BUILD)/switch_rtl $(if $(ECO),DESIGN_JSON=design_gated.json RTL_INCLUDE=$(GATE_RTL_DIR)) \
+switchover-bench: $(if $(ECO)$(PORT_GATES),$(GATE_RTL_STAMP))
+	BUILD_DIR=$(OWN_BUILD)/switch_rtl $(if $(ECO)$(PORT_GATES),DESIGN_JSON=$(PRODUCT_DESIGN) RTL_INCLUDE=$(GATE_RTL_DIR)) \
 	  tests/switchover/bench.sh
 
 # Netlist runs go through the team simulator's hook, because Verilator
@@ -314,6 +323,8 @@ switchover-netlist-fault:
 # own checks. Each step runs even when an earlier one fails, and any
 # failure fails. Items on the pending list leave a product's verdict OPEN.
 ECO_CONFIG = signoff/mousebird_pca_duty.toml
+PRODUCT_DESIGN = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb")).get("design", "design.json"))' \
+  $(PRODUCT_CONFIG))
 PRODUCT_CONFIG = $(if $(GRADE),$(CONFIG),$(if $(ECO),$(GATE_CONFIG),$(ECO_CONFIG)))
 PRODUCT_NAME = $(if $(filter compact,$(GRADE)),the compact derivative,$(if $(GRADE),the $(GRADE) MHz grade,$(if $(ECO),release 1.5,release 1.1)))
 .PHONY: signoff signoff-product signoff-100 signoff-compact signoff-gated

@@ -21,10 +21,14 @@ $(GATE_RTL_STAMP): $(RTL_SOURCES) $(RTL_INCLUDES) $(GATE_PATCH)
 	touch $@
 
 # The patched RTL's synthesis, as the 90 MHz product's, for equivalence
+# and as the compact derivative's netlist since release 1.6; it reads the
+# 90 MHz constraints whichever product's make builds it
+GATE_SYNTH_SDC = $(PROJECT_DIR)/constraints/func_hi.sdc
 gated-synth: $(GATE_SYNTH)
 
 $(GATE_SYNTH): SYNTH_STAGES = $(GATE_BUILD)/synth/stages
-$(GATE_SYNTH): $(GATE_RTL_STAMP) $(SDC_SOURCES) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(SYNTH_SCRIPT) $(TOOLS_MK)
+$(GATE_SYNTH): $(GATE_RTL_STAMP) $(GATE_SYNTH_SDC) $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(ADDITIONAL_LEFS) \
+  $(ADDITIONAL_LIBS) $(SYNTH_SCRIPT) $(TOOLS_MK)
 	mkdir -p $(dir $@)
 	DESIGN_NAME=$(DESIGN_NAME) \
 	SYNTH_SOURCES="$(GATE_RTL_SOURCES)" \
@@ -33,7 +37,7 @@ $(GATE_SYNTH): $(GATE_RTL_STAMP) $(SDC_SOURCES) $(ADDITIONAL_LEFS) $(ADDITIONAL_
 	SYNTH_LEFS="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd.tlef \
 	  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)" \
 	SYNTH_DONT_USE="sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*" \
-	SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_SDC=$(GATE_SYNTH_SDC) \
 	SYNTH_NETLIST=$@.tmp \
 	$(SYNTH_CMD) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	$(call synth_summary,$(dir $@)synth.log)
@@ -123,7 +127,7 @@ HANDOFF_DEF = $(GATE_DEF)
 HANDOFF_GDS = $(GATE_RESULTS)/6_final.gds
 endif
 GATE_CHECKS = port-duty-check gated-port-clocks gated-port-clocks-netlist gated-slack
-GATE_FAULTS = port-duty-fault gated-port-clocks-fault gated-port-clocks-netlist-fault
+GATE_FAULTS = port-duty-fault gated-port-clocks-fault gated-port-clocks-netlist-fault gated-slack-fault
 
 # Lock, design description and benches on the patched RTL, for CI
 .PHONY: gated-bench
@@ -134,8 +138,19 @@ gated-bench: gated-rtl
 GATE_PICTURE_AREA ?=
 
 # Setup and hold at the gates' enables and at the SRAMs' pins, per mode
-# and corner, on the sign-off run's parasitics
-.PHONY: gated-slack
+# and corner, on the sign-off run's parasitics, with the gate enables held
+# to the product's floors: clock-gating setup in func_hi at ss, and hold
+# in every mode at ff
+GATE_SETUP_FLOOR = $(if $(filter 100,$(GRADE)),0.3,0.5)
+GATE_HOLD_FLOOR = 0.1
+gate_slack_judge = awk -v setup_floor=$(1) -v hold_floor=$(2) -v slow=$(SLOW_CORNER) -v fast=$(FAST_CORNER) \
+  '$$1 == "gate_slack:" && $$4 == "gate" && $$5 == "enables" { value = $$7 + 0; \
+     if ($$6 == "setup" && $$2 == "func_hi" && $$3 == slow) { setups++; if (value < setup_floor) { bad++; print "gated-slack: FAIL " $$0 } } \
+     if ($$6 == "hold" && $$3 == fast) { holds++; if (value < hold_floor) { bad++; print "gated-slack: FAIL " $$0 } } } \
+   END { if (setups != 1 || holds != 3) { print "gated-slack: FAIL: " setups + 0 " setup and " holds + 0 " hold lines of the gate enables, where 1 and 3 are expected"; exit 1 } \
+     if (bad) exit 1; print "gated-slack: PASS gate enables, setup at least " setup_floor " ns in func_hi at " slow ", hold at least " hold_floor " ns at " fast }'
+
+.PHONY: gated-slack gated-slack-fault
 gated-slack: NUM_CORES = 4
 gated-slack: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 	@mkdir -p $(OWN_BUILD)/gate_slack
@@ -146,3 +161,13 @@ gated-slack: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 	  timeout 900 $(call pnr_run,$(PROJECT_DIR)/eco/gate_slack.tcl) > $(OWN_BUILD)/gate_slack/$$mode.$$corner.log 2>&1 \
 	    || { tail -5 $(OWN_BUILD)/gate_slack/$$mode.$$corner.log; exit 1; }; \
 	  grep '^gate_slack:' $(OWN_BUILD)/gate_slack/$$mode.$$corner.log; done; done
+	@cat $(OWN_BUILD)/gate_slack/*.log | $(call gate_slack_judge,$(GATE_SETUP_FLOOR),$(GATE_HOLD_FLOOR))
+
+# The judge on the same lines with floors that no gate meets, and on the
+# lines with one hold line taken out: each must fail
+gated-slack-fault:
+	@test -n "$$(ls $(OWN_BUILD)/gate_slack/*.log 2> /dev/null)" || { echo "gated-slack-fault: no logs of make gated-slack"; exit 1; }
+	@! cat $(OWN_BUILD)/gate_slack/*.log | $(call gate_slack_judge,10,10)
+	@! cat $(OWN_BUILD)/gate_slack/*.log | grep -v 'scan_shift $(FAST_CORNER) gate enables hold' \
+	  | $(call gate_slack_judge,$(GATE_SETUP_FLOOR),$(GATE_HOLD_FLOOR))
+	@echo "gated-slack-fault: the judge fails on floors that no gate meets and on a missing line, as it must"

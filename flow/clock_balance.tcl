@@ -103,6 +103,20 @@ proc delay_branch {input sinks latency target} {
   return $latency
 }
 
+# Give the pin in front of which a branch takes delay cells: its input,
+# or for the tap of one SRAM port gate the gate's CLK pin, so that the
+# cells stand beside the gate and the closure stage sees them
+proc gate_input {input sinks} {
+  if {[llength $sinks] != 1 || ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    return $input
+  }
+  set driver [[[lindex $sinks 0] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match *__sdlclkp_* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm CLK]
+  }
+  return $input
+}
+
 # Add delay cells until every branch ends near the latest
 estimate_parasitics -placement
 set latencies {}
@@ -113,20 +127,28 @@ set target [tcl::mathfunc::max {*}$latencies]
 set ::clock_delay_count 0
 foreach branch $branches latency $latencies {
   lassign $branch input sinks
+  set input [gate_input $input $sinks]
   set done [delay_branch $input $sinks $latency $target]
   puts [format "clock_balance: %-44s %5d sinks, %.3f ns, %.3f ns after the delay cells" [[$input getInst] getName] \
     [llength $sinks] $latency $done]
 }
 
 # Delay each SRAM clock pin that the tree builder left early. The builder
-# serves the SRAM pins of a tap ahead of its registers, up to 0.7 ns.
+# serves the SRAM pins of a tap ahead of its registers, up to 0.7 ns. An
+# SRAM pin behind a port gate takes its delay cells in front of the gate,
+# beside it, so that the gate stays the pin's leaf driver.
 foreach branch $branches {
   foreach sink [lindex $branch 1] {
     if {![[[$sink getInst] getMaster] isBlock]} {
       continue
     }
+    set input $sink
+    set driver [[$sink getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *__sdlclkp_* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm CLK]
+    }
     set latency [latest_arrival [list $sink]]
-    set done [delay_branch $sink [list $sink] $latency $target]
+    set done [delay_branch $input [list $sink] $latency $target]
     if {$done != $latency} {
       puts [format "clock_balance: %-44s %.3f ns, %.3f ns after the delay cells" [$sink getName /] $latency $done]
     }

@@ -41,6 +41,13 @@ foreach port {clk_hi clk_lo} {
 global_connect
 detailed_placement
 
+# Take off the port gates' early latency of the ideal clocks
+# (flow/port_gate_latency.sdc): the tree now gives their arrival
+if {[info exists ::env(PORT_GATES)] && $::env(PORT_GATES) ne ""} {
+  unset_clock_latency [get_pins {u_averager.u_sram_*.u_*_gate.u_cell/CLK}]
+  puts "clock_tree: the port gates' early latency taken off"
+}
+
 # Time every mode behind the tree
 source $::env(FLOW_DIR)/modes.tcl
 estimate_parasitics -placement

@@ -94,8 +94,24 @@ proc region_of {iterm} {
   return east
 }
 
-# Sort the loads of clk_core into the regions; the clock gates come apart
+# Is a clock gate an SRAM port gate, which drives one macro clock pin?
+proc is_port_gate {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sort the loads of clk_core into the regions; the clock gates come apart,
+# and so do the SRAM port gates of a product that has them
 set taps [dict create]
+set port_taps [dict create]
 set gates {}
 foreach iterm [$core_net getITerms] {
   if {![$iterm isInputSignal]} {
@@ -103,7 +119,11 @@ foreach iterm [$core_net getITerms] {
   }
   set inst [$iterm getInst]
   if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+    if {[is_port_gate $inst]} {
+      dict lappend port_taps [region_of $iterm] $iterm
+    } else {
+      lappend gates $inst
+    }
     continue
   }
   dict lappend taps [region_of $iterm] $iterm
@@ -214,6 +234,38 @@ foreach region [lsort [dict keys $taps]] {
     lappend built_nets [$tap_net getName]
     puts [format "clock_trunk: tap %s %d, %d sinks, at (%.1f, %.1f) on %s" $region $index [llength $iterms] \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $stop]
+    incr index
+  }
+}
+
+# Give each SRAM port gate a tap of its own beside it, on the stop that a
+# register tap there would take. The gate is the leaf driver of its SRAM
+# pin, so its CLK must arrive earlier than the registers by the gate's
+# own stage: a tap with one load arrives earlier than a register tap's
+# tree, and flow/clock_balance.tcl delays it at the gate to the target.
+# The tap drives only the gate's CLK pin, so it is a small cell.
+if {[dict size $port_taps]} {
+  set port_inverter [[ord::get_db] findMaster $::env(PORT_TAP_INVERTER)]
+  set port_buffer [[ord::get_db] findMaster $::env(PORT_TAP_BUFFER)]
+}
+foreach region [lsort [dict keys $port_taps]] {
+  set index 0
+  foreach iterm [dict get $port_taps $region] {
+    lassign [iterm_center $iterm] x y
+    if {$region eq "channel" && [dict exists $trunk_nets channel_taps]} {
+      set stop channel_taps
+    } elseif {$region eq "channel"} {
+      set stop channel_taps_[expr {$y < $mux_y ? "south" : "north"}]
+    } else {
+      set stop ${region}_[expr {$y < $mux_y ? "south" : "north"}]
+    }
+    set tap_net [add_clock_cell clk_core_tap_${region}_port_$index [stop_cell $trunk_nets $stop $port_inverter $port_buffer] $x $y \
+      [lindex [dict get $trunk_nets $stop] 0]]
+    $iterm disconnect
+    $iterm connect $tap_net
+    lappend built_nets [$tap_net getName]
+    puts [format "clock_trunk: port gate tap %s %d for %s, at (%.1f, %.1f) on %s" $region $index \
+      [[$iterm getInst] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $stop]
     incr index
   }
 }

@@ -75,6 +75,23 @@ proc arrival_range {iterms} {
   return [list $earliest $latest]
 }
 
+# The pin in front of which an SRAM clock pin's branch takes delay cells:
+# the pin itself, or behind a port gate the gate's CLK pin, so that the
+# gate stays the pin's leaf driver and each cell stands beside the gate
+proc sram_branch_input {sink} {
+  set driver [[$sink getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match *__sdlclkp_* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm CLK]
+  }
+  return $sink
+}
+
+# Is a branch input an SRAM branch's: a macro clock pin or a port gate's CLK?
+proc sram_input {input} {
+  set master [[$input getInst] getMaster]
+  return [expr {[$master isBlock] || [string match *__sdlclkp_* [$master getName]]}]
+}
+
 # Find the branches: each input on a trunk net but the next trunk stop,
 # and each SRAM clock pin on its own
 set branches {}
@@ -88,7 +105,7 @@ foreach inst [$block getInsts] {
       set registers {}
       foreach sink $sinks {
         if {[[[$sink getInst] getMaster] isBlock]} {
-          lappend branches [list $sink [list $sink]]
+          lappend branches [list [sram_branch_input $sink] [list $sink]]
         } else {
           lappend registers $sink
         }
@@ -121,7 +138,7 @@ puts [format "close: before, clk_core late arrival at ss %.3f to %.3f ns, skew %
 proc delay_cells_at {input} {
   set cells {}
   set block [ord::get_db_block]
-  if {[[[$input getInst] getMaster] isBlock]} {
+  if {[sram_input $input]} {
     set pin $input
     while {1} {
       set driver [[$pin getNet] getFirstOutput]
@@ -161,7 +178,7 @@ proc delay_cells_at {input} {
 # Give the pin in front of which a branch takes new delay cells: the
 # branch's own input, behind any delay cells of the placement balance
 proc branch_pin {input} {
-  if {[[[$input getInst] getMaster] isBlock]} {
+  if {[sram_input $input]} {
     return $input
   }
   set pin $input
@@ -179,7 +196,7 @@ set latests {}
 foreach branch $branches range $measured {
   set input [lindex $branch 0]
   puts [format "close: branch %-48s %4d sinks, %.3f to %.3f ns, %d delay cells" \
-    [expr {[[[$input getInst] getMaster] isBlock] ? [$input getName /] : [[$input getInst] getName]}] \
+    [expr {[sram_input $input] ? [$input getName /] : [[$input getInst] getName]}] \
     [llength [lindex $branch 1]] {*}$range [llength [delay_cells_at $input]]]
   lappend latests [lindex $range 1]
 }
@@ -356,7 +373,7 @@ foreach branch $branches range $measured {
   if {abs($shift) <= $tolerance} {
     continue
   }
-  set label [expr {[[[$input getInst] getMaster] isBlock] ? [$input getName /] : [[$input getInst] getName]}]
+  set label [expr {[sram_input $input] ? [$input getName /] : [[$input getInst] getName]}]
   set pin [branch_pin $input]
   set probe [latest_sink $sinks]
   set start [late_arrival $probe]
@@ -371,7 +388,7 @@ foreach branch $branches range $measured {
   # the branch, or add one in front of it
   while {abs($aim - $estimate) > $tolerance && [llength $steps] < 4} {
     set chain [delay_cells_at $input]
-    if {![[[$input getInst] getMaster] isBlock]} {
+    if {![sram_input $input]} {
       set chain [lreverse $chain]
     }
     set changes {}
@@ -386,7 +403,8 @@ foreach branch $branches range $measured {
     }
     # A cell in front of an SRAM clock pin landed 0.13 to 0.15 ns later on
     # the routed wire than on the estimate, more than the steps it would
-    # mend, so SRAM pins take no new cells
+    # mend, because it stood at the macro's origin: SRAM pins take no new
+    # cells, but a port gate at its pin takes them in front of it, beside it
     if {$aim > $estimate && ![[[$input getInst] getMaster] isBlock]} {
       foreach master $::delay_masters {
         lappend changes [list add $pin $master]

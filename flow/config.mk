@@ -10,16 +10,26 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 # against the 90 MHz constraints on a smaller outline of its own
 # These are set here and not taken from the environment, so that a make
 # of one product started from the make of another builds its own.
+# Since release 1.6 the grade and the derivative build the patched RTL of
+# the SRAM port clock gating (eco/gate.patch), with the 16 port gates
+# designed into their layouts; UNGATED=1 selects release 1.4's ungated
+# builds of either, in a folder of their own.
 export GRADE ?=
+export UNGATED ?=
 ifeq ($(GRADE),)
 export FLOW_BUILD = $(PROJECT_DIR)/build/flow
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 else ifeq ($(GRADE),compact)
-export FLOW_BUILD = $(PROJECT_DIR)/build/flow_$(GRADE)
+export FLOW_BUILD = $(PROJECT_DIR)/build/flow_$(GRADE)$(if $(UNGATED),_ungated)
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 else
-export FLOW_BUILD = $(PROJECT_DIR)/build/flow_$(GRADE)
+export FLOW_BUILD = $(PROJECT_DIR)/build/flow_$(GRADE)$(if $(UNGATED),_ungated)
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/grade_$(GRADE)
+endif
+ifneq ($(GRADE),)
+export PORT_GATES = $(if $(UNGATED),,1)
+else
+export PORT_GATES =
 endif
 ifndef SYNTH
 include $(PROJECT_DIR)/tools/tools.mk
@@ -31,13 +41,25 @@ export DESIGN_NICKNAME = mousebird_pca
 export WORK_HOME = $(FLOW_BUILD)
 export NUM_CORES = 8
 
-# Synthesis; the compact derivative takes the 90 MHz product's netlist
+# Synthesis; the compact derivative takes the 90 MHz netlist of its RTL:
+# release 1.1's, or ungated, or the patched RTL's (make gated-synth)
 ifeq ($(GRADE),compact)
+ifeq ($(PORT_GATES),)
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/mousebird_pca.v
+else
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/gated/synth/mousebird_pca.v
+endif
 else
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/mousebird_pca.v
 endif
+# Before the clock tree, a product with port gates reads its constraints
+# through a copy that gives the gates' CLK pins an early clock latency
+# (flow/port_gate_latency.sdc); the tree's stage takes it off again
+ifeq ($(PORT_GATES),)
 export FLOW_SDC = $(CONSTRAINTS_DIR)/func_hi.sdc
+else
+export FLOW_SDC = $(FLOW_BUILD)/constraints/func_hi.sdc
+endif
 export SDC_FILE = $(FLOW_SDC)
 
 # SRAM views, run-time copies with the changes that the flow needs
@@ -124,9 +146,24 @@ export CLOCK_GATE_FEEDS = split
 export CLOCK_GATE_SPAN = 300
 endif
 
-# Power
+# Power; with port gates, the floorplan's last step then places each
+# gate at its SRAM pin, fixed, before global placement
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+ifeq ($(PORT_GATES),)
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+else
+export POST_PDN_TCL = $(FLOW_DIR)/port_gates.tcl
+endif
+# The port gate's cell, its distance from the macro's edge, the most that
+# its CLK pin may stand from the SRAM pin, and the early latency of its
+# CLK pin on ideal clocks (about the gate's stage at ss)
+export PORT_GATE_CELL ?= sky130_fd_sc_hd__sdlclkp_2
+export PORT_GATE_DISTANCE ?= 12
+export PORT_GATE_REACH ?= 20
+export PORT_GATE_LATENCY ?= -0.3
+# Each port gate's own tap, beside it on a trunk stop (flow/clock_trunk.tcl)
+export PORT_TAP_BUFFER ?= sky130_fd_sc_hd__clkbuf_2
+export PORT_TAP_INVERTER ?= sky130_fd_sc_hd__clkinv_2
 export PWR_NETS_VOLTAGES = VPWR 1.8
 export GND_NETS_VOLTAGES = VGND 0.0
 

@@ -124,6 +124,53 @@ if {$check eq "layout"} {
     lappend failures "the placement is not legal: $message"
   }
 
+} elseif {$check eq "port_gates"} {
+
+  # Hold each SRAM port gate of a product that has them to its pin: a
+  # clock gate, fixed, driving one SRAM clock pin alone, within
+  # PORT_GATE_REACH of it (flow/port_gates.tcl)
+  set reach $::env(PORT_GATE_REACH)
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_averager\.u_sram_[iq][0-3]\.u_(read|write)_gate\.u_cell$} [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    incr found
+    set name [$inst getName]
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+      lappend failures "port gate $name is a [[$inst getMaster] getName], not a clock gate"
+      continue
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend failures "port gate $name is not fixed ([$inst getPlacementStatus])"
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      lappend failures "port gate $name does not drive one SRAM clock pin alone"
+      continue
+    }
+    set pin [lindex $loads 0]
+    lassign [lrange [$pin getAvgXY] end-1 end] pin_x pin_y
+    lassign [lrange [[$inst findITerm GCLK] getAvgXY] end-1 end] gate_x gate_y
+    set distance [expr {hypot($gate_x - $pin_x, $gate_y - $pin_y) / $dbu}]
+    if {$distance > $reach} {
+      lappend failures [format "port gate %s stands %.1f um from %s, over %.1f um" $name $distance [$pin getName /] $reach]
+    } else {
+      puts [format "place-checks: port gate %s %.1f um from %s" $name $distance [$pin getName /]]
+    }
+  }
+  if {$found != 16} {
+    lappend failures "found $found of the 16 SRAM port gates"
+  }
+
 } else {
 
   # Read the mode's constraints and keep what they warn of, because an

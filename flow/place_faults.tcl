@@ -49,6 +49,17 @@ switch $fault {
       }
     }
   }
+  port_gate_moved {
+    # Move the first SRAM port gate 100 um south of its place
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+      if {[string match {u_averager.u_sram_*.u_*_gate.u_cell} [string map {\\ {}} [$inst getName]]]} {
+        lassign [$inst getLocation] gate_x gate_y
+        move $inst $gate_x [expr {$gate_y - 100 * [$block getDefUnits]}]
+        puts "place-faults: [$inst getName] moved 100 um south"
+        break
+      }
+    }
+  }
   default {
     error "place-faults: no fault $fault"
   }

@@ -53,6 +53,21 @@ for entry in \
     STAGE_DB="$database" PLACE_CHECK=layout
 done
 
+# With port gates, a gate moved away from its pin
+if [ -n "${PORT_GATES:-}" ]; then
+  fault=port_gate_moved
+  database=$FAULT_DIR/$fault.odb
+  if ! STAGE_DB=$STAGE_DB FAULT=$fault FAULT_DB=$database $PNR_RUN "$root/flow/place_faults.tcl" \
+      > "$FAULT_DIR/$fault.make.log" 2>&1; then
+    echo "place-checks-fault: $fault: FAILED, the faulty copy can't be made"
+    tail -5 "$FAULT_DIR/$fault.make.log"
+    failed=$((failed + 1))
+  else
+    expect_failure "$fault" "$FAULT_DIR/$fault.log" "um from u_averager" \
+      STAGE_DB="$database" PLACE_CHECK=port_gates
+  fi
+fi
+
 # Faulty copies of the constraints, read in func_hi
 make_constraints() {
   local fault=$1

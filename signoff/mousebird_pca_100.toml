@@ -1,9 +1,11 @@
 include = "signoff/mousebird_pca_100.limits.toml"
 design = "design_100.json"
 
-# The 100 MHz grade: release 1.1's RTL, outline and pins, built and closed
-# at clk_hi = 10.000 ns by make GRADE=100. The layout variables let a
-# stage of the grade's flow take sign-off's parasitics before closure.
+# The 100 MHz grade: since release 1.6 the patched RTL of the SRAM port
+# clock gating (release 1.5's function), on release 1.1's outline and
+# pins, built and closed at clk_hi = 10.000 ns by make GRADE=100 with the
+# 16 port gates at their pins. The layout variables let a stage of the
+# grade's flow take sign-off's parasitics before closure.
 [vars]
 layout_def = "build/flow_100/stages/close_final.def"
 layout_gds = "build/flow_100/results/sky130hd/mousebird_pca/close/6_final.gds"
@@ -12,6 +14,13 @@ layout_gds = "build/flow_100/results/sky130hd/mousebird_pca/close/6_final.gds"
 synth = "build/flow_100/synth/mousebird_pca.v"
 def = "$layout_def"
 gds = "$layout_gds"
+
+# the gated design's own bench, with the port clock monitor's runs in the
+# project's checks
+[[extra_bench]]
+top = "pca_gated_tb"
+files = ["tests/gated/pca_gated_tb.sv"]
+plusargs = ["+test=secondreadout", "+test=coretraffic", "+test=ratetraffic"]
 
 [frozen]
 start = "build/flow/stages/duty_final.def"

@@ -1,18 +1,26 @@
 include = "signoff/mousebird_pca_compact.limits.toml"
-design = "design.json"
+design = "design_gated.json"
 
-# The compact derivative: release 1.1's netlist at 90 MHz on a smaller
-# outline of its own, built and closed by make GRADE=compact. The layout
-# variables let a stage of its flow take sign-off's parasitics before
-# closure.
+# The compact derivative: since release 1.6 the 90 MHz netlist of the
+# patched RTL of the SRAM port clock gating (release 1.5's function), on a
+# smaller outline of its own, built and closed by make GRADE=compact with
+# the 16 port gates at their pins. The layout variables let a stage of its
+# flow take sign-off's parasitics before closure.
 [vars]
 layout_def = "build/flow_compact/stages/close_final.def"
 layout_gds = "build/flow_compact/results/sky130hd/mousebird_pca/close/6_final.gds"
 
 [files]
-synth = "build/flow/synth/mousebird_pca.v"
+synth = "build/gated/synth/mousebird_pca.v"
 def = "$layout_def"
 gds = "$layout_gds"
+
+# the gated design's own bench, with the port clock monitor's runs in the
+# project's checks
+[[extra_bench]]
+top = "pca_gated_tb"
+files = ["tests/gated/pca_gated_tb.sv"]
+plusargs = ["+test=secondreadout", "+test=coretraffic", "+test=ratetraffic"]
 
 [frozen]
 start = "build/flow/stages/duty_final.def"

@@ -1,7 +1,8 @@
 # SRAM port clock checks of release 1.5
 
 GATED_BENCH_BUILD = $(PROJECT_DIR)/build/gated_bench
-GATED_NETLIST ?= $(PROJECT_DIR)/build/flow/results/sky130hd/mousebird_pca/gated/6_final.v
+# The product's final netlist: release 1.5's ECO, or a gated grade's
+GATED_NETLIST ?= $(FINAL_NETLIST)
 GATED_JOBS ?= 4
 GATED_BENCHES = pca_tb pca_gated_tb
 GATED_FAULT_BUILD = $(GATED_BENCH_BUILD)/fault
