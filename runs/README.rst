@@ -433,3 +433,173 @@ The RTL was frozen at commit 4550999, after the first whole sign-off run.
 From then on an RTL change needs a reason from a report, a review or a
 failing test. The outline is fixed at that commit's core of
 2,831.76 x 2,023.68 um in ``flow/floorplan.tcl``.
+
+Release history
+---------------
+
+Each release was judged in a clean clone of its commit by ``make
+signoff``, and its record beside this file (``runs/release-1.0.rst`` to
+``runs/release-1.5.rst``) gives the runs, the checks and the figures.
+Figures are in ns at ss unless marked ff, insertion is under the late
+derate, the mux rise-fall difference is in ps, and an interface gives
+setup / hold slack (``make port-budgets``).
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit b442337. Its RTL, constraints and flow are those of
+commit c8b970c, whose layout signoff-4 signed off, and it adds the
+hand-off views, the timed switchover and the committed pin order. Run
+release-1.0 rebuilt every level from synthesis and gave SIGNOFF PASS with
+signoff-4's figures to the last digit (setup +1.070 in func_hi, hold
++0.132 ff, clk_core insertion 2.971 and skew 0.473, 128.4 mW at tt), then
+passed the release bars. Its steady clk_hi high phase at the mux output
+was 5.5075 ns at ss and 5.5415 ns at ff, under half a clk_hi period
+(5.5555 ns). ``make final`` still builds its routed database, on which
+release 1.1's ECO starts.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is release 1.0's routed layout with a duty-cycle ECO on the
+clock mux (``make duty``, ``runs/pd-eco-duty.rst``), an inverter pair of
+inv_6 and clkinv_4 ahead of ``u_clock_mux.u_func_gate``. The ECO cut the
+switchover miss from 48.0 ps and 14.0 ps to 1.7 ps and 1.5 ps. The
+remaining miss stays open as switchover_phase, because the kit's cell
+sizes move the mux's rise-fall difference in steps of 2 to 7 ps. Run
+release-1.1 on commit a55916c gave SIGNOFF PASS and passed the release
+bars. Release 1.1 was the 90 MHz product until release 1.5, and every
+later ``make signoff`` rebuilt it with an equal DEF. Its figures, from run
+release-1.1:
+
+=================== ============================ =================================
+target              specification                release 1.1, run release-1.1
+=================== ============================ =================================
+setup, func_hi      11.111 ns                    +1.070
+setup, func_lo      16.667 ns                    +2.690
+setup, scan_shift   40 ns                        +2.690
+hold, every mode    50 ps uncertainty            +0.529, +0.132 ff
+sample in, func_hi  max 5.0, min 1.5 ns          +4.263 / +0.543, ff hold +1.010
+sample in, func_lo  max 7.5, min 1.5 ns          +7.138 / +0.556, ff hold +1.011
+rd_ready            in 9, min 1.0 ns             +4.939 / +2.286
+readout outputs     out 10, min 1.0 ns           +6.285 / +1.969
+pt_in               in 8 ns, two stages          +8.657 / +0.577, ff hold +0.153
+pt_out              out 9 ns                     +7.642 / +0.826
+insertion, clk_core 3.5 ns (plan 3.2)            3.135 func_hi, 3.121 func_lo
+skew, clk_core      0.6 ns                       0.473, 0.156 ff
+skew, clk_sys       0.6 ns                       0.154
+throughput          a sample per clock           1000 per 1000 cycles
+size                about 35,000 cells           34,062 synthesized, 42,213 placed
+die                 frozen                       2,852.00 x 2,045.44 um, 5.834 mm²
+pins                edge and order of            337 signal pins
+                    doc/pin_order.txt
+static IR drop      3% per rail                  0.227%
+power at tt         reported                     128.4 mW
+wire length         reported                     2.416 m
+DRC, LVS            clean                        0 markers, clean
+switchover phases   half a clk_hi period         5.5538, 5.5540 ff, open
+first frame         equal to the model           equal, RTL and netlist
+mux rise-fall       5 ps, both legs              clk_hi +1.7, +1.5 ff; clk_lo -4.3,
+                                                 +2.2 ff
+hand-off views      GDS, netlists, LEF, SDC,     every check passes
+                    pin order
+=================== ============================ =================================
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds the 100 MHz grade for front ends that sample at 100 MS/s
+(``runs/pd-grade-100.rst``). It is the same RTL built with ``make
+GRADE=100`` at a clk_hi period of 10.000 ns, on release 1.1's outline and
+pins, so it is a drop-in for release 1.1. Its own closure stage (``make
+GRADE=100 close``) balances the clk_core branches on sign-off's
+extraction, which took the skew from 0.384 to 0.198 ns (runs
+grade-100-plain, grade-100-attempt1, whose whole sign-off run failed on
+electrical, and grade-100-attempt2). Run release-1.2 on commit 675781a
+gave SIGNOFF PASS with setup +0.561, hold +0.113 ff and 142.4 mW at tt,
+and left switchover_phase_100 and duty_cycle_100 open. Commit 239fd9d
+mended a hand-off fault target that had passed on the grade's layout.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 rebuilds the grade to recover power and clock-tree margin
+(``runs/pd-power-100.rst``): a trunk that feeds its clock gates and
+channel taps from lighter stops, a higher hold margin and a new duty-cycle
+pair, inv_4 and clkinv_4 (runs power-100-attempt1 and power-100-attempt3a
+to power-100-attempt3c). Run release-1.3 on commit d37654d gave SIGNOFF
+PASS with setup +0.727 and hold +0.151 ff. Its logic power at tt, 53.5 mW
+against 48.4 mW, opened logic_power_100, and 22.9 mW of it is the
+registers' clock pins. The new pair left clk_hi's rise-fall difference at
+the mux output at +11.0 ps at ss.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4, commit 1e3f500, adds the compact derivative and rebuilds the
+grade on release 1.2's duty-cycle pair. The derivative's outline was
+derived from the frozen netlist and release 1.1's SRAM field. Of three
+floorplans judged at global route, the first two overflowed (under the
+west column, then beside the readout pins), and the third, with the
+margins' density capped, an 84 um east strip and the readout pins at twice
+the pitch, routed with no violation on a 4.199 mm² die (runs compact-a1,
+compact-a2 and compact-a3). It meets the derivative's setup, hold and skew
+floors, and misses its 3.2 ns insertion plan by 0.16 ns and the 5 ps duty
+limit on clk_hi at ss. The grade goes back to release 1.2's pair, which
+beat release 1.3's on the routed layouts, and its closure stage now
+repairs hold on sign-off's parasitics (runs grade-14a and grade-14b). Its
+skew of 0.253 ns opened clock_skew_100. Run release-1.4 gave SIGNOFF PASS
+for both, and run release-1.5 rebuilt both with equal DEFs and gave their
+figures again. The records are ``runs/pd-compact.rst``,
+``runs/register-hold-100.rst`` and ``runs/release-1.4.rst``. Run
+release-1.4 also gave:
+
+=================== ==================== =============================== ===============================
+figure              specification        100 MHz grade                   compact derivative
+=================== ==================== =============================== ===============================
+sample in, func_hi  max 5.0, min 1.5 ns  +0.922 / +0.730, ff hold +1.056 +2.025 / +0.742, ff hold +1.069
+sample in, func_lo  max 7.5, min 1.5 ns  +4.902 / +0.711, ff hold +1.046 +4.895 / +0.764, ff hold +1.071
+rd_ready            in 9, min 1.0 ns     +3.640 / +3.254                 +5.417 / +1.428
+readout outputs     out 10, min 1.0 ns   +5.954 / +2.605                 +7.433 / +1.770
+pt_in               in 8 ns, two stages  +9.657 / +0.746, ff hold +0.236 +9.484 / +0.778, ff hold +0.235
+pt_out              out 9 ns             +7.261 / +1.655                 +7.153 / +1.501
+wire length         reported             2.479 m                         2.490 m
+DRC                 clean                0 markers                       0 markers
+=================== ==================== =============================== ===============================
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5, commit 529ccc3, is the 90 MHz product: release 1.1's routed
+layout with an ECO that gates the clock of each SRAM port (``make gated``,
+from the patch ``eco/gate.patch`` to a copy of the RTL), a drop-in for
+release 1.1. It stops each port's clock in the cycles that do not access
+it. A gate stays open for the edge after the port's last access, so that
+the macro latches csb high before its clock stops (DR-16 in
+``doc/design_review.rst``), and the enables are built from registers that
+already exist, so the ECO adds no flop. The 16 gates stand within 20 um of
+their pins, because a cell placed at the macro's origin, as release 1.3's
+closure placed it, lands 0.11 to 0.18 ns later on the routed wire than on
+the estimate (R7-2 in the same review). Fed from earlier points of their
+branches, the gated pins keep release 1.1's insertion delay and skew. The
+block draws 97.0 mW at tt instead of 128.4 mW, and the SRAMs' Liberty
+power of 8.43 mW equals the prediction from the port-enable duty counted
+on the RTL. Run gated-b failed sign-off's electrical check on the gates'
+scan_en branches, and run gated-e, which takes each gate's scan_en from
+the nearest scan register's leaf, passed. Run release-1.5 gave SIGNOFF
+PASS, with switchover_phase still open, and passed the release bars. The
+records are ``runs/pd-eco-gate.rst`` and ``runs/release-1.5.rst``. Run
+release-1.5 also gave:
+
+=================== ==================== ===============================
+figure              specification        release 1.5
+=================== ==================== ===============================
+sample in, func_hi  max 5.0, min 1.5 ns  +4.264 / +0.543, ff hold +1.010
+sample in, func_lo  max 7.5, min 1.5 ns  +7.138 / +0.556, ff hold +1.011
+rd_ready            in 9, min 1.0 ns     +4.934 / +2.294
+readout outputs     out 10, min 1.0 ns   +6.288 / +1.966
+pt_in               in 8 ns, two stages  +8.654 / +0.578, ff hold +0.153
+pt_out              out 9 ns             +7.642 / +0.822
+wire length         reported             2.428 m
+DRC                 clean                0 markers
+=================== ==================== ===============================
