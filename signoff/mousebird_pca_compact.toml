@@ -20,7 +20,7 @@ gds = "$layout_gds"
 [[extra_bench]]
 top = "pca_gated_tb"
 files = ["tests/gated/pca_gated_tb.sv"]
-plusargs = ["+test=secondreadout", "+test=coretraffic", "+test=ratetraffic"]
+plusargs = ["+test=secondreadout", "+test=coretraffic", "+test=ratetraffic", "+test=rateclear", "+test=ratereadout"]
 
 [frozen]
 start = "build/flow/stages/duty_final.def"

@@ -35,7 +35,7 @@ reason = "the ECO adds a clock gate in front of each of the 16 SRAM clock pins a
 [[extra_bench]]
 top = "pca_gated_tb"
 files = ["tests/gated/pca_gated_tb.sv"]
-plusargs = ["+test=secondreadout", "+test=coretraffic", "+test=ratetraffic"]
+plusargs = ["+test=secondreadout", "+test=coretraffic", "+test=ratetraffic", "+test=rateclear", "+test=ratereadout"]
 
 # the pin order, a deliverable, as make handoff reads it from the layout
 [[rebuilt]]

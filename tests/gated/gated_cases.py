@@ -20,6 +20,10 @@ CROSSING_POINTS = 768
 # Samples beyond a frame's points, so that a step above one interval still fills the frame
 SPARE = 24
 
+# Kinds of window that the testbench checks a rate switch against (MARK_START's argument)
+CLEAR_WINDOW = 1
+READOUT_WINDOW = 2
+
 
 def held_run(case, points, frames, **fields):
     """One run whose readout waits for the host."""
@@ -29,6 +33,28 @@ def held_run(case, points, frames, **fields):
     for _ in range(frames):
         case.frame(points + SPARE)
     case.idle(40)
+
+
+def switch_in_clear(case, rate, lead):
+    """A run start served at once, with a rate switch requested lead idle cycles after its frame."""
+    case.op(pm.MARK_START, CLEAR_WINDOW)
+    case.request()
+    case.frame(3)
+    case.idle(lead)
+    case.op(pm.RATE, rate)
+    case.op(pm.SETTLE)
+    case.idle(600)
+    case.op(pm.MARK_END)
+
+
+def switches_in_readout(case, rates, readout):
+    """Rate switches, each requested 3 us after the one before settled, under the given readout."""
+    for rate in rates:
+        case.op(pm.WAIT_NS, 3000)
+        case.op(pm.RATE, rate)
+        case.op(pm.SETTLE)
+    case.op(pm.WAIT_READOUTS, readout)
+    case.op(pm.MARK_END)
 
 
 def case_secondreadout():
@@ -204,7 +230,69 @@ def case_ratetraffic():
                   "from bank 1 to bank 0.")
 
 
-CASES = [case_secondreadout, case_coretraffic, case_ratetraffic]
+def case_rateclear():
+    case = Case("rateclear", 1504, "Rate switches during the clear of a run start", readouts=2)
+    case.source = Source(case.rng, signal=15500, tone=0.035, offset=-340.0, full_scale=0.002)
+    case.op(pm.READY, 0)
+
+    # switch to clk_lo early in the clear of run 1
+    case.config(frame_points=2047, run_frames=1, step=0x10000, drift_shift=5, drift_gain=0x0080, drift_start=-340)
+    switch_in_clear(case, 1, 100)
+    case.frame(2048 + SPARE)
+    case.frame(2048 + SPARE)
+    case.idle(40)
+    case.op(pm.WAIT_READOUTS, 1)
+    case.op(pm.WAIT_NS, 1000)
+
+    # back to clk_hi late in the clear of run 2, which must clear run 1's sums
+    case.config(drift_gain=-0x0080)
+    switch_in_clear(case, 0, 300)
+    case.frame(2048 + SPARE)
+    case.frame(2048 + SPARE)
+    case.idle(40)
+    case.end()
+    return case, ("Each run start is served at its frame start, and the rate is switched while the clear "
+                  "writes all 2,048 points through port 0 of every SRAM. The switch to clk_lo is requested "
+                  "about 100 cycles after the frame start of run 1 and the switch back to clk_hi about 300 "
+                  "cycles after that of run 2, so clk_core stops early and late in a clear, each time "
+                  "right after an edge that wrote all eight SRAMs. Both runs have two frames of 2,048 "
+                  "points, so every address of every bank is read out, and run 2's readout shows that "
+                  "its clear removed run 1's sums.")
+
+
+def case_ratereadout():
+    case = Case("ratereadout", 1505, "Rate switches while the readout reads the sums", readouts=2)
+    case.source = Source(case.rng, signal=16500, tone=0.029, offset=450.0, full_scale=0.002)
+    case.op(pm.READY, 0)
+
+    # four switches under a readout taken at full speed
+    case.config(frame_points=2047, run_frames=1, step=0x10000, drift_shift=5, drift_gain=0x0060, drift_start=450)
+    case.start_run()
+    case.op(pm.MARK_START, READOUT_WINDOW)
+    case.frame(2048 + SPARE)
+    case.frame(2048 + SPARE)
+    case.idle(40)
+    switches_in_readout(case, (1, 0, 1, 0), 1)
+    case.op(pm.WAIT_NS, 1000)
+
+    # two switches under a readout taken at a random pace
+    case.op(pm.READY, 2)
+    case.config(frame_points=1023, run_frames=1, drift_gain=-0x0060)
+    case.start_run()
+    case.op(pm.MARK_START, READOUT_WINDOW)
+    case.frame(1024 + SPARE)
+    case.frame(1024 + SPARE)
+    case.idle(40)
+    switches_in_readout(case, (1, 0), 2)
+    case.end()
+    return case, ("The readout port reads the sums whenever the FIFO has room, so with the host taking "
+                  "words the reads go on through the whole readout. Run 1 has two frames of 2,048 points "
+                  "and its readout is taken at full speed while the rate switches to clk_lo and back twice, "
+                  "each switch requested 3 us after the one before settled. Run 2 has two frames of 1,024 "
+                  "points and its readout is taken at a random pace under one switch to clk_lo and back.")
+
+
+CASES = [case_secondreadout, case_coretraffic, case_ratetraffic, case_rateclear, case_ratereadout]
 
 
 def write_case(case, notes, folder):

@@ -24,6 +24,8 @@ module pca_gated_tb;
   localparam logic [7:0] OP_WAIT_WORDS = 8'h0B;
   localparam logic [7:0] OP_WAIT_READOUTS = 8'h0C;
   localparam logic [7:0] OP_WAIT_NS = 8'h0D;
+  localparam logic [7:0] OP_MARK_START = 8'h0E;
+  localparam logic [7:0] OP_MARK_END = 8'h0F;
   localparam logic [7:0] OP_END = 8'h10;
 
   localparam int ERROR_LIMIT = 20;
@@ -34,6 +36,22 @@ module pca_gated_tb;
   localparam int PT_FOLLOW_EDGE = 6;
   localparam int CORE_CLEAR_EDGES = 6;
   localparam int SYS_CLEAR_EDGES = 2;
+
+  // Windows that a rate switch must fall inside
+  localparam int WINDOW_NONE = 0;
+  localparam int WINDOW_CLEAR = 1;
+  localparam int WINDOW_READOUT = 2;
+
+  // The model ends a clear 472 to 576 cycles after the frame start that
+  // serves it, so its 512 cycles cover cycles 64 to 472 whatever the
+  // latency of the sample path.
+  localparam int CLEAR_FIRST_CYCLE = 64;
+  localparam int CLEAR_LAST_CYCLE = 472;
+
+  // The last words of a readout can wait in the FIFO (8 words) and in
+  // flight with their reads done, so a switch counts as under the reads
+  // only with more than this many words still to take.
+  localparam int READOUT_TAIL_WORDS = 16;
 
   // Ports
   logic clk_hi = 1'b0;
@@ -139,6 +157,34 @@ module pca_gated_tb;
   logic [64:0] hold_word = '0;
   logic [71:0] pt_history [2];
   bit pt_tracking = 1'b0;
+
+  // Rate switch as seen at the ports
+  longint core_edges = 0;
+  bit switch_watch = 1'b0;
+  bit switch_dropped = 1'b0;
+  bit switch_stopping = 1'b0;
+  int switch_run_edges = 0;
+  real switch_fall_time = 0.0;
+  real switch_run_time = 0.0;
+  longint switch_run_edge = 0;
+  int switch_run_words = 0;
+
+  // Window of the switches between MARK_START and MARK_END
+  int window_kind = WINDOW_NONE;
+  bit window_started = 1'b0;
+  bit window_ended = 1'b0;
+  real window_start_time = 0.0;
+  real window_first_time = 0.0;
+  real window_last_time = 0.0;
+  real window_end_time = 0.0;
+  longint window_start_edge = 0;
+  int window_start_words = 0;
+  int window_words = 0;
+  int window_readout = 0;
+  int window_switches = 0;
+  real window_stop_first = 0.0;
+  real window_stop_last = 0.0;
+  int window_tail_words = 0;
 
   // Random numbers
   function automatic logic [31:0] next_random(inout logic [63:0] state);
@@ -510,6 +556,11 @@ module pca_gated_tb;
         OP_RATE: begin
           wait_for_open("RATE");
           switch_excused = 1'b0;
+          if (arg[0] !== rate_ack) begin
+            switch_watch = 1'b1;
+            switch_dropped = 1'b0;
+            switch_stopping = 1'b0;
+          end
           rate_sel = arg[0];
         end
         OP_SETTLE: wait_for_open("SETTLE");
@@ -526,6 +577,8 @@ module pca_gated_tb;
           finish_word();
           #(real'(arg));
         end
+        OP_MARK_START: open_window(arg);
+        OP_MARK_END: close_window();
         OP_END: end_case();
         default: begin
           fail($sformatf("item %0d has op 0x%02h, which this bench does not take", index, op));
@@ -540,16 +593,60 @@ module pca_gated_tb;
     if (smp_valid && !(core_ready === 1'b1 && rate_ack === rate_sel && core_rst_n))
       fail("front-end rule 3: a word was sent while core_ready was low or rate_ack differed from rate_sel");
     idle_edges = smp_valid ? 0 : idle_edges + 1;
+
+    // Start the clear's count at the frame start that serves it
+    if (smp_valid && window_kind == WINDOW_CLEAR && !window_started && !smp_data[81] && smp_data[80]) begin
+      window_started = 1'b1;
+      window_start_time = $realtime;
+      window_start_edge = core_edges;
+      note("clear window: the run start's frame start is taken, cycle 0 of the clear's count");
+    end
+  endfunction
+
+  // Count clk_core edges from the source clocks
+  // From the 64th edge after core_ready falls until rate_ack changes,
+  // clk_core may run on either leg, so the edges of both count there and
+  // the count stays an upper bound.
+  function automatic void source_edge(input bit named);
+    if (named || switch_stopping) begin
+      core_edges++;
+      if (window_kind == WINDOW_CLEAR && window_started && core_edges - window_start_edge == CLEAR_FIRST_CYCLE)
+        window_first_time = $realtime;
+      if (window_kind == WINDOW_CLEAR && window_started && core_edges - window_start_edge == CLEAR_LAST_CYCLE)
+        window_last_time = $realtime;
+    end
+    if (!named)
+      return;
+    check_offer();
+
+    // The controller changes the select 64 edges after core_ready falls at the earliest
+    if (switch_dropped && !switch_stopping && $realtime > switch_fall_time) begin
+      switch_run_edges++;
+      if (switch_run_edges == SWITCH_IDLE_CYCLES) begin
+        switch_stopping = 1'b1;
+        switch_run_time = $realtime;
+        switch_run_edge = core_edges;
+        switch_run_words = words_taken;
+      end
+    end
   endfunction
 
   always @(posedge clk_hi) begin
-    if (checks_on && rate_ack !== 1'b1)
-      check_offer();
+    if (checks_on)
+      source_edge(rate_ack !== 1'b1);
   end
 
   always @(posedge clk_lo) begin
-    if (checks_on && rate_ack === 1'b1)
-      check_offer();
+    if (checks_on)
+      source_edge(rate_ack === 1'b1);
+  end
+
+  always @(negedge core_ready) begin
+    if (switch_watch && !switch_dropped && core_rst_n) begin
+      switch_dropped = 1'b1;
+      switch_fall_time = $realtime;
+      switch_run_edges = 0;
+    end
   end
 
   // Switch only after the drain
@@ -559,18 +656,131 @@ module pca_gated_tb;
         fail($sformatf("rate_ack changed %0d source-clock cycles after the last word", idle_edges));
       note($sformatf("rate_ack is %0b after %0d idle cycles", rate_ack, idle_edges));
     end
+    if (started && core_rst_n && switch_watch)
+      end_switch();
   end
 
   // core_ready falls with the core reset
   always @(negedge core_rst_n) begin
     switch_excused = 1'b1;
     core_reset_time = $realtime;
+    switch_watch = 1'b0;
+    switch_dropped = 1'b0;
+    switch_stopping = 1'b0;
   end
 
   always @(posedge clk_hi) begin
     if (started && !core_rst_n && $realtime - core_reset_time > 1.0 && core_ready !== 1'b0)
       fail("core_ready is high while core_rst_n is asserted");
   end
+
+  // Place each switch's stop of clk_core against the open window
+  // clk_core runs up to the 64th edge after core_ready fell and again
+  // before rate_ack changes, so it stopped between the two.
+  function automatic void end_switch();
+    longint first_cycle;
+    longint last_cycle;
+    switch_watch = 1'b0;
+    switch_stopping = 1'b0;
+    if (!switch_dropped || switch_run_edges < SWITCH_IDLE_CYCLES) begin
+      fail($sformatf("rate_ack changed %0d edges after core_ready fell", switch_run_edges));
+      return;
+    end
+    note($sformatf("rate switch to %s: core_ready fell at %0.3f us, clk_core stopped within %0.3f to %0.3f us",
+                   rate_ack ? "clk_lo" : "clk_hi", switch_fall_time / 1000.0, switch_run_time / 1000.0,
+                   $realtime / 1000.0));
+    case (window_kind)
+      WINDOW_CLEAR: begin
+        first_cycle = switch_run_edge - window_start_edge;
+        last_cycle = core_edges - window_start_edge;
+        if (!window_started) begin
+          fail("a rate switch came before the frame start of the clear's run start");
+        end else if (first_cycle < CLEAR_FIRST_CYCLE || last_cycle > CLEAR_LAST_CYCLE) begin
+          fail($sformatf("the clk_core stop lies within cycles %0d to %0d of the clear's count, not inside %0d to %0d",
+                         first_cycle, last_cycle, CLEAR_FIRST_CYCLE, CLEAR_LAST_CYCLE));
+        end else begin
+          note($sformatf("rate switch inside the clear: clk_core stopped within cycles %0d to %0d of %0d to %0d",
+                         first_cycle, last_cycle, CLEAR_FIRST_CYCLE, CLEAR_LAST_CYCLE));
+          record_stop();
+        end
+      end
+      WINDOW_READOUT: begin
+        if (!window_started || switch_run_time <= window_start_time) begin
+          fail("a rate switch began before the readout's header was taken");
+        end else if (window_ended) begin
+          fail($sformatf("a rate switch came after readout %0d ended", window_readout));
+        end else begin
+          note($sformatf("rate switch inside readout %0d: clk_core stopped %0.3f us after its header, %0d to %0d taken",
+                         window_readout, (switch_run_time - window_start_time) / 1000.0,
+                         switch_run_words - window_start_words, words_taken - window_start_words));
+          window_tail_words = words_taken - window_start_words;
+          record_stop();
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void record_stop();
+    if (window_switches == 0)
+      window_stop_first = switch_run_time;
+    window_stop_last = $realtime;
+    window_switches++;
+  endfunction
+
+  task automatic open_window(input int kind);
+    finish_word();
+    if (kind != WINDOW_CLEAR && kind != WINDOW_READOUT) begin
+      fail($sformatf("MARK_START %0d names no window", kind));
+      stop_run();
+    end
+    if (window_kind != WINDOW_NONE)
+      fail("MARK_START inside an open window");
+    window_kind = kind;
+    window_started = 1'b0;
+    window_ended = 1'b0;
+    window_first_time = 0.0;
+    window_last_time = 0.0;
+    window_switches = 0;
+    window_tail_words = 0;
+  endtask
+
+  // Judge the window and print where its switches fell
+  task automatic close_window();
+    int left;
+    finish_word();
+    if (switch_watch)
+      fail("MARK_END with a rate switch under way");
+    if (window_kind == WINDOW_CLEAR) begin
+      if (!window_started || window_last_time == 0.0) begin
+        fail($sformatf("MARK_END before cycle %0d of the clear's count", CLEAR_LAST_CYCLE));
+      end else if (window_switches == 0) begin
+        fail("no rate switch fell inside the clear");
+      end else begin
+        note($sformatf("clear window: frame start at %0.3f us, the clear runs from %0.3f to %0.3f us at least",
+                       window_start_time / 1000.0, window_first_time / 1000.0, window_last_time / 1000.0));
+        note($sformatf("clear window: %0d switch stopped clk_core within %0.3f to %0.3f us", window_switches,
+                       window_stop_first / 1000.0, window_stop_last / 1000.0));
+      end
+    end else if (window_kind == WINDOW_READOUT) begin
+      left = window_words - window_tail_words;
+      if (!window_started || !window_ended) begin
+        fail("MARK_END before the readout's last word was taken");
+      end else if (window_switches == 0) begin
+        fail($sformatf("no rate switch fell inside readout %0d", window_readout));
+      end else if (left <= READOUT_TAIL_WORDS) begin
+        fail($sformatf("readout %0d had only %0d words left when its last switch ended", window_readout, left));
+      end else begin
+        note($sformatf("readout window: readout %0d of %0d words from %0.3f us (header) to %0.3f us (last word)",
+                       window_readout, window_words, window_start_time / 1000.0, window_end_time / 1000.0));
+        note($sformatf("readout window: %0d switches stopped clk_core within %0.3f to %0.3f us, %0d words left",
+                       window_switches, window_stop_first / 1000.0, window_stop_last / 1000.0, left));
+      end
+    end else begin
+      fail("MARK_END without MARK_START");
+    end
+    window_kind = WINDOW_NONE;
+  endtask
 
   // Host ready
   function automatic bit host_ready();
@@ -610,11 +820,24 @@ module pca_gated_tb;
     if (header_next)
       note($sformatf("readout header at word %0d: points %0d frames %0d", words_taken, rd_data[11:0],
                      rd_data[24:12]));
+
+    // Open a readout window at its header
+    if (header_next && window_kind == WINDOW_READOUT && !window_started) begin
+      window_started = 1'b1;
+      window_start_time = $realtime;
+      window_start_words = words_taken;
+      window_readout = readouts_done + 1;
+    end
     header_next = rd_last;
     words_taken++;
     if (rd_last) begin
       readouts_done++;
       note($sformatf("readout %0d done at word %0d", readouts_done, words_taken));
+      if (window_kind == WINDOW_READOUT && window_started && !window_ended) begin
+        window_ended = 1'b1;
+        window_end_time = $realtime;
+        window_words = words_taken - window_start_words;
+      end
     end
   endtask
 

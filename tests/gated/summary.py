@@ -29,7 +29,7 @@ def main():
     args = parser.parse_args()
     print("summary: reads and writes of banks 0 to 3 of the I column (the Q column's are the same)")
     print(f"summary: {'run':32s} {'reads after >= 1000 off':>23s}  {'writes after >= 1000 off':>24s}  "
-          f"{'reads 511 to 512':>19s}  {'writes 511 to 512':>19s}")
+          f"{'reads 511 to 512':>19s}  {'writes 511 to 512':>19s}  {'reads paused':>19s}  {'writes paused':>19s}")
     status = 0
     for folder in map(pathlib.Path, args.folders):
         logs = sorted((folder / "runs").glob("*.log"))
@@ -49,9 +49,11 @@ def main():
                 status = 1
             print(f"summary: {name:32s} {banks(rows, 'read', 'long_off'):>23s}  "
                   f"{banks(rows, 'write', 'long_off'):>24s}  {banks(rows, 'read', 'crossings'):>19s}  "
-                  f"{banks(rows, 'write', 'crossings'):>19s}")
+                  f"{banks(rows, 'write', 'crossings'):>19s}  {banks(rows, 'read', 'paused'):>19s}  "
+                  f"{banks(rows, 'write', 'paused'):>19s}")
     print("summary: a crossing is an access of address 0 in the cycle after the bank before it accessed address 511,")
-    print("summary: so bank 0's counts are wraps from bank 3 (point 2047 to point 0)")
+    print("summary: so bank 0's counts are wraps from bank 3 (point 2047 to point 0); a paused access is one")
+    print("summary: after which clk_core itself stopped, in a rate switch or a core reset")
     sys.exit(status)
 
 
