@@ -285,7 +285,9 @@ scan_shift  +2.690    +4.049    +4.521    +0.561    +0.243    +0.119
 =========== ========= ========= ========= ========= ========= =========
 
 TNS is 0 everywhere. Release 1.1 had +1.070 ns and +0.132 ns. The worst
-setup path is still in the CORDIC and the worst hold a scan shift path.
+setup path is still in the CORDIC. The worst hold path is not a scan
+shift path, as this record first said, but a functional one of the side
+delay line, whose capture clock the ECO made later (section Hold at ff).
 At the gates (``make ECO=gated gated-slack``) the enables have +1.380 ns
 of clock-gating setup at ss in func_hi and +0.436 ns of clock-gating hold
 at ff; the paths into the SRAMs +1.385 ns and +0.438 ns, and the SRAM
@@ -355,3 +357,49 @@ What failed or went unchecked
   that a cell at the pin would land within about 0.09 ns of its estimate,
   but that was not run. For the derivative a gate would add delay at its
   latest sinks, which are SRAM pins.
+
+Hold at ff
+----------
+
+Sign-off's hold slack at ff fell from +0.132 ns in release 1.1 to +0.119 ns
+in release 1.5. Both layouts were timed again in the open timer on sign-off's
+extraction of each (``build/gated/start_rc``, and a ``--only parasitics`` run of the ECO's configuration), and
+give +0.131913 and +0.119312 ns in all three modes, as ``runs/signoff.csv``
+records.
+
+Release 1.1's worst path (``u_readout.header_q[47]`` into
+``u_averager.dropped[6]/SCD``) holds at +0.1322 ns. Release 1.5's worst path
+in every mode is the functional path ``u_side_delay.g_line.line[6][9]`` into
+``line[7][9]/D``, which had +0.1475 ns. Its launch clock, data arcs, hold
+time and reconvergence pessimism are unchanged, and its capture clock lands
+28.3 ps later:
+
+==================================================== ======== ======== =======
+capture arc, late (ps)                               1.1      1.5      change
+==================================================== ======== ======== =======
+``clk_core_tap_sample_7`` (clkinv_16)                137.2    155.3    +18.1
+wire to ``clkbuf_1_0__f_clk_core_tap_sample_7_net``  10.1     11.2     +1.1
+``clkbuf_1_0__f_clk_core_tap_sample_7_net``          116.0    122.2    +6.2
+``clkbuf_leaf_0_clk_core_tap_sample_7_net``          91.0     93.8     +2.8
+arrival at ``line[7][9]/CLK``                        1,113.9  1,142.2  +28.3
+slack                                                147.5    119.3    -28.2
+==================================================== ======== ======== =======
+
+The ECO feeds ``u_sram_i3.u_write_gate`` from ``clk_core_tap_sample_7_net``
+and reroutes that whole net. The new branch runs 535 um from the tap to the
+gate, 169 um of it on met1. The net extracts at 151.8 fF against 94.1 fF
+(coupling 12.0 against 9.3 fF) and 559 against 210 ohm, so the tap's load
+rises from 294.8 to 356.5 fF and its slew from 151 to 181 ps. The 592
+registers below the tap land 25.3 ps later on average. No hold buffer, new
+ECO wire or SRAM clock pin is on the path.
+
+The other taps that feed a gate from their own net move alike: sample_5 by
++25.2 ps (591 registers), channel_0 by +29.1 ps (57) and east_0 by +21.2 ps
+(50). In func_hi 1,231 hold endpoints lost more than 10 ps. No cell of
+release 1.1 moved, but ``eco/gate.tcl`` chose each feed by the gate's own
+stage and did not price the later arrival at the feeding tap's registers.
+
+Only ff was compared, and the layout of the release run was not kept, so
+the layouts timed here were rebuilt (their slacks equal the recorded ones
+to the sixth digit). Scripts: ``scripts/r83/`` (release 1.6's study of
+finding R8-3); their outputs were not kept in the repository.
