@@ -183,3 +183,30 @@ duty-open-fault:
 	@grep -q '^$(DUTY_ROW): FAILED, no duty-cycle stage table' $(DUTY_OPEN_FAULT)/empty.log \
 	  || { echo "duty-open-fault: open-items did not fail on the missing table"; exit 1; }
 	@echo "duty-open-fault: each fails, as it must"
+
+# Estimate a resize of the legs' own stages ahead of the duty pair on the
+# final layout's wires: each trial in DUTY_LEG_TRIALS is a comma-joined
+# list of INSTANCE=MASTER, and "none" is the layout as built. The rise-fall
+# difference at the mux output of each leg is printed per trial and
+# corner; the trials' stage files stand in $(DUTY_BUILD)/legs.
+DUTY_LEG_TRIALS ?= none \
+  u_clock_mux.u_lo_gate=sky130_fd_sc_hd__nand2_1 u_clock_mux.u_lo_gate=sky130_fd_sc_hd__nand2_4 \
+  u_clock_mux.u_lo_gate=sky130_fd_sc_hd__nand2_8 u_clock_mux.u_hi_gate=sky130_fd_sc_hd__nand2_1 \
+  u_clock_mux.u_hi_gate=sky130_fd_sc_hd__nand2_4 u_clock_mux.u_hi_gate=sky130_fd_sc_hd__nand2_8
+.PHONY: duty-legs
+duty-legs: NUM_CORES = 4
+duty-legs: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+	@rm -rf $(DUTY_BUILD)/legs && mkdir -p $(DUTY_BUILD)/legs
+	@index=0; for trial in $(DUTY_LEG_TRIALS); do index=$$((index + 1)); \
+	  folder=$(DUTY_BUILD)/legs/$$index; mkdir -p $$folder; echo "$$trial" > $$folder/trial.txt; \
+	  for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	    if [ $$corner = $(FAST_CORNER) ]; then libs="$(FAST_LIB_FILES)"; else libs="$(SLOW_LIB_FILES)"; fi; \
+	    CORNER=$$corner REPORT=$$folder/$$corner.stages LEAF_PIN='$(DUTY_STAGE_LEAF)' CORNER_LIBS="$$libs" \
+	    DUTY_STAGES_SWAP="$$(if [ $$trial != none ]; then echo $$trial | tr , ' '; fi)" \
+	    LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEFS="$(CELL_LEFS) $(ADDITIONAL_LEFS)" SPEF=$(FINAL_SPEF_DIR)/$$corner.spef \
+	    timeout 900 $(call pnr_run,$(PROJECT_DIR)/scripts/duty_stages.tcl) > $$folder/$$corner.log 2>&1 \
+	      || { tail -5 $$folder/$$corner.log; exit 1; }; \
+	  done; \
+	  $(PYTHON) scripts/duty_legs.py --trial "$$trial" --stages $$folder/$(SLOW_CORNER).stages $$folder/$(FAST_CORNER).stages \
+	    || exit 1; \
+	done

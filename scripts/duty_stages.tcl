@@ -31,6 +31,21 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 read_spef [require_file $::env(SPEF)]
 
+# Where DUTY_STAGES_SWAP names them as INSTANCE=MASTER, time the chain
+# with those cells resized, on the same wires: an estimate to choose a
+# leg's own stage before the layout is built with it
+if {[info exists ::env(DUTY_STAGES_SWAP)]} {
+  foreach change $::env(DUTY_STAGES_SWAP) {
+    lassign [split $change =] name master
+    set cell [get_cells $name]
+    if {[llength $cell] != 1 || [llength [get_lib_cells */$master]] == 0} {
+      error "duty_stages: cannot resize $name to $master"
+    }
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    puts "duty_stages: $name resized to $master on the same wires"
+  }
+}
+
 # Early arrival of one clock edge at a pin, in the sense that the chain
 # gives it there; the late one can come through a leg enable flop
 proc edge_arrival {pin clock edge sense} {
