@@ -24,6 +24,7 @@ $(GATE_RTL_STAMP): $(RTL_SOURCES) $(RTL_INCLUDES) $(GATE_PATCH)
 # and as the compact derivative's netlist since release 1.6; it reads the
 # 90 MHz constraints whichever product's make builds it
 GATE_SYNTH_SDC = $(PROJECT_DIR)/constraints/func_hi.sdc
+ifeq ($(GRADE),)
 gated-synth: $(GATE_SYNTH)
 
 $(GATE_SYNTH): SYNTH_STAGES = $(GATE_BUILD)/synth/stages
@@ -42,6 +43,7 @@ $(GATE_SYNTH): $(GATE_RTL_STAMP) $(GATE_SYNTH_SDC) $(wildcard $(PROJECT_DIR)/con
 	$(SYNTH_CMD) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	$(call synth_summary,$(dir $@)synth.log)
 	mv $@.tmp $@
+endif
 
 # The ECO on release 1.1's routed database
 GATE_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/gated

@@ -387,6 +387,12 @@ foreach branch $branches range $measured {
   # brings the branch nearer: remove or resize the delay cell nearest
   # the branch, or add one in front of it
   while {abs($aim - $estimate) > $tolerance && [llength $steps] < 4} {
+    # A cell removed in front of an SRAM branch's input takes the net that
+    # fed the input with it: judge the net that feeds the input now
+    if {[$input getNet] ne $::trunk_net} {
+      set ::trunk_net [$input getNet]
+      set trunk_slew [net_slew $::trunk_net]
+    }
     set chain [delay_cells_at $input]
     if {![sram_input $input]} {
       set chain [lreverse $chain]

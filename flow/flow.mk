@@ -90,15 +90,13 @@ $(ADDITIONAL_LIBS): $(SRAM_DIR)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
 # The compact derivative places the 90 MHz product's netlist, which that
 # product's make brings up to date; the derivative's stages are redone
 # only when it changes.
-# With port gates, that netlist is the patched RTL's 90 MHz synthesis, whose
-# rule stands in eco/gate.mk.
+# With port gates, that netlist is the patched RTL's 90 MHz synthesis
+# (eco/gate.mk), made by the 90 MHz product's make with its own views.
+# Its inputs are listed here only to call that make when one is newer.
 ifeq ($(GRADE),compact)
-ifeq ($(PORT_GATES),)
-.PHONY: product-synth
-$(SYNTH_NETLIST_FILES): product-synth ;
-product-synth:
-	$(MAKE) --no-print-directory -C $(PROJECT_DIR) GRADE= synth
-endif
+$(SYNTH_NETLIST_FILES): $(RTL_SOURCES) $(RTL_INCLUDES) $(wildcard $(PROJECT_DIR)/constraints/*.sdc) \
+  $(if $(PORT_GATES),$(PROJECT_DIR)/eco/gate.patch)
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) GRADE= UNGATED= $(if $(PORT_GATES),gated-synth,synth)
 else
 $(SYNTH_NETLIST_FILES): $(PRODUCT_RTL_DEPS) $(SDC_SOURCES) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(SYNTH_SCRIPT) $(TOOLS_MK)
 	mkdir -p $(dir $@)
