@@ -236,6 +236,7 @@ foreach name $::env(CLOSE_DELAY_CELLS) {
   lappend ::delay_masters [$db findMaster $name]
 }
 set ::max_slew $::env(CLOSE_MAX_SLEW)
+set ::max_overshoot [expr {[info exists ::env(CLOSE_MAX_OVERSHOOT)] ? $::env(CLOSE_MAX_OVERSHOOT) : ""}]
 set ::added 0
 set ::removed 0
 set ::cell_count 0
@@ -428,6 +429,15 @@ foreach branch $branches range $measured {
       # on a trunk net where this estimate gave under 0.4 ns, after a
       # delay cell on it grew from clkbuf_4 to clkbuf_16.
       if {$net_slew > $trunk_slew + 0.0005} {
+        continue
+      }
+
+      # Where CLOSE_MAX_OVERSHOOT is set, skip a change that would end the
+      # branch more than that past the aim. The gated grade's first closure
+      # took a clkbuf_16 that overshot its aim by 0.10 ns on the estimate,
+      # and the branch became the latest sink, at 3.238 ns on sign-off's
+      # parasitics against the 3.2 ns plan.
+      if {$::max_overshoot ne "" && $now - $aim > $::max_overshoot} {
         continue
       }
       if {abs($aim - $now) < $best_error} {

@@ -37,6 +37,10 @@ CLOSE_MAX_SLEW ?= 0.4
 # the floor is 0.100 ns at ff, and a rebuild of the grade with release
 # 1.2's duty pair left 0.098 ns on a scan shift path after the balance
 CLOSE_HOLD_MARGIN ?= 0.13
+# How far past its aim, on the estimate, a closure change may end a
+# branch: unbounded in release 1.4's builds; the gated grade's first
+# closure overshot one branch by 0.10 ns and missed the 3.2 ns plan
+CLOSE_MAX_OVERSHOOT ?= $(if $(and $(filter 100,$(GRADE)),$(PORT_GATES)),0.02)
 CLOSE_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_1 \
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOSE_SETTINGS = $(STAGES)/close_settings.txt
@@ -48,7 +52,7 @@ close-rc: $(CLOSE_RC)/parasitics/ss_100C_1v60.spef
 
 $(CLOSE_SETTINGS): close-settings-file
 	@mkdir -p $(dir $@)
-	@echo "$(CLOSE_TOLERANCE) $(CLOSE_MAX_SLEW) $(CLOSE_TARGET) $(CLOSE_HOLD_MARGIN) $(CLOSE_DELAY_CELLS)" > $@.tmp
+	@echo "$(CLOSE_TOLERANCE) $(CLOSE_MAX_SLEW) $(CLOSE_TARGET) $(CLOSE_HOLD_MARGIN) $(CLOSE_DELAY_CELLS)$(if $(CLOSE_MAX_OVERSHOOT), $(CLOSE_MAX_OVERSHOOT))" > $@.tmp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 close-settings-file:
 
@@ -66,6 +70,7 @@ $(CLOSE_DEF) $(CLOSE_RESULTS)/6_final.gds: $(CLOSE_RC)/parasitics/ss_100C_1v60.s
 	CLOSE_INPUT=$(RESULTS)/6_final.odb CLOSE_OUTPUT=$(CLOSE_RESULTS)/6_1_fill.odb CLOSE_REPORTS=$(STAGES) \
 	CLOSE_SPEF_DIR=$(CLOSE_RC)/parasitics CLOSE_TOLERANCE=$(CLOSE_TOLERANCE) CLOSE_TARGET=$(CLOSE_TARGET) \
 	CLOSE_DELAY_CELLS="$(CLOSE_DELAY_CELLS)" CLOSE_MAX_SLEW=$(CLOSE_MAX_SLEW) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) \
+	CLOSE_MAX_OVERSHOOT=$(CLOSE_MAX_OVERSHOOT) \
 	  $(call pnr_run,$(FLOW_MK_DIR)/close.tcl) > $(STAGES)/close.log 2>&1 || { tail -20 $(STAGES)/close.log; exit 1; }
 	grep -E '^close:' $(STAGES)/close.log
 	$(ORFS_MAKE) FLOW_VARIANT=close KLAYOUT_TECH_FILE=$(FLOW_BUILD)/views/$(PLATFORM).lyt do-6_report do-gds \

@@ -66,7 +66,10 @@ class Cut:
             net = self.netlist.pin_net(instance, pin)
             if net is None:
                 continue
-            stop = (only is not None and pin != only) or (cell.clock_gate and pin == "GATE")
+            # A scan data input is a side input, whatever drives it: the
+            # gated derivative's hold repair put buffers on scan paths
+            # into the cut, whose cones reach registers far outside it
+            stop = (only is not None and pin != only) or (cell.clock_gate and pin == "GATE") or pin == "SCD"
             if stop:
                 self.outside[net].append((instance, pin))
             else:
