@@ -147,7 +147,8 @@ $(STAGES)/4_cts.def: $(STAGES)/3_place.def $(CTS_SCRIPTS) $(FLOW_MK_DIR)/config.
 
 # Clock arrival at the SRAM port gates of a stage in every mode at ss,
 # against the latest gate CLK's budget: make port-gate-arrivals
-# ARRIVAL_STAGE=4_cts (placement estimate) or 6_final (extraction)
+# ARRIVAL_STAGE=4_cts (placement estimate), 6_final (the router's
+# extraction) or close (the closed layout on sign-off's parasitics)
 ARRIVAL_STAGE ?= 4_cts
 PORT_GATE_CLK_BUDGET ?= 2.9
 .PHONY: port-gate-arrivals
@@ -155,7 +156,9 @@ port-gate-arrivals: NUM_CORES = 4
 port-gate-arrivals:
 	@test -n "$(PORT_GATES)" || { echo "port-gate-arrivals: this product has no port gates"; exit 1; }
 	@for mode in $(MODES); do \
-	  STAGE_DB=$(RESULTS)/$(ARRIVAL_STAGE).odb MODE=$$mode CORNER=slow PORT_GATE_CLK_BUDGET=$(PORT_GATE_CLK_BUDGET) \
+	  STAGE_DB=$(if $(filter close,$(ARRIVAL_STAGE)),$(CLOSE_RESULTS)/6_final.odb,$(RESULTS)/$(ARRIVAL_STAGE).odb) \
+	  SPEF=$(if $(filter close,$(ARRIVAL_STAGE)),$(FINAL_SPEF_DIR)/$(SLOW_CORNER).spef) \
+	  MODE=$$mode CORNER=slow PORT_GATE_CLK_BUDGET=$(PORT_GATE_CLK_BUDGET) \
 	  EXTRACT=$(if $(filter 5_% 6_%,$(ARRIVAL_STAGE)),1,0) REPORT=$(STAGES)/$(ARRIVAL_STAGE).gate_arrivals.$$mode.rpt \
 	  $(call pnr_run,$(PROJECT_DIR)/scripts/port_gate_arrivals.tcl) > $(STAGES)/$(ARRIVAL_STAGE).gate_arrivals.$$mode.log 2>&1 \
 	    || { tail -5 $(STAGES)/$(ARRIVAL_STAGE).gate_arrivals.$$mode.log; exit 1; }; \
