@@ -169,8 +169,16 @@ own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-faul
 # The gated grade and derivative (release 1.6): the port clock monitor on
 # the product's netlist, the gate enables' slack and the port duty; the
 # patched RTL's runs stand in release 1.5's checks
-PORT_GATE_CHECKS = port-duty-check gated-port-clocks-netlist gated-slack
+PORT_GATE_CHECKS = port-duty-check gated-port-clocks-netlist gated-slack $(if $(filter compact,$(GRADE)),port-duty-groups)
 PORT_GATE_FAULTS = port-duty-fault gated-port-clocks-netlist-fault gated-slack-fault
+
+# Release 1.5's power by group, before (release 1.1's run) and after the
+# ECO (its own run), on release 1.1's synthesis netlist, whose cells the
+# ECO keeps
+.PHONY: gated-power-groups
+gated-power-groups:
+	$(MAKE) --no-print-directory port-duty-groups PORT_DUTY_GROUPS_RUN=build/signoff/mousebird_pca_duty
+	$(MAKE) --no-print-directory port-duty-groups PORT_DUTY_GROUPS_RUN=build/signoff/$(GATE_NAME)
 
 # Write a stage's netlist for the checks below: make own-netlist STAGE=4_cts
 own-netlist: NUM_CORES = 4

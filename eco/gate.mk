@@ -128,7 +128,7 @@ HANDOFF_NAME = $(GATE_NAME)
 HANDOFF_DEF = $(GATE_DEF)
 HANDOFF_GDS = $(GATE_RESULTS)/6_final.gds
 endif
-GATE_CHECKS = port-duty-check gated-port-clocks gated-port-clocks-netlist gated-slack
+GATE_CHECKS = port-duty-check gated-port-clocks gated-port-clocks-netlist gated-slack gated-power-groups
 GATE_FAULTS = port-duty-fault gated-port-clocks-fault gated-port-clocks-netlist-fault gated-slack-fault
 
 # Lock, design description and benches on the patched RTL, for CI

@@ -44,8 +44,12 @@ CALIBRATION_TOLERANCE = 0.02
 TOTAL_TOLERANCE = 5e-3
 
 REPORT_KEYS = ["workload_ns", "period_ns", "calibration", "base_sram_internal_mw", "base_sram_switching_mw",
-               "base_sram_leakage_mw", "base_sram_liberty_mw", "base_other_mw", "predicted_sram_internal_mw",
-               "predicted_sram_liberty_mw"]
+               "base_sram_leakage_mw", "base_sram_liberty_mw", "base_other_mw", "predicted_sram_internal_mw"]
+TOTAL_KEY = "predicted_sram_liberty_mw"
+
+# Where a prediction takes the SRAMs' switching and leakage: release 1.1's
+# run, when the counted workload is its own, or the judged run
+PARTS = ("base", "run")
 
 
 class Failure(Exception):
@@ -272,10 +276,12 @@ def read_run(folder, macro_mw=None):
     except power_groups.Failure as error:
         raise Failure(str(error))
     try:
-        figures = json.loads(report_path.read_text())["figures"]
-        report = {key: float(figures[key]) for key in ("power_mw", "macro_power_mw", "workload_ns", "period_ns")}
+        signed = json.loads(report_path.read_text())
+        figures = signed["figures"]
+        report = {key: float(figures[key]) for key in ("power_mw", "macro_power_mw", "workload_ns")}
     except (KeyError, TypeError, ValueError) as error:
         raise Failure(f"{report_path}: no figure {error}")
+    report["period_ns"] = workload_period(signed, report_path)
     srams = {name: row for name, row in table.items() if row[0] == SRAM_MASTER}
     if sorted(srams) != sorted(MACROS):
         raise Failure(f"{table_path} lists {len(srams)} SRAMs ({', '.join(sorted(srams)[:3])}), "
@@ -291,12 +297,35 @@ def read_run(folder, macro_mw=None):
     if abs(other - signed_other) > TOTAL_TOLERANCE * signed_other:
         raise Failure(f"{table_path}: all but the SRAMs is {other:.4f} mW, report.json's power_mw less "
                       f"macro_power_mw {signed_other:.4f} mW")
+    run = {"srams": srams, "sram": parts, "other": other, "report": report, "folder": folder}
     if macro_mw is not None:
-        added = report["macro_power_mw"] - parts["total"]
-        if abs(added - len(srams) * macro_mw) > 1e-6 * report["macro_power_mw"]:
-            raise Failure(f"{report_path}: macro_power_mw {report['macro_power_mw']:.4f} mW is the SRAM rows' "
-                          f"{parts['total']:.4f} mW plus {added:.4f} mW, not plus {len(srams)} x {macro_mw} mW")
-    return {"srams": srams, "sram": parts, "other": other, "report": report, "folder": folder}
+        check_estimate(run, macro_mw)
+    return run
+
+
+def check_estimate(run, macro_mw):
+    """report.json's macro power against the SRAM rows and the limits' figure for each copy"""
+    report = run["report"]
+    added = report["macro_power_mw"] - run["sram"]["total"]
+    if abs(added - len(run["srams"]) * macro_mw) > 1e-6 * report["macro_power_mw"]:
+        raise Failure(f"{run['folder'] / 'report.json'}: macro_power_mw {report['macro_power_mw']:.4f} mW is the "
+                      f"SRAM rows' {run['sram']['total']:.4f} mW plus {added:.4f} mW, not plus "
+                      f"{len(run['srams'])} x {macro_mw} mW")
+
+
+def workload_period(signed, path):
+    """clk_hi period of a run's workload: the figure period_ns, or in a run of the power step alone its period item"""
+    if "period_ns" in signed["figures"]:
+        try:
+            return float(signed["figures"]["period_ns"])
+        except (TypeError, ValueError):
+            raise Failure(f"{path}: unparsed figure period_ns {signed['figures']['period_ns']}")
+    items = signed.get("checks", {}).get("power", {}).get("items", [])
+    texts = [item.get("text", "") for item in items if item.get("name") == "period/clk_hi"]
+    match = re.search(r"runs clk_hi at ([\d.]+) ns", texts[0]) if len(texts) == 1 else None
+    if not match:
+        raise Failure(f"{path}: no figure period_ns and no power item period/clk_hi that gives the workload's period")
+    return float(match[1])
 
 
 def limits_macro_mw(path):
@@ -314,21 +343,8 @@ def port_energy_pj(energies, port, edges, accesses):
     return accesses * sum(low) + (edges - accesses) * sum(high)
 
 
-def predict(arguments):
-    energies = clock_energies(arguments.liberty)
-    print(f"port-duty: clock-pin energies of {arguments.liberty} read")
-    base_lib = Path(arguments.base) / "power" / "macro0.lib"
-    if not base_lib.is_file():
-        raise Failure(f"{base_lib} is missing")
-    if clock_energies(base_lib) != energies:
-        raise Failure(f"the clock-pin energies of {base_lib}, which release 1.1's run used, differ from "
-                      f"{arguments.liberty}")
-    counts = read_counts(arguments.bench_log)
-    time_ns = next(iter(counts.values()))["time_ns"]
-    print(f"port-duty: probe counts of the {len(counts)} SRAMs read, workload {time_ns:.3f} ns")
-
-    macro_mw = limits_macro_mw(arguments.limits)
-    base = read_run(arguments.base, macro_mw)
+def calibrate(arguments, energies, counts, base, time_ns):
+    """Factor on the view's clock-pin energies, from release 1.1's run and the counts of its workload"""
     if abs(base["report"]["workload_ns"] - time_ns) > 1e-6 * time_ns:
         raise Failure(f"the counted run ends at {time_ns:.3f} ns, release 1.1's power run at "
                       f"{base['report']['workload_ns']:.3f} ns")
@@ -360,18 +376,71 @@ def predict(arguments):
     print(f"port-duty: clock edges and accesses agree with release 1.1's activity, worst {100 * worst:.3f} %")
 
     # Calibrate on release 1.1, whose clock pins saw every edge
-    ungated = {macro: math.fsum(port_energy_pj(energies, port["number"], counts[macro]["clock"],
-                                               counts[macro][f"port{port['number']}_accesses"]) for port in PORTS)
-               / time_ns for macro in MACROS}
-    measured = {macro: base["srams"][macro][1] * 1e3 for macro in MACROS}
-    calibration = math.fsum(measured.values()) / math.fsum(ungated.values())
+    ungated = math.fsum(math.fsum(port_energy_pj(energies, port["number"], counts[macro]["clock"],
+                                                 counts[macro][f"port{port['number']}_accesses"]) for port in PORTS)
+                        / time_ns for macro in MACROS)
+    measured = math.fsum(base["srams"][macro][1] * 1e3 for macro in MACROS)
+    calibration = measured / ungated
     if abs(calibration - 1) > CALIBRATION_TOLERANCE:
-        raise Failure(f"the counted clock edges give {math.fsum(ungated.values()):.4f} mW of release 1.1's SRAM "
-                      f"internal power, sign-off {math.fsum(measured.values()):.4f} mW")
-    print(f"port-duty: release 1.1's SRAM internal power {math.fsum(measured.values()):.4f} mW, "
-          f"{math.fsum(ungated.values()):.4f} mW from the counts, factor {calibration:.6f}")
+        raise Failure(f"the counted clock edges give {ungated:.4f} mW of release 1.1's SRAM "
+                      f"internal power, sign-off {measured:.4f} mW")
+    print(f"port-duty: release 1.1's SRAM internal power {measured:.4f} mW, "
+          f"{ungated:.4f} mW from the counts, factor {calibration:.6f}")
+    note = (f"Release 1.1's SRAM internal power is {measured:.4f} mW in its sign-off run and "
+            f"{ungated:.4f} mW from the counted clock edges, so the prediction is scaled by {calibration:.6f}.")
+    return calibration, note
 
-    # Predict the ECO's macros from the gated edges, with switching and leakage as before
+
+def calibration_of(arguments, base):
+    """Factor of a prediction that was calibrated on release 1.1's run, and a note on it"""
+    prediction = read_prediction(arguments.calibration)
+    figures = prediction["figures"]
+    if prediction["parts"] != "base":
+        raise Failure(f"{arguments.calibration} was not calibrated on release 1.1's workload itself")
+    if (abs(figures["base_sram_liberty_mw"] - base["sram"]["total"]) > 1e-6 * base["sram"]["total"]
+            or abs(figures["base_other_mw"] - base["other"]) > 1e-6 * base["other"]):
+        raise Failure(f"{arguments.calibration} was calibrated on another release 1.1 run (its SRAMs "
+                      f"{figures['base_sram_liberty_mw']:.4f} mW, {arguments.base}'s {base['sram']['total']:.4f} mW)")
+    for key in ("workload_ns", "period_ns"):
+        if abs(figures[key] - base["report"][key]) > 1e-6 * base["report"][key]:
+            raise Failure(f"{arguments.calibration} counted a workload whose {key} is {figures[key]}, "
+                          f"release 1.1's run's {base['report'][key]}")
+    calibration = figures["calibration"]
+    if abs(calibration - 1) > CALIBRATION_TOLERANCE:
+        raise Failure(f"{arguments.calibration} gives the factor {calibration}, more than "
+                      f"{100 * CALIBRATION_TOLERANCE:g} % from 1")
+    print(f"port-duty: factor {calibration:.6f} of {arguments.calibration}, counted at {figures['period_ns']} ns "
+          f"over {figures['workload_ns']:.3f} ns")
+    note = (f"The factor {calibration:.6f} on the view's energies is that of {arguments.calibration}, which counted "
+            f"the patched RTL's workload at release 1.1's {figures['period_ns']} ns ({figures['workload_ns']:.3f} ns) "
+            "and matched it to release 1.1's SRAM internal power.")
+    return calibration, note
+
+
+def predict(arguments):
+    energies = clock_energies(arguments.liberty)
+    print(f"port-duty: clock-pin energies of {arguments.liberty} read")
+    base_lib = Path(arguments.base) / "power" / "macro0.lib"
+    if not base_lib.is_file():
+        raise Failure(f"{base_lib} is missing")
+    if clock_energies(base_lib) != energies:
+        raise Failure(f"the clock-pin energies of {base_lib}, which release 1.1's run used, differ from "
+                      f"{arguments.liberty}")
+    counts = read_counts(arguments.bench_log)
+    time_ns = next(iter(counts.values()))["time_ns"]
+    print(f"port-duty: probe counts of the {len(counts)} SRAMs read, workload {time_ns:.3f} ns")
+
+    macro_mw = limits_macro_mw(arguments.limits)
+    base = read_run(arguments.base, macro_mw)
+    if arguments.calibration:
+        calibration, note = calibration_of(arguments, base)
+        parts = "run"
+    else:
+        calibration, note = calibrate(arguments, energies, counts, base, time_ns)
+        parts = "base"
+
+    # Predict each macro's clock pins from the gated edges; switching and
+    # leakage stay release 1.1's only where the workload is its own
     rows = []
     predicted = {}
     for macro in MACROS:
@@ -384,14 +453,13 @@ def predict(arguments):
             internal += port_mw
             rows.append((macro, port, row["clock"], row[f"{key}_edges"], row[f"{key}_accesses"], port_mw))
         switching, leakage = (base["srams"][macro][index] * 1e3 for index in (2, 3))
-        predicted[macro] = (internal, internal + switching + leakage)
-    write_report(arguments, energies, counts, base, calibration, measured, ungated, rows, predicted, time_ns)
+        predicted[macro] = (internal, internal + switching + leakage if parts == "base" else None)
+    write_report(arguments, energies, base, calibration, note, parts, rows, predicted, time_ns)
 
 
-def write_report(arguments, energies, counts, base, calibration, measured, ungated, rows, predicted, time_ns):
+def write_report(arguments, energies, base, calibration, note, parts, rows, predicted, time_ns):
     sram = base["sram"]
     total_internal = math.fsum(value[0] for value in predicted.values())
-    total = math.fsum(value[1] for value in predicted.values())
     lines = [f"SRAM port duty on the workload, gated RTL, clk_hi {arguments.period} ns, {time_ns:.3f} ns", "",
              f"{'macro':<28} {'port':<8} {'clock':>6} {'gated':>6} {'duty %':>7} {'access':>6} {'access %':>8} "
              f"{'extra':>5} {'mW':>7}"]
@@ -408,15 +476,23 @@ def write_report(arguments, energies, counts, base, calibration, measured, ungat
               f"with csb0 low, {pair0['high'][0]:.4f} and {pair0['high'][1]:.4f} pJ with csb0 high (web0 low); clk1 "
               f"{pair1['low'][0]:.4f} and {pair1['low'][1]:.4f} pJ with csb1 low, {pair1['high'][0]:.4f} and "
               f"{pair1['high'][1]:.4f} pJ with csb1 high.",
-              f"Release 1.1's SRAM internal power is {math.fsum(measured.values()):.4f} mW in its sign-off run and "
-              f"{math.fsum(ungated.values()):.4f} mW from the counted clock edges, so the prediction is scaled "
-              f"by {calibration:.6f}.",
-              "Switching and leakage of each macro are release 1.1's.", "",
-              f"{'macro':<28} {'release 1.1':>11} {'predicted':>10} {'internal':>9}"]
-    for macro in MACROS:
-        lines.append(f"{macro:<28} {base['srams'][macro][4] * 1e3:>11.4f} {predicted[macro][1]:>10.4f} "
-                     f"{predicted[macro][0]:>9.4f}")
-    lines += [f"{'all eight':<28} {sram['total']:>11.4f} {total:>10.4f} {total_internal:>9.4f}", "",
+              note]
+    if parts == "base":
+        total = math.fsum(value[1] for value in predicted.values())
+        lines += ["Switching and leakage of each macro are release 1.1's.", "",
+                  f"{'macro':<28} {'release 1.1':>11} {'predicted':>10} {'internal':>9}"]
+        for macro in MACROS:
+            lines.append(f"{macro:<28} {base['srams'][macro][4] * 1e3:>11.4f} {predicted[macro][1]:>10.4f} "
+                         f"{predicted[macro][0]:>9.4f}")
+        lines.append(f"{'all eight':<28} {sram['total']:>11.4f} {total:>10.4f} {total_internal:>9.4f}")
+    else:
+        lines += ["Only the internal power is predicted. The workload is not release 1.1's, so the check adds the "
+                  "judged run's own switching and leakage of each macro.", "",
+                  f"{'macro':<28} {'release 1.1 internal':>20} {'predicted internal':>18}"]
+        for macro in MACROS:
+            lines.append(f"{macro:<28} {base['srams'][macro][1] * 1e3:>20.4f} {predicted[macro][0]:>18.4f}")
+        lines.append(f"{'all eight':<28} {sram['internal']:>20.4f} {total_internal:>18.4f}")
+    lines += ["",
               f"workload_ns {time_ns:.3f}",
               f"period_ns {arguments.period}",
               f"calibration {calibration:.6f}",
@@ -425,9 +501,13 @@ def write_report(arguments, energies, counts, base, calibration, measured, ungat
               f"base_sram_leakage_mw {sram['leakage']:.6f}",
               f"base_sram_liberty_mw {sram['total']:.6f}",
               f"base_other_mw {base['other']:.6f}",
-              f"predicted_sram_internal_mw {total_internal:.6f}",
-              f"predicted_sram_liberty_mw {total:.6f}"]
-    lines += [f"predicted_macro {macro} {predicted[macro][1]:.6f}" for macro in MACROS]
+              f"predicted_sram_internal_mw {total_internal:.6f}"]
+    if parts == "base":
+        lines.append(f"{TOTAL_KEY} {total:.6f}")
+    lines.append(f"switching_leakage {parts}")
+    lines += [f"predicted_internal {macro} {predicted[macro][0]:.6f}" for macro in MACROS]
+    if parts == "base":
+        lines += [f"predicted_macro {macro} {predicted[macro][1]:.6f}" for macro in MACROS]
     lines += [f"calibrated_on {base['folder']}", ""]
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
@@ -439,79 +519,119 @@ def write_report(arguments, energies, counts, base, calibration, measured, ungat
 # Check of a sign-off run
 
 def read_prediction(path):
+    """{figures, parts, internal, totals} of a prediction; totals only where switching and leakage are release 1.1's"""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise Failure(f"can't read the prediction: {error}")
     figures = {}
-    macros = {}
+    macros = {"predicted_internal": {}, "predicted_macro": {}}
+    parts = None
     for line in lines:
         words = line.split()
         try:
-            if len(words) == 2 and words[0] in REPORT_KEYS:
+            if len(words) == 2 and words[0] in REPORT_KEYS + [TOTAL_KEY]:
                 figures[words[0]] = float(words[1])
-            elif len(words) == 3 and words[0] == "predicted_macro":
-                macros[words[1]] = float(words[2])
+            elif len(words) == 3 and words[0] in macros:
+                macros[words[0]][words[1]] = float(words[2])
+            elif len(words) == 2 and words[0] == "switching_leakage":
+                parts = words[1]
         except ValueError:
             raise Failure(f"{path}: unparsed line {line[:80]}")
-    missing = [key for key in REPORT_KEYS if key not in figures]
+    if parts not in PARTS:
+        raise Failure(f"{path} has no line switching_leakage base or run")
+    required = REPORT_KEYS + ([TOTAL_KEY] if parts == "base" else [])
+    missing = [key for key in required if key not in figures]
     if missing:
         raise Failure(f"{path} has no line {', '.join(missing)}")
-    if sorted(macros) != sorted(MACROS):
-        raise Failure(f"{path} predicts {len(macros)} macros, not the {len(MACROS)} SRAMs")
-    return figures, macros
+    for key in ("predicted_internal",) + (("predicted_macro",) if parts == "base" else ()):
+        if sorted(macros[key]) != sorted(MACROS):
+            raise Failure(f"{path} gives {key} for {len(macros[key])} macros, not the {len(MACROS)} SRAMs")
+    return {"figures": figures, "parts": parts, "internal": macros["predicted_internal"],
+            "totals": macros["predicted_macro"] if parts == "base" else None}
+
+
+def base_figures(arguments, base):
+    """Name, SRAM figure and other figure that the verdicts compare with, in mW"""
+    given = [arguments.base_name, arguments.base_sram_mw, arguments.base_other_mw]
+    if all(value is None for value in given):
+        return {"name": "release 1.1's", "sram": base["sram"]["total"], "other": base["other"],
+                "sram_text": f"{base['sram']['total']:.4f}", "other_text": f"{base['other']:.4f}"}
+    if any(value is None for value in given) or not arguments.base_name.strip():
+        raise Failure("a base of the records needs all of --base-name, --base-sram-mw and --base-other-mw")
+    for option, value in (("--base-sram-mw", arguments.base_sram_mw), ("--base-other-mw", arguments.base_other_mw)):
+        if not math.isfinite(value) or value <= 0:
+            raise Failure(f"{option} {value} is not a power")
+    return {"name": arguments.base_name, "sram": arguments.base_sram_mw, "other": arguments.base_other_mw,
+            "sram_text": f"{arguments.base_sram_mw:g}", "other_text": f"{arguments.base_other_mw:g}"}
 
 
 def check(arguments):
-    prediction, predicted_macros = read_prediction(arguments.prediction)
-    macro_mw = limits_macro_mw(arguments.limits)
-    base = read_run(arguments.base, macro_mw)
-    run = read_run(arguments.run, macro_mw)
+    prediction = read_prediction(arguments.prediction)
+    figures = prediction["figures"]
+    base = read_run(arguments.base, limits_macro_mw(arguments.base_limits or arguments.limits))
+    reference = base_figures(arguments, base)
+    run = read_run(arguments.run)
     print(f"port-duty-check: run {arguments.run}, workload {run['report']['workload_ns']:.3f} ns at "
           f"{run['report']['period_ns']} ns")
 
-    # Check that the run is the counted workload
+    # Check that the run is the counted workload under the product's limits
     for key in ("workload_ns", "period_ns"):
-        if abs(run["report"][key] - prediction[key]) > 1e-6 * prediction[key]:
-            raise Failure(f"the run's {key} is {run['report'][key]}, the counted run's {prediction[key]}")
-    if abs(base["sram"]["total"] - prediction["base_sram_liberty_mw"]) > 1e-6 * base["sram"]["total"]:
+        if abs(run["report"][key] - figures[key]) > 1e-6 * figures[key]:
+            raise Failure(f"the run's {key} is {run['report'][key]}, the counted run's {figures[key]}")
+    macro_mw = limits_macro_mw(arguments.limits)
+    check_estimate(run, macro_mw)
+    if abs(base["sram"]["total"] - figures["base_sram_liberty_mw"]) > 1e-6 * base["sram"]["total"]:
         raise Failure(f"the prediction was calibrated on another release 1.1 run (its SRAMs "
-                      f"{prediction['base_sram_liberty_mw']:.4f} mW, {arguments.base}'s "
+                      f"{figures['base_sram_liberty_mw']:.4f} mW, {arguments.base}'s "
                       f"{base['sram']['total']:.4f} mW)")
 
     sram = run["sram"]
     print(f"port-duty-check: SRAM Liberty power {sram['total']:.4f} mW (internal {sram['internal']:.4f}, switching "
           f"{sram['switching']:.4f}, leakage {sram['leakage']:.4f}), report.json's macro_power_mw "
           f"{run['report']['macro_power_mw']:.4f} mW less {len(MACROS)} x {macro_mw:g} mW")
+
+    # Complete a prediction of the internal power with the run's switching and leakage
+    if prediction["parts"] == "base":
+        predicted_macros = prediction["totals"]
+        expected = figures[TOTAL_KEY]
+    else:
+        predicted_macros = {macro: prediction["internal"][macro] + (run["srams"][macro][2] + run["srams"][macro][3]) * 1e3
+                            for macro in MACROS}
+        expected = math.fsum(predicted_macros.values())
+        internal_error = sram["internal"] / figures["predicted_sram_internal_mw"] - 1
+        print(f"port-duty-check: only the internal power is predicted; switching {sram['switching']:.4f} mW and "
+              f"leakage {sram['leakage']:.4f} mW are the run's own")
+        print(f"port-duty-check: SRAM internal power {sram['internal']:.4f} mW against the predicted "
+              f"{figures['predicted_sram_internal_mw']:.4f} mW ({100 * internal_error:+.2f} %)")
     print(f"{'port-duty-check: macro':<50} {'measured':>9} {'predicted':>9} {'error %':>8}")
     for macro in MACROS:
         measured = run["srams"][macro][4] * 1e3
         print(f"port-duty-check: {macro:<33} {measured:>9.4f} {predicted_macros[macro]:>9.4f} "
               f"{100 * (measured / predicted_macros[macro] - 1):>+8.2f}")
-    compare_clocks(arguments, run, prediction)
+    compare_clocks(arguments, run, figures)
 
     verdicts = []
-    limit = HALF_SHARE * base["sram"]["total"]
+    limit = HALF_SHARE * reference["sram"]
     verdicts.append((sram["total"] <= limit,
                      f"halving: the SRAMs' Liberty power {sram['total']:.4f} mW against at most {limit:.4f} mW, "
-                     f"half of release 1.1's {base['sram']['total']:.4f} mW"))
-    expected = prediction["predicted_sram_liberty_mw"]
+                     f"half of {reference['name']} {reference['sram_text']} mW"))
     error = sram["total"] / expected - 1
     verdicts.append((abs(error) <= PREDICTION_TOLERANCE,
                      f"prediction: the SRAMs' Liberty power {sram['total']:.4f} mW is {100 * error:+.2f} % from the "
                      f"{expected:.4f} mW that the port duty predicts (at most {100 * PREDICTION_TOLERANCE:g} %)"))
-    other_limit = (1 + OTHER_GROWTH) * base["other"]
+    other_limit = (1 + OTHER_GROWTH) * reference["other"]
     verdicts.append((run["other"] <= other_limit,
                      f"other power: all but the SRAMs {run['other']:.4f} mW, "
-                     f"{100 * (run['other'] / base['other'] - 1):+.2f} % "
-                     f"from release 1.1's {base['other']:.4f} mW (at most {other_limit:.4f} mW, "
+                     f"{100 * (run['other'] / reference['other'] - 1):+.2f} % "
+                     f"from {reference['name']} {reference['other_text']} mW (at most {other_limit:.4f} mW, "
                      f"+{100 * OTHER_GROWTH:g} %)"))
     for passed, text in verdicts:
         print(f"port-duty-check: {'PASS' if passed else 'FAIL'} {text}")
     return all(passed for passed, _ in verdicts)
 
 
-def compare_clocks(arguments, run, prediction):
+def compare_clocks(arguments, run, figures):
     """List each port's clock edges in the run beside the counted gated edges"""
     activity = Path(arguments.run) / "activity" / "activity.tcl"
     if not activity.is_file():
@@ -524,7 +644,7 @@ def compare_clocks(arguments, run, prediction):
         return
     pins = [f"{macro}.{port['clock']}" for macro in MACROS for port in PORTS]
     rates = read_activity(activity, pins)
-    seconds = prediction["workload_ns"] * 1e-9
+    seconds = figures["workload_ns"] * 1e-9
     print(f"{'port-duty-check: clock pin':<52} {'run':>7} {'counted':>7} {'error %':>8}")
     for macro in MACROS:
         for port in PORTS:
@@ -542,27 +662,40 @@ def plant(arguments):
     out = Path(arguments.out)
     table = power_groups.read_power(source / "power" / "instances.tsv")
     report = json.loads((source / "report.json").read_text())
-    figures, _ = read_prediction(arguments.prediction) if arguments.prediction else ({}, {})
+    prediction = read_prediction(arguments.prediction) if arguments.prediction else None
     srams = [name for name, row in table.items() if row[0] == SRAM_MASTER]
 
-    # Scale the SRAMs' internal power to a share of the prediction
-    if arguments.sram_factor is not None:
-        target = arguments.sram_factor * figures["predicted_sram_liberty_mw"] * 1e-3
-        fixed = math.fsum(table[name][2] + table[name][3] for name in srams)
+    # Scale the SRAMs' internal power to a share of the prediction, or to a figure
+    fixed = math.fsum(table[name][2] + table[name][3] for name in srams)
+    if arguments.sram_mw is not None:
+        target = arguments.sram_mw * 1e-3
+    elif arguments.sram_factor is not None:
+        figures = prediction["figures"]
+        expected = (figures[TOTAL_KEY] * 1e-3 if prediction["parts"] == "base"
+                    else figures["predicted_sram_internal_mw"] * 1e-3 + fixed)
+        target = arguments.sram_factor * expected
+    if arguments.sram_mw is not None or arguments.sram_factor is not None:
         scale = (target - fixed) / math.fsum(table[name][1] for name in srams)
         for name in srams:
             cell, internal, switching, leakage, _ = table[name]
             table[name] = (cell, internal * scale, switching, leakage, internal * scale + switching + leakage)
 
-    # Add the extra power to the largest instance other than the SRAMs
+    # Bring all but the SRAMs to a factor of their own power or of a
+    # figure, on the largest instance other than the SRAMs
     if arguments.other_factor is not None:
         other = math.fsum(row[4] for name, row in table.items() if row[0] != SRAM_MASTER)
+        reference = other if arguments.other_base_mw is None else arguments.other_base_mw * 1e-3
         name = max((row[4], name) for name, row in table.items() if row[0] != SRAM_MASTER)[1]
         cell, internal, switching, leakage, _ = table[name]
-        internal += (arguments.other_factor - 1) * other
+        internal += arguments.other_factor * reference - other
         table[name] = (cell, internal, switching, leakage, internal + switching + leakage)
     if arguments.drop_sram:
         del table[srams[-1]]
+
+    # Label the copy as the counted workload
+    if arguments.as_counted:
+        for key in ("workload_ns", "period_ns"):
+            report["figures"][key] = prediction["figures"][key]
 
     # Keep report.json's totals in step with the table
     macro_mw = limits_macro_mw(arguments.limits)
@@ -577,7 +710,49 @@ def plant(arguments):
         for name, (cell, *values) in table.items():
             listing.write("\t".join([name, cell] + [repr(value) for value in values]) + "\n")
     print(f"port-duty: wrote a changed copy of {source} in {out}, SRAMs {sram_total:.4f} mW, "
-          f"all but the SRAMs {everything - sram_total:.4f} mW")
+          f"all but the SRAMs {everything - sram_total:.4f} mW"
+          + (f", labelled {report['figures']['workload_ns']:.3f} ns at {report['figures']['period_ns']} ns"
+             if arguments.as_counted else ""))
+
+
+# Design description of a product's sign-off run
+
+def design(arguments):
+    try:
+        config = tomllib.loads(Path(arguments.config).read_text())
+        name, limits = config["design"], config["include"]
+    except (OSError, tomllib.TOMLDecodeError, KeyError) as error:
+        raise Failure(f"{arguments.config} names no design description and limits ({error})")
+    try:
+        described = json.loads(Path(name).read_text())
+        files, folders = described["files"], described["inc"]
+        clock = described["clocks"][0]
+        period = float(clock["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        raise Failure(f"{name}: no files, include folders or first clock ({error})")
+    if clock.get("port") != "clk_hi":
+        raise Failure(f"{name}: the first clock is {clock.get('port')}, not clk_hi")
+    rtl = arguments.rtl.rstrip("/") + "/"
+    outside = [file for file in files if not file.startswith(rtl)]
+    if not files or outside:
+        raise Failure(f"{name} lists {len(outside)} of its {len(files)} files outside the patched RTL {rtl} "
+                      f"({', '.join(outside[:2])}), so its workload is not that of the port gates")
+    missing = [file for file in files if not Path(file).is_file()]
+    if missing:
+        raise Failure(f"{name}: {len(missing)} files are missing ({', '.join(missing[:2])})")
+    if not Path(limits).is_file():
+        raise Failure(f"{arguments.config}: the limits file {limits} is missing")
+    if arguments.same_as:
+        try:
+            other = json.loads(Path(arguments.same_as).read_text())
+            same = other["files"] == files and other["inc"] == folders
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            raise Failure(f"{arguments.same_as}: no files or include folders ({error})")
+        if not same:
+            raise Failure(f"{name} and {arguments.same_as} list different RTL, so one bench cannot count both")
+    print(f"port-duty: {arguments.config} runs {name}, {len(files)} files of the patched RTL in {rtl}, "
+          f"clk_hi {period} ns, limits {limits}"
+          + (f", the same RTL as {arguments.same_as}" if arguments.same_as else ""))
 
 
 def main():
@@ -590,9 +765,15 @@ def main():
     counting.add_argument("--bench-log", required=True, help="output of the probed workload run")
     counting.add_argument("--period", type=float, required=True, help="clk_hi period of the run in ns")
     counting.add_argument("--liberty", required=True, help="the macro's typical view")
+    counting.add_argument("--calibration", help="a prediction on release 1.1's workload whose factor to take, for a "
+                          "workload of another period or length")
     counting.add_argument("--out", required=True)
     judging = steps.add_parser("check", parents=[common], help="judge a sign-off run against the prediction")
     judging.add_argument("--base", required=True, help="release 1.1's sign-off folder")
+    judging.add_argument("--base-limits", help="release 1.1's limits file, if not --limits")
+    judging.add_argument("--base-name", help="the base of the records that the verdicts name")
+    judging.add_argument("--base-sram-mw", type=float, help="its SRAMs' Liberty power")
+    judging.add_argument("--base-other-mw", type=float, help="its power of all but the SRAMs")
     judging.add_argument("--run", required=True, help="the sign-off folder to judge")
     judging.add_argument("--prediction", required=True, help="report.txt of the predict step")
     judging.add_argument("--bench-log", help="output of the probed workload run, to compare clock toggles")
@@ -601,15 +782,29 @@ def main():
     changing.add_argument("--out", required=True)
     changing.add_argument("--prediction")
     changing.add_argument("--sram-factor", type=float, help="set the SRAMs' power to this share of the prediction")
+    changing.add_argument("--sram-mw", type=float, help="set the SRAMs' power to this figure")
     changing.add_argument("--other-factor", type=float,
                           help="raise all but the SRAMs to this factor of their power, on one instance")
+    changing.add_argument("--other-base-mw", type=float, help="apply --other-factor to this figure instead")
     changing.add_argument("--drop-sram", action="store_true", help="leave one SRAM out of the table")
+    changing.add_argument("--as-counted", action="store_true",
+                          help="give the copy the prediction's workload length and period")
+    describing = steps.add_parser("design", help="check that a product's sign-off run counts the patched RTL")
+    describing.add_argument("--config", required=True, help="the product's sign-off configuration")
+    describing.add_argument("--rtl", required=True, help="the folder of the patched RTL")
+    describing.add_argument("--same-as", help="a design description whose RTL must be the same")
     arguments = parser.parse_args()
+    if arguments.step == "plant" and (arguments.sram_factor is not None or arguments.as_counted) \
+            and not arguments.prediction:
+        parser.error("--sram-factor and --as-counted need --prediction")
     try:
         if arguments.step == "predict":
             predict(arguments)
         elif arguments.step == "plant":
             plant(arguments)
+            return 0
+        elif arguments.step == "design":
+            design(arguments)
             return 0
         elif not check(arguments):
             print("port-duty-check: FAIL")
