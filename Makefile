@@ -157,6 +157,12 @@ include tests/gated/gated.mk
 .PHONY: own-checks own-faults own-netlist clock-report clock-report-fault clock-stages port-budgets passthrough passthrough-fault \
   scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault
 
+# The gated grade and derivative (release 1.6): the port clock monitor on
+# the product's netlist, the gate enables' slack and the port duty; the
+# patched RTL's runs stand in release 1.5's checks
+PORT_GATE_CHECKS = port-duty-check gated-port-clocks-netlist gated-slack $(if $(filter compact,$(GRADE)),port-duty-groups)
+PORT_GATE_FAULTS = port-duty-fault gated-port-clocks-netlist-fault gated-slack-fault
+
 own-checks: clock-report port-budgets passthrough scan-shift fourstate switchover switchover-bench switchover-netlist switchover-timed \
   duty-stages $(if $(filter 100,$(GRADE)),power-groups) $(if $(ECO),$(GATE_CHECKS)) \
   $(if $(PORT_GATES),$(PORT_GATE_CHECKS)) own-faults
@@ -166,11 +172,6 @@ own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-faul
   handoff-fault $(if $(filter 100,$(GRADE)),power-groups-fault power-open-fault) $(if $(GRADE)$(ECO),clock-open-fault) \
   $(if $(ECO),$(GATE_FAULTS)) $(if $(PORT_GATES),$(PORT_GATE_FAULTS))
 
-# The gated grade and derivative (release 1.6): the port clock monitor on
-# the product's netlist, the gate enables' slack and the port duty; the
-# patched RTL's runs stand in release 1.5's checks
-PORT_GATE_CHECKS = port-duty-check gated-port-clocks-netlist gated-slack $(if $(filter compact,$(GRADE)),port-duty-groups)
-PORT_GATE_FAULTS = port-duty-fault gated-port-clocks-netlist-fault gated-slack-fault
 
 # Release 1.5's power by group, before (release 1.1's run) and after the
 # ECO (its own run), on release 1.1's synthesis netlist, whose cells the
