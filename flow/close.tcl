@@ -432,12 +432,14 @@ foreach branch $branches range $measured {
         continue
       }
 
-      # Where CLOSE_MAX_OVERSHOOT is set, skip a change that would end the
-      # branch more than that past the aim. The gated grade's first closure
-      # took a clkbuf_16 that overshot its aim by 0.10 ns on the estimate,
-      # and the branch became the latest sink, at 3.238 ns on sign-off's
-      # parasitics against the 3.2 ns plan.
-      if {$::max_overshoot ne "" && $now - $aim > $::max_overshoot} {
+      # Where CLOSE_MAX_OVERSHOOT is set, skip a change that would end a
+      # branch that needs more delay more than that past the aim. The gated
+      # grade's first closure took a clkbuf_16 that overshot its aim by
+      # 0.10 ns on the estimate, and the branch became the latest sink, at
+      # 3.238 ns on sign-off's parasitics against the 3.2 ns plan. Changes
+      # that take delay off a late branch are not bounded: bounding them
+      # too left 14 late branches unchanged and the skew at 0.314 ns.
+      if {$::max_overshoot ne "" && $aim > $start && $now - $aim > $::max_overshoot} {
         continue
       }
       if {abs($aim - $now) < $best_error} {

@@ -149,3 +149,48 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     [expr {double($site_x) / $dbu}] [expr {double($site_y) / $dbu}] $orient [expr {$distance / $dbu}] [$pin getName /]]
 }
 puts [format "port_gates: 16 gates fixed at their pins, the farthest %.1f um from its pin" [expr {$farthest / $dbu}]]
+
+# Where READOUT_REGION is set (the gated compact derivative), keep the
+# cells that READOUT_REGION_CELLS names (a pattern of instance names) in
+# a region at the east edge, READOUT_REGION_WIDTH wide, or east of the Q
+# column where no width is given. Release 1.4's derivative placed the
+# readout port's registers east of the Q column unaided; on the patched
+# RTL's netlist 11 of its 66 stayed in the channel beside the FIFO, at x
+# 1,260 to 1,289 um. The placer keeps other cells out of a region, so a
+# region over the whole east strip pushed the FIFO's storage west into
+# the channel, where its clock gate copies made the tree's latest
+# branches (3.465 ns on the first trial tree).
+if {[info exists ::env(READOUT_REGION)] && $::env(READOUT_REGION) ne ""} {
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend columns [[$inst getBBox] xMax]
+    }
+  }
+  set core [$block getCoreArea]
+  set west_edge [tcl::mathfunc::max {*}$columns]
+  if {[info exists ::env(READOUT_REGION_WIDTH)] && $::env(READOUT_REGION_WIDTH) ne ""} {
+    set west_edge [expr {[$core xMax] - round($::env(READOUT_REGION_WIDTH) * $dbu)}]
+  }
+  set region [odb::dbRegion_create $block u_async_fifo_readout]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $west_edge [$core yMin] [$core xMax] [$core yMax]
+  set group [odb::dbGroup_create $region u_async_fifo_readout]
+  set count 0
+  set readout 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp $::env(READOUT_REGION_CELLS) $name]} {
+      $group addInst $inst
+      incr count
+      if {[regexp {^u_async_fifo\.rd_(data|last|valid)} $name] && [[$inst getMaster] isSequential]} {
+        incr readout
+      }
+    }
+  }
+  if {$readout != 66} {
+    utl::error FLW 86 "port gates: the region holds $readout readout port registers, where 66 are expected"
+  }
+  puts [format "port_gates: %d cells, the 66 readout port registers among them, kept east of x %.1f um" $count \
+    [expr {double($west_edge) / $dbu}]]
+}
