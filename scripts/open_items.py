@@ -19,6 +19,8 @@ FUNCTIONAL_LEGS = ("clk_hi", "clk_lo")
 POWER_ROW = re.compile(r"logic_power(_\d+)?")
 POWER_FIGURE = re.compile(r"logic \(all but the SRAMs\)\s+([0-9.]+)")
 CLOCK_ROW = re.compile(r"clock_(insertion|skew)(_(\d+|compact|gated))?")
+OTHER_ROW = re.compile(r"other_power_(\d+|compact)")
+OTHER_LINE = re.compile(r"^port-duty-check: (PASS|FAIL|OPEN) other power: (.*)$")
 CLOCK_FIGURE = re.compile(
     r"clock: (\S+) (\S+) clk_core +(\d+) sinks, insertion ([0-9.]+) ns \(limit [0-9.]+\), skew ([0-9.]+) ns .*")
 
@@ -179,6 +181,19 @@ def clock_figure(arguments, row):
     return f"clk_core {kind} over {limit} ns in {', '.join(over)}"
 
 
+def other_power(arguments):
+    """The port-duty check's other-power verdict, which must have ended OPEN"""
+    if arguments.other_log is None or not arguments.other_log.is_file():
+        raise Unsettled(f"no port-duty check output ({arguments.other_log})")
+    verdicts = [OTHER_LINE.match(line) for line in arguments.other_log.read_text().splitlines()]
+    verdicts = [match for match in verdicts if match]
+    if len(verdicts) != 1:
+        raise Unsettled(f"{arguments.other_log} has {len(verdicts)} other-power verdicts, where one is expected")
+    if verdicts[0][1] != "OPEN":
+        raise Unsettled(f"the port-duty check's other-power verdict is {verdicts[0][1]}: {verdicts[0][2]}")
+    return verdicts[0][2].split(", and ")[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
@@ -200,6 +215,8 @@ def main():
     parser.add_argument("--clock-suffix", help="suffix of this product's clock rows, where it differs from its "
                         "duty-cycle row's, such as _gated for the clock gating ECO")
     parser.add_argument("--modes", nargs="+", default=["func_hi", "func_lo", "scan_shift"])
+    parser.add_argument("--other-row", help="this product's row for the other-power target of the port-duty check")
+    parser.add_argument("--other-log", type=pathlib.Path, help="the output of this product's port-duty check")
     parser.add_argument("--power-limit-mw", type=float, default=0.0,
                         help="largest logic power at tt, total less the SRAMs")
     arguments = parser.parse_args()
@@ -219,6 +236,12 @@ def main():
             print(f"open-items: FAILED, {arguments.power_row} is not this product's logic power row")
             return 1
         items[arguments.power_row] = logic_power
+    if arguments.other_row is not None:
+        if not OTHER_ROW.fullmatch(arguments.other_row) \
+                or OTHER_ROW.fullmatch(arguments.other_row)[1] != DUTY_ROW.fullmatch(arguments.duty_row)[2]:
+            print(f"open-items: FAILED, {arguments.other_row} is not this product's other power row")
+            return 1
+        items[arguments.other_row] = other_power
     arguments.clock_targets = {}
     for target in arguments.clock_target:
         fields = target.split(",")
@@ -248,7 +271,7 @@ def main():
     other_rows = [key for key in project_rows
                   if key not in items
                   and (SWITCHOVER_ROW.fullmatch(key) or DUTY_ROW.fullmatch(key) or POWER_ROW.fullmatch(key)
-                       or CLOCK_ROW.fullmatch(key))]
+                       or CLOCK_ROW.fullmatch(key) or OTHER_ROW.fullmatch(key))]
     project_rows = [key for key in project_rows if key not in other_rows]
     print(f"open-items: {arguments.pending}, {len(project_rows)} project {'row' if len(project_rows) == 1 else 'rows'}, "
           f"{signoff_rows} sign-off {'row' if signoff_rows == 1 else 'rows'} left to the sign-off command")

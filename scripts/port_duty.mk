@@ -123,10 +123,14 @@ endif
 # $(call port_duty_check,RUN[,PREDICTION])
 port_duty_check = $(PYTHON) scripts/port_duty.py check --limits $(PORT_DUTY_LIMITS) --base-limits $(PORT_DUTY_BASE_LIMITS) \
   --base $(PORT_DUTY_BASE) $(PORT_DUTY_RECORD_OPTIONS) --prediction $(or $(2),$(PORT_DUTY_REPORT)) \
-  --bench-log $(PORT_DUTY_SIM)/bench.log --run $(1)
+  --bench-log $(PORT_DUTY_SIM)/bench.log --run $(1) $(PORT_DUTY_OPEN_OPTIONS)
+
+# The derivative's other-power target may stand open on the pending list
+PORT_DUTY_OPEN_OPTIONS = $(if $(filter compact,$(GRADE)),--pending signoff/pending --other-row other_power_compact)
 
 port-duty-check: port-duty
-	@$(call port_duty_check,$(PORT_DUTY_RUN))
+	@$(call port_duty_check,$(PORT_DUTY_RUN)) > $(PORT_DUTY_BUILD)/check.log; status=$$?; \
+	cat $(PORT_DUTY_BUILD)/check.log; exit $$status
 
 # Changed inputs: release 1.1's run itself, copies of it with the SRAMs at
 # the prediction, 15 % above it, with other power 2.5 % above the base and
@@ -149,6 +153,7 @@ port_duty_expect = grep -E '$(1)' $(PORT_DUTY_FAULT)/$(2).log || { cat $(PORT_DU
 port_duty_fails = ! $(call port_duty_check,$(PORT_DUTY_FAULT)/$(1)) > $(PORT_DUTY_FAULT)/$(1).log \
   || { cat $(PORT_DUTY_FAULT)/$(1).log; exit 1; }
 
+port-duty-fault: PORT_DUTY_OPEN_OPTIONS =
 port-duty-fault: port-duty
 	@rm -rf $(PORT_DUTY_FAULT) && mkdir -p $(PORT_DUTY_FAULT)
 
@@ -228,6 +233,7 @@ ifneq ($(PORT_DUTY_RECORDS),)
 	  || { cat $(PORT_DUTY_FAULT)/setting.log; exit 1; }
 	@$(call port_duty_expect,^port-duty: FAIL: no PORT_DUTY_BASE_SRAM_MW,setting)
 endif
+	@$(if $(filter compact,$(GRADE)),$(port_duty_open_fault))
 	@echo "port-duty-fault: each changed input fails and the copy at the prediction passes, as they must"
 
 # Power by group of a sign-off run: release 1.1's unless told, or with
@@ -258,3 +264,27 @@ port-duty-groups:
 	$(PYTHON) scripts/power_groups.py --run $(PORT_DUTY_GROUPS_RUN) --synthesis $$synthesis \
 	  --session $(PORT_DUTY_GROUPS)/session --out $(PORT_DUTY_GROUPS) > $(PORT_DUTY_GROUPS)/groups.log; \
 	status=$$?; cat $(PORT_DUTY_GROUPS)/groups.log; exit $$status
+
+# The derivative's open other-power row: the run judged against a list
+# without the row, and the copy at the prediction, whose other power meets
+# the target, against the list with it, must both fail
+define port_duty_open_fault
+echo "port-duty-fault: the run against a list without other_power_compact"; \
+awk '$$1 != "other_power_compact"' signoff/pending > $(PORT_DUTY_FAULT)/pending_without_row; \
+! $(call port_duty_check,$(PORT_DUTY_RUN)) --pending $(PORT_DUTY_FAULT)/pending_without_row --other-row other_power_compact \
+  > $(PORT_DUTY_FAULT)/open_without_row.log || { cat $(PORT_DUTY_FAULT)/open_without_row.log; exit 1; }; \
+grep -E '^port-duty-check: FAIL other power' $(PORT_DUTY_FAULT)/open_without_row.log; \
+echo "port-duty-fault: the copy at the prediction against the list with other_power_compact"; \
+! $(call port_duty_check,$(PORT_DUTY_FAULT)/good) --pending signoff/pending --other-row other_power_compact \
+  > $(PORT_DUTY_FAULT)/open_met.log || { cat $(PORT_DUTY_FAULT)/open_met.log; exit 1; }; \
+grep -E '^port-duty-check: FAIL other power.*must leave' $(PORT_DUTY_FAULT)/open_met.log; \
+echo "port-duty-fault: open-items on a check output whose other-power verdict reads PASS"; \
+test -f $(PORT_DUTY_BUILD)/check.log || { echo "port-duty-fault: no $(PORT_DUTY_BUILD)/check.log"; exit 1; }; \
+sed 's/^port-duty-check: OPEN other power/port-duty-check: PASS other power/' $(PORT_DUTY_BUILD)/check.log \
+  > $(PORT_DUTY_FAULT)/check_pass.log; \
+grep other_power_compact signoff/pending > $(PORT_DUTY_FAULT)/pending_other; \
+! $(PYTHON) scripts/open_items.py --row switchover_phase_compact --duty-row duty_cycle_compact \
+  --other-row other_power_compact --other-log $(PORT_DUTY_FAULT)/check_pass.log --pending $(PORT_DUTY_FAULT)/pending_other \
+  > $(PORT_DUTY_FAULT)/open_items_pass.log || { cat $(PORT_DUTY_FAULT)/open_items_pass.log; exit 1; }; \
+grep -E '^other_power_compact: FAILED' $(PORT_DUTY_FAULT)/open_items_pass.log
+endef

@@ -626,9 +626,26 @@ def check(arguments):
                      f"{100 * (run['other'] / reference['other'] - 1):+.2f} % "
                      f"from {reference['name']} {reference['other_text']} mW (at most {other_limit:.4f} mW, "
                      f"+{100 * OTHER_GROWTH:g} %)"))
-    for passed, text in verdicts:
-        print(f"port-duty-check: {'PASS' if passed else 'FAIL'} {text}")
-    return all(passed for passed, _ in verdicts)
+    # A miss of the other-power target ends OPEN while its row stands on the
+    # pending list, and a row that stands while the target is met fails
+    open_row = None
+    if arguments.pending and arguments.other_row:
+        rows = [line.split()[0] for line in Path(arguments.pending).read_text().splitlines()
+                if line.strip() and not line.startswith("#")]
+        open_row = arguments.other_row if arguments.other_row in rows else None
+    results = []
+    for index, (passed, text) in enumerate(verdicts):
+        word = "PASS" if passed else "FAIL"
+        if index == 2 and open_row:
+            word = "FAIL" if passed else "OPEN"
+            if passed:
+                text += f", so the {open_row} row must leave {arguments.pending}"
+            else:
+                text += f", and {open_row} is on the pending list"
+            passed = not passed
+        print(f"port-duty-check: {word} {text}")
+        results.append(passed)
+    return all(results)
 
 
 def compare_clocks(arguments, run, figures):
@@ -777,6 +794,8 @@ def main():
     judging.add_argument("--run", required=True, help="the sign-off folder to judge")
     judging.add_argument("--prediction", required=True, help="report.txt of the predict step")
     judging.add_argument("--bench-log", help="output of the probed workload run, to compare clock toggles")
+    judging.add_argument("--pending", help="the list of open items")
+    judging.add_argument("--other-row", help="the product's row for the other-power target on that list")
     changing = steps.add_parser("plant", parents=[common], help="write a changed copy of a run's power")
     changing.add_argument("--run", required=True)
     changing.add_argument("--out", required=True)

@@ -130,7 +130,8 @@ OPEN_ITEMS_ROW = --row $(SWITCHOVER_ROW) --period-ns $(CLK_HI_PERIOD) \
   --duty-row $(DUTY_ROW) --duty-dir $(OPEN_ITEMS_DUTY_DIR) --duty-limit-ps $(DUTY_LIMIT_PS) \
   $(if $(filter 100,$(GRADE)),--power-row logic_power_$(GRADE) --power-groups $(OPEN_ITEMS_POWER_GROUPS) --power-limit-mw $(LOGIC_POWER_LIMIT_MW)) \
   $(foreach target,$(CLOCK_TARGETS),--clock-target $(target)) --clock-dir $(OPEN_ITEMS_CLOCK_DIR) \
-  $(if $(ECO),--clock-suffix _$(ECO))
+  $(if $(ECO),--clock-suffix _$(ECO)) \
+  $(if $(and $(filter compact,$(GRADE)),$(PORT_GATES)),--other-row other_power_compact --other-log $(PORT_DUTY_BUILD)/check.log)
 open-items:
 	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(PENDING_FILE) --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
 	  --corners $(SLOW_CORNER) $(FAST_CORNER)
