@@ -480,3 +480,111 @@ Release 1.4 review
      - It stays listed with its figure; its reason now gives R7-2's
        cause instead of a fixed error of 0.13 to 0.15 ns.
      - ``make GRADE=100 open-items`` in ``make signoff``
+
+Gating in the grade and the derivative review (release 1.6)
+-----------------------------------------------------------
+
+The plan to design the SRAM port gates into the 100 MHz grade and the
+compact derivative was read against the specification, release 1.5's
+records and both products' layouts before the first script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - The derivative's SRAM pins were its latest sinks at 3.358 ns at
+       ss. A gate of 0.25 to 0.3 ns behind the pin's old leaf would put
+       them at 3.61 to 3.66 ns, over the 3.5 ns limit.
+     - high
+     - Each gate is its pin's leaf driver: the trunk gives it a tap of
+       its own and the balance delays that tap in front of the gate, so
+       the gate's CLK arrives earlier than the registers by the gate's
+       stage. The latest gate CLK is budgeted at 2.9 ns at ss on the
+       first trial tree.
+     - ``make port-gate-arrivals`` on each product's trial tree and the
+       clock report per mode and corner on sign-off's parasitics
+       (``runs/pd-gate-derivatives.rst``)
+   * - DR-22
+     - On ideal clocks a gate's CLK and the registers that launch its
+       enable arrive together, so synthesis and placement see about
+       0.3 ns more clock-gating setup than the tree leaves, and at 10 ns
+       release 1.5's margin scales to about the grade's +0.3 ns floor.
+     - medium
+     - Before the tree the flow gives the 16 gates' CLK pins a clock
+       latency of -0.3 ns (``flow/port_gate_latency.sdc``); the tree's
+       stage takes it off, and neither the hand-off constraints nor
+       sign-off read it.
+     - ``make gated-slack`` on sign-off's parasitics of each product,
+       held to the product's floors
+   * - DR-23
+     - Synthesizing the grade and the derivative from the patched RTL
+       would leave no build of release 1.4's grade or derivative.
+     - medium
+     - ``UNGATED=1`` selects release 1.4's builds, in folders of their
+       own, outside ``make signoff``. A sign-off configuration of their
+       own was not taken: it would add two whole sign-off runs to every
+       ``make signoff`` for builds that no longer ship.
+     - the release record's DEF comparison of both ungated rebuilds
+       (``runs/release-1.6.rst``)
+   * - DR-24
+     - A rate switch waits only for 64 cycles without a stream word, so
+       during a clear or a readout it stops clk_core right after an edge
+       that selected a port.
+     - low
+     - None in the design: neither port gets an edge during the stop.
+       The gated bench switches the rate during a clear and during a
+       readout.
+     - bench ``pca_gated_tb`` runs ``rateclear`` and ``ratereadout``,
+       on the patched RTL and on each product's netlist, with the port
+       clock monitor
+   * - DR-25
+     - The plan gave gating's saving as 31 mW for both products;
+       gating removes at most 12 of the 16 port clocks in a stream, so
+       at most about 33 mW of the grade's 44.2 mW and 30 mW of the
+       derivative's 39.8 mW.
+     - low
+     - The plan's and the specification's text; the targets do not
+       change.
+     - specification, section SRAM port clock gating in the grade and
+       the derivative
+
+Release 1.5 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8-1
+     - The README had grown to about 16,000 characters with release
+       narratives and five product columns.
+     - low
+     - The README keeps the design, one picture, one table of targets
+       and figures, what is open, the commands and the tools (about
+       8,500 characters); the release history moved to the list of
+       runs.
+     - ``README.rst``, ``runs/README.rst``
+   * - R8-2
+     - Release 1.5's power by group was run by hand, outside
+       ``make signoff``.
+     - low
+     - ``make signoff`` runs the power-by-group split and the port-duty
+       check for every gated product, and fails where either cannot run.
+     - each gated product's own checks in ``make signoff``
+   * - R8-3
+     - Release 1.5's hold at ff fell from +0.132 to +0.119 ns while no
+       cell of release 1.1 moved, and no record named the path.
+     - low
+     - The path and its cause are named in the ECO's record.
+     - ``runs/pd-eco-gate.rst``, section Hold at ff

@@ -15,9 +15,11 @@ The block comes as four products. The 90 MHz product is release 1.5, the
 SRAM port clock gating ECO of release 1.1's layout, and release 1.1, the
 duty-cycle ECO of release 1.0's layout, stays available. The
 100 MHz grade is its own layout built and closed at a clk_hi period of
-10.000 ns (release 1.2 was its first layout, release 1.4 its latest). The
-compact derivative (release 1.4) is the 90 MHz netlist on a smaller
-outline of its own.
+10.000 ns (release 1.2 was its first layout, release 1.6 its latest). The
+compact derivative is a 90 MHz netlist on a smaller outline of its own
+(release 1.4 was its first layout, release 1.6 its latest). Since release
+1.6 the grade and the derivative are built from the gated RTL of release
+1.5, so every product has the same function.
 
 The 90 MHz product and the grade are drop-ins for each other: the
 grade's abstract has release 1.1's size and every pin shape of it
@@ -45,11 +47,11 @@ product        views                         built by
                                              sign-off run in
                                              ``build/signoff/mousebird_pca_duty``
 100 MHz        ``build/handoff_100/``        ``make GRADE=100 handoff``, from
-(release 1.4)                                the layout of ``make GRADE=100
+(release 1.6)                                the layout of ``make GRADE=100
                                              close`` and the sign-off run in
                                              ``build/signoff/mousebird_pca_100``
 compact        ``build/handoff_compact/``    ``make GRADE=compact handoff``,
-(release 1.4)                                from the layout of ``make
+(release 1.6)                                from the layout of ``make
                                              GRADE=compact close`` and the
                                              sign-off run in
                                              ``build/signoff/mousebird_pca_compact``
@@ -63,9 +65,9 @@ derivative's views time the 90 MHz clocks and are resolved from
 
 Pictures of the routed layouts are in ``doc/layout.png`` (release 1.1,
 ``make picture``), ``doc/layout_100.png`` (the 100 MHz grade after its
-closure stage, ``make GRADE=100 picture``) and ``doc/layout_compact.png``
+closure stage, ``make GRADE=100 picture``, release 1.6) and ``doc/layout_compact.png``
 (the compact derivative after its closure stage, ``make GRADE=compact
-picture``). The congestion maps of the derivative's three floorplans are
+picture``, release 1.6). The congestion maps of the derivative's three floorplans are
 ``runs/pd-compact-congestion-a1.png`` to ``-a3.png``.
 
 Release 1.5 in place of release 1.1
@@ -101,6 +103,35 @@ What changes for the chip:
 * Core reset. While core reset is asserted every gate is open, so the
   SRAMs get edges with csb high until the clock mux stops clk_core, as
   in release 1.1.
+
+The grade and the derivative of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both keep their abstracts, pins, pin order, constraints, modes and port
+budgets: the grade's LEF equals release 1.1's, and the derivative's pins
+are those of ``doc/pin_order_compact.txt``. What changes for the chip
+(figures of ``runs/pd-gate-derivatives.rst``; the release run's are in
+``runs/release-1.6.rst``):
+
+* Power. Each SRAM port's clock runs only in the cycles that access it
+  and the cycle after, as in release 1.5. At tt on the bench workload the
+  grade draws about 107.3 mW against release 1.4's 142.3 mW, its SRAMs'
+  Liberty power 9.2 mW against 44.2 mW, the rest 53.6 mW as before; the
+  derivative draws about 99.6 mW against 129.7 mW, its SRAMs 8.4 mW
+  against 39.8 mW and the rest 51.2 mW against 49.9 mW. The sign-off
+  figures still add the limits' per-SRAM estimate (5.56 mW in the grade,
+  5 mW in the derivative) for the IR drop case.
+* SRAM clock arrival. Each SRAM clock pin sits behind its gate, which is
+  the pin's leaf driver, fed by a tap of its own and delay cells beside
+  it, so the pins end with the registers. The gates' CLK pins arrive
+  0.31 to 0.35 ns before their SRAM pins at ss, at most 2.885 ns (grade)
+  and 2.840 ns (derivative). clk_core's insertion delay at ss is about
+  3.24 ns in the grade (3.177 ns in release 1.4) and 3.23 ns in the
+  derivative (3.358 ns), its skew 0.315 ns (0.253 ns) and 0.287 ns
+  (0.261 ns); at ff the insertion is about 1.24 ns in both.
+* Scan shift and core reset behave as in release 1.5: while scan_en is
+  high or core reset is asserted every gate is open. The scan chains are
+  the products' own, stitched after placement as before.
 
 Hand-off views
 --------------

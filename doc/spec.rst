@@ -1037,3 +1037,89 @@ to 8.25 mW, and with release 1.1's switching and leakage the SRAMs'
 Liberty power to 8.43 mW. These figures rest on the SRAMs' typical view
 and are estimates. Sign-off adds 5 mW to each macro for the IR drop
 case, which the gates do not change.
+
+SRAM port clock gating in the grade and the derivative (release 1.6)
+---------------------------------------------------------------------
+
+Since release 1.6 the 100 MHz grade and the compact derivative
+synthesize the patched RTL of release 1.5 (``eco/gate.patch`` on a copy
+of ``rtl/``), so every product has the same function and the same
+gate enables, DR-16's extra edge included. ``rtl/`` stays frozen, and
+release 1.0, 1.1 and 1.5 rebuild as before. Each product keeps its
+sign-off configuration, its limits, its outline, pins and pin order: the
+grade's LEF stays equal to release 1.1's, and the derivative's pins stay
+those of ``doc/pin_order_compact.txt``. The grade synthesizes the
+patched RTL at 10 ns; the derivative places the patched RTL's 90 MHz
+netlist, the one that release 1.5's equivalence reads. Release 1.4's
+ungated builds stay buildable with ``make GRADE=100 UNGATED=1`` and
+``make GRADE=compact UNGATED=1``, in folders of their own; they are not
+signed off.
+
+Here the gates come from synthesis, so the layout is built around them:
+
+* The floorplan's last step, before global placement, finds each of the
+  16 gates by name, swaps it to sky130_fd_sc_hd__sdlclkp_2, puts it on
+  the free site nearest a point 12 um outside the macro edge nearest its
+  pin (clk0's beside the macro's left edge at the pin's height, clk1's
+  beyond its top edge, in the macro's own orientation) and fixes it. It
+  fails unless each gate's output stands within 20 um of its pin. The
+  enable logic is placed by the placer.
+* Each gate drives its SRAM pin alone, so the pin has no stage behind
+  the gate. The trunk gives each gate a tap of its own beside it, a
+  clkbuf_2 or clkinv_2 on the trunk stop that a register tap there
+  would take. A tap with one load arrives earlier than a register tap's
+  tree, and the branch balance delays it with cells in front of the
+  gate, beside it, until the SRAM pin ends with the registers. The gate's
+  own stage, CLK to SRAM pin, is about 0.32 to 0.35 ns at ss, so the
+  gates' CLK arrives that much earlier than the registers. The latest
+  gate's CLK is budgeted at 2.9 ns at ss on the first trial tree
+  (``make port-gate-arrivals``).
+* The closure stage of both products measures an SRAM pin's branch at
+  the pin and changes it in front of the gate: it may remove, resize or
+  add delay cells there, each beside the gate. An SRAM pin without a
+  gate still takes no new cell (release 1.5, R7-2).
+* The grade's closure stage takes no change that would end a branch
+  needing more delay more than 0.02 ns past its aim
+  (``CLOSE_MAX_OVERSHOOT``): its first closure overshot one branch by
+  0.10 ns, which made the launch of the worst setup path late.
+* The derivative keeps the 66 readout port registers in a band 15 um
+  wide at the east edge, by the readout pins. On the patched RTL's
+  netlist 11 of them stayed in the channel otherwise. A band over the
+  whole east strip would keep the FIFO's storage out of it, because the
+  placer keeps other cells out of a region.
+* Before the clock tree the flow reads each mode's constraints through a
+  copy that gives the 16 gates' CLK pins a clock latency of -0.3 ns
+  (``flow/port_gate_latency.sdc``), so that synthesis and placement time
+  the gates' enables against a CLK that arrives as early as the tree
+  will bring it. The tree's stage takes the latency off before it times
+  the design, and neither the hand-off constraints nor sign-off read
+  it.
+
+Targets, at ss in func_hi for setup and at ff in every mode for hold:
+
+=================================== ========================== ==========================
+item                                100 MHz grade              compact derivative
+=================================== ========================== ==========================
+setup, and clock-gating setup at    at least +0.3 ns           at least +0.5 ns
+the 16 gates
+hold, and clock-gating hold         at least +0.100 ns         at least +0.100 ns
+clk_core insertion at ss            at most 3.2 ns (plan)      at most 3.2 ns (plan)
+clk_core skew at ss                 at most 0.25 ns            at most 0.30 ns
+SRAMs' Liberty power, tt, workload  at most half of release    at most half of release
+                                    1.4's 44.2 mW, within 10%  1.4's 39.8 mW, within 10%
+                                    of the port duty's         of the port duty's
+                                    prediction                 prediction
+everything but the SRAMs, tt        at most 2% above release   at most 2% above release
+                                    1.4's 53.7 mW              1.4's 49.9 mW
+die, pins, pin order                release 1.1's, LEF equal   doc/pin_order_compact.txt
+=================================== ========================== ==========================
+
+Gating removes at most 12 of the 16 port clocks in a stream, less the
+extra edges: at most about 33 mW of the grade's 44.2 mW and about 30 mW
+of the derivative's 39.8 mW. The grade's logic power row (48.4 mW) stays
+as it was. The port clock monitor's exemption for stops of clk_core
+itself (section SRAM port clock gating) holds here too: a rate switch
+stops clk_core a few cycles after its request, which may follow an
+access in a clear or a readout directly; neither port gets an edge
+during the stop, so no data are lost, and the gated bench switches the
+rate during a clear and during a readout to show it.
