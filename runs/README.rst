@@ -405,6 +405,67 @@ decided something are beside this file.
      - 0
      - 42,262
      - 2,744,179
+   * - grade-16-1
+     - bbc04ae
+     - gated grade, closure as release 1.4, sign-off run
+     - 0.193
+     - 0.000
+     - 2.075
+     - 0.142 (ff)
+     - 2 tracks, free
+     - 0
+     - 34,339
+     -
+   * - grade-16-2
+     - 3554cc1
+     - gated grade, closure bounded both ways, sign-off run
+     - 0.430
+     - 0.000
+     -
+     - 0.184 (ff)
+     - 2 tracks, free
+     - 0
+     - 34,339
+     -
+   * - grade-16-3
+     - af1331c
+     - gated grade, closure bound on added delay, sign-off parasitics, slack and power
+     - 0.431
+     - 0.000
+     - 2.075
+     - 0.179 (ff)
+     - 2 tracks, free
+     - -
+     - 34,339
+     -
+   * - compact-16-0
+     - f217a24
+     - gated derivative on a wrong netlist (34,159 cells), sign-off run, dropped
+     - 0.766
+     - 0.000
+     - 2.580
+     - 0.140 (ff)
+     - 2 tracks, free
+     - 0
+     - 34,151
+     -
+   * - compact-16-band
+     - af1331c
+     - gated derivative, readout band, sign-off parasitics, slack and power
+     - 1.031
+     - 0.000
+     - 2.824
+     - 0.180 (ff)
+     - 9 tracks, free
+     - -
+     - 35,555
+     -
+
+Release 1.6's runs of the gated grade and derivative are recorded in
+runs/pd-gate-derivatives.rst; their WNS columns are sign-off's on its
+parasitics, and the derivative's floorplan trials (no region, a region
+over the east strip, the FIFO's read side in it) were judged at placement
+and on the trial tree and are not rows of their own.
 
 The clock gating ECO's runs are recorded in runs/pd-eco-gate.rst. Its
 runs a, c and d were judged on the router's extraction alone and reached
