@@ -129,6 +129,11 @@ are those of ``doc/pin_order_compact.txt``. What changes for the chip
   3.24 ns in the grade (3.177 ns in release 1.4) and 3.23 ns in the
   derivative (3.358 ns), its skew 0.315 ns (0.253 ns) and 0.287 ns
   (0.261 ns); at ff the insertion is about 1.24 ns in both.
+* The derivative of release 1.6 is not signed off: sign-off's electrical
+  check finds the input slew of 16 of its channel's clock taps over the
+  0.75 ns limit at ss, at most 1.12 ns (``runs/release-1.6.rst``). Use
+  its views for planning only; release 1.4's derivative stays buildable
+  with ``make GRADE=compact UNGATED=1``.
 * Scan shift and core reset behave as in release 1.5: while scan_en is
   high or core reset is asserted every gate is open. The scan chains are
   the products' own, stitched after placement as before.

@@ -460,6 +460,17 @@ decided something are beside this file.
      - -
      - 35,555
      -
+   * - release-1.6
+     - 1ec3eb8
+     - clean clone, make signoff: release 1.1, the ECO and the grade OPEN, the derivative FAILED (electrical); figures of the grade
+     - 0.431
+     - 0.000
+     - 2.075
+     - 0.179 (ff)
+     - 2 tracks, free
+     - 0
+     - 43,656
+     -
 
 Release 1.6's runs of the gated grade and derivative are recorded in
 runs/pd-gate-derivatives.rst; their WNS columns are sign-off's on its

@@ -72,7 +72,8 @@ closed layouts the latest gate CLK is 2.885 ns (grade, func_hi) and
 The grade
 ---------
 
-The grade synthesized the patched RTL at 10 ns (34,339 cells). Placement
+The grade synthesized the patched RTL at 10 ns (34,339 cells by
+synthesis's count, 34,331 by sign-off's). Placement
 estimate: setup in func_hi at ss -0.464 ns (TNS -0.541); trial tree:
 balance target 3.180 ns, clk_core late 3.157 ns, skew 0.241 ns, setup
 +0.557 ns, hold at ff +0.200 ns; global route: 2 gcell edges over the
@@ -140,7 +141,8 @@ The derivative
 --------------
 
 The derivative places the patched RTL's 90 MHz synthesis, the netlist of
-release 1.5's equivalence (35,555 cells).
+release 1.5's equivalence (35,555 cells by synthesis's count, 35,547 by
+sign-off's).
 
 * The first local build took a netlist of 34,159 cells, made while
   release 1.0's build wrote the SRAM views that the same synthesis reads;
@@ -267,8 +269,36 @@ u_hi_gate nand2_8      +32.8      +15.4      +6.1       -0.7
 The legs differ by 1.4 ps at ss, so the miss is common to both and no
 size of a leg's own stage helps; none was built.
 
+Release run
+-----------
+
+In run release-1.6 (``runs/release-1.6.rst``) both layouts came out
+equal, byte for byte, to the builds above, and the grade's figures are
+those of attempt 3 with a static IR drop of 0.174% (3.13 mV). The
+derivative failed sign-off's electrical check: the input slew of 16
+clock taps is over the 0.75 ns limit at ss in every mode, at most
+1.12 ns at ``clk_core_tap_channel_7/A`` and ``clk_core_tap_channel_4/A``
+(0.7502 ns at tt). This layout's band build was judged before the
+release on sign-off's parasitics, slack and power steps only, so the
+electrical step did not run on it until the release run.
+
+The cause is the trunk stop ``channel_taps_north``: it drives six
+register taps of the channel's north half, which on this placement lie
+from x 946 to 1,540 um and up to y 1,980 um, and the port taps of
+``u_sram_q3`` and ``u_sram_q2`` (write, x 1,293 um) and of ``u_sram_i3``
+and ``u_sram_i2`` (read, x 1,116 to 1,120 um) by the SRAM pins, all on one
+net from the trunk beside the mux at the west edge. The grade's channel
+stops pass the same limit. A stop of their own for the port taps of each
+region, so that no register tap shares a net with them, is the mend that
+this cause points to; it was not built or run. The derivative's other
+figures of the release run equal those above, with a static IR drop of
+0.106% (1.90 mV) and 44,871 placed cells.
+
 What failed or went unchecked
 -----------------------------
+
+* The derivative fails sign-off's electrical check (slew at 16 channel
+  taps, above); it is not signed off in this release.
 
 * The grade's insertion (3.242 ns) and skew (0.315 ns) and the
   derivative's insertion (3.227 ns) and logic power (+2.64%) miss their
@@ -279,8 +309,8 @@ What failed or went unchecked
 * The derivative's power by group has no fault case of its own; its
   script's faults run on the grade.
 * Attempt 3 of the grade and the derivative's band build were judged on
-  sign-off's parasitics, slack and power steps, not on whole sign-off runs;
-  the whole runs are the release run's.
+  sign-off's parasitics, slack and power steps, not on whole sign-off runs
+  or the electrical step; the whole runs are the release run's.
 * Two local builds were redone after their stages were emptied by a make
   of the same product started beside them; the figures above come from
   builds that ran alone.

@@ -14,33 +14,33 @@ mousebird_pca,synth_cells,34062
 mousebird_pca,timed_endpoints,46310
 mousebird_pca,wire_length_um,2.41632e+06
 mousebird_pca_100,bench_samples_per_kcycle,1000
-mousebird_pca_100,cell_area_um2,466897
+mousebird_pca_100,cell_area_um2,464158
 mousebird_pca_100,core_area_um2,5.73058e+06
 mousebird_pca_100,die_area_um2,5.83359e+06
-mousebird_pca_100,excepted_endpoints,4662
+mousebird_pca_100,excepted_endpoints,4696
 mousebird_pca_100,exceptions,27
-mousebird_pca_100,hold_slack_ns,0.136684
+mousebird_pca_100,hold_slack_ns,0.179217
 mousebird_pca_100,max_delays_ns,66.667
 mousebird_pca_100,period_ns,10
-mousebird_pca_100,power_mw,142.324
-mousebird_pca_100,setup_slack_ns,0.506903
-mousebird_pca_100,synth_cells,36582
-mousebird_pca_100,timed_endpoints,46334
-mousebird_pca_100,wire_length_um,2.47889e+06
+mousebird_pca_100,power_mw,107.279
+mousebird_pca_100,setup_slack_ns,0.430967
+mousebird_pca_100,synth_cells,34331
+mousebird_pca_100,timed_endpoints,46374
+mousebird_pca_100,wire_length_um,2.45268e+06
 mousebird_pca_compact,bench_samples_per_kcycle,1000
-mousebird_pca_compact,cell_area_um2,465075
+mousebird_pca_compact,cell_area_um2,479143
 mousebird_pca_compact,core_area_um2,4.11343e+06
 mousebird_pca_compact,die_area_um2,4.19911e+06
-mousebird_pca_compact,excepted_endpoints,4662
+mousebird_pca_compact,excepted_endpoints,4696
 mousebird_pca_compact,exceptions,27
-mousebird_pca_compact,hold_slack_ns,0.137097
+mousebird_pca_compact,hold_slack_ns,0.180292
 mousebird_pca_compact,max_delays_ns,67.778
 mousebird_pca_compact,period_ns,11.111
-mousebird_pca_compact,power_mw,129.715
-mousebird_pca_compact,setup_slack_ns,0.760926
-mousebird_pca_compact,synth_cells,34062
-mousebird_pca_compact,timed_endpoints,46361
-mousebird_pca_compact,wire_length_um,2.49027e+06
+mousebird_pca_compact,power_mw,99.6396
+mousebird_pca_compact,setup_slack_ns,1.03086
+mousebird_pca_compact,synth_cells,35547
+mousebird_pca_compact,timed_endpoints,46416
+mousebird_pca_compact,wire_length_um,2.55183e+06
 mousebird_pca_duty,bench_samples_per_kcycle,1000
 mousebird_pca_duty,cell_area_um2,467297
 mousebird_pca_duty,core_area_um2,5.73058e+06
