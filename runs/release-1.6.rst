@@ -93,3 +93,26 @@ closed DEFs equal, byte for byte, to those of a clean clone of release
     dd4801a65422090e812dbca3a49eb61f1cecb74d4ef3bfa3a86ac7b9f7af69a0  flow_compact_ungated/stages/close_final.def
 
 No sign-off run was made of them.
+
+Release runs
+------------
+
+``signoff run signoff/mousebird_pca_100.toml --release`` on the same
+build, with its own output folder, took 30 minutes. The record compared
+all 16 figures with the rows that the first run wrote::
+
+    PASS  drc          3 of 3 items passed, 1772 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mousebird_pca_100: 32 passed; not applicable: levels, faults
+
+Its report gives release: true. The derivative's release run was not
+made: its sign-off fails the electrical check, which the release bars
+cannot pass either.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 457f894 with an empty HOME, niced beside
+``make signoff``: 20 passed, 0 failed, in 643 s. The later commits change
+records and documents only.
+
