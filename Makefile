@@ -371,4 +371,4 @@ signoff-product:
 	cat $(OWN_BUILD)/open_items.log; \
 	if [ $$open_status != 0 ]; then echo "make signoff: $(PRODUCT_NAME) FAILED"; exit 1; fi; \
 	if grep -q '^open-items: none open' $(OWN_BUILD)/open_items.log; then echo "make signoff: $(PRODUCT_NAME) PASS"; \
-	else echo "make signoff: $(PRODUCT_NAME) OPEN, every check passed but the items on signoff/pending"; fi
+	else echo "make signoff: $(PRODUCT_NAME) OPEN, every check passed but the items on tb/pending"; fi

@@ -67,7 +67,7 @@ HANDOFF_GDS = $(DUTY_RESULTS)/6_final.gds
 # output and to the timed leaf, from the timer and from the SDF of the
 # timed switchover, with the functional legs' rise-fall difference at the
 # mux output held to DUTY_LIMIT_PS at both corners. A miss ends OPEN
-# while signoff/pending holds the product's DUTY_ROW, which is set in
+# while tb/pending holds the product's DUTY_ROW, which is set in
 # tests/switchover/timed.mk, and a row with no miss behind it fails.
 DUTY_BUILD = $(OWN_BUILD)/duty
 DUTY_LIMIT_PS = 5.0

@@ -196,7 +196,7 @@ def other_power(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("tb/pending"))
     parser.add_argument("--timed-dir", type=pathlib.Path, default=pathlib.Path("build/own/switchover_timed"))
     parser.add_argument("--corners", nargs="+", default=["ss_100C_1v60", "ff_n40C_1v95"])
     parser.add_argument("--row", default="switchover_phase",
@@ -266,7 +266,9 @@ def main():
     except Unsettled as problem:
         print(f"open-items: FAILED, {problem}")
         return 1
-    project_rows = [key for key in rows if ":" not in key]
+    # the row * is the sign-off command's: it lets a grade or a derivative
+    # list open items at all
+    project_rows = [key for key in rows if ":" not in key and key != "*"]
     signoff_rows = len(rows) - len(project_rows)
     other_rows = [key for key in project_rows
                   if key not in items

@@ -126,7 +126,7 @@ port_duty_check = $(PYTHON) scripts/port_duty.py check --limits $(PORT_DUTY_LIMI
   --bench-log $(PORT_DUTY_SIM)/bench.log --run $(1) $(PORT_DUTY_OPEN_OPTIONS)
 
 # The derivative's other-power target may stand open on the pending list
-PORT_DUTY_OPEN_OPTIONS = $(if $(filter compact,$(GRADE)),--pending signoff/pending --other-row other_power_compact)
+PORT_DUTY_OPEN_OPTIONS = $(if $(filter compact,$(GRADE)),--pending tb/pending --other-row other_power_compact)
 
 port-duty-check: port-duty
 	@$(call port_duty_check,$(PORT_DUTY_RUN)) > $(PORT_DUTY_BUILD)/check.log; status=$$?; \
@@ -270,19 +270,19 @@ port-duty-groups:
 # the target, against the list with it, must both fail
 define port_duty_open_fault
 echo "port-duty-fault: the run against a list without other_power_compact"; \
-awk '$$1 != "other_power_compact"' signoff/pending > $(PORT_DUTY_FAULT)/pending_without_row; \
+awk '$$1 != "other_power_compact"' tb/pending > $(PORT_DUTY_FAULT)/pending_without_row; \
 ! $(call port_duty_check,$(PORT_DUTY_RUN)) --pending $(PORT_DUTY_FAULT)/pending_without_row --other-row other_power_compact \
   > $(PORT_DUTY_FAULT)/open_without_row.log || { cat $(PORT_DUTY_FAULT)/open_without_row.log; exit 1; }; \
 grep -E '^port-duty-check: FAIL other power' $(PORT_DUTY_FAULT)/open_without_row.log; \
 echo "port-duty-fault: the copy at the prediction against the list with other_power_compact"; \
-! $(call port_duty_check,$(PORT_DUTY_FAULT)/good) --pending signoff/pending --other-row other_power_compact \
+! $(call port_duty_check,$(PORT_DUTY_FAULT)/good) --pending tb/pending --other-row other_power_compact \
   > $(PORT_DUTY_FAULT)/open_met.log || { cat $(PORT_DUTY_FAULT)/open_met.log; exit 1; }; \
 grep -E '^port-duty-check: FAIL other power.*must leave' $(PORT_DUTY_FAULT)/open_met.log; \
 echo "port-duty-fault: open-items on a check output whose other-power verdict reads PASS"; \
 test -f $(PORT_DUTY_BUILD)/check.log || { echo "port-duty-fault: no $(PORT_DUTY_BUILD)/check.log"; exit 1; }; \
 sed 's/^port-duty-check: OPEN other power/port-duty-check: PASS other power/' $(PORT_DUTY_BUILD)/check.log \
   > $(PORT_DUTY_FAULT)/check_pass.log; \
-grep other_power_compact signoff/pending > $(PORT_DUTY_FAULT)/pending_other; \
+grep other_power_compact tb/pending > $(PORT_DUTY_FAULT)/pending_other; \
 ! $(PYTHON) scripts/open_items.py --row switchover_phase_compact --duty-row duty_cycle_compact \
   --other-row other_power_compact --other-log $(PORT_DUTY_FAULT)/check_pass.log --pending $(PORT_DUTY_FAULT)/pending_other \
   > $(PORT_DUTY_FAULT)/open_items_pass.log || { cat $(PORT_DUTY_FAULT)/open_items_pass.log; exit 1; }; \

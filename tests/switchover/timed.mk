@@ -68,10 +68,9 @@ timed_run = rm -f $(1)/$(2)/verdict; mkdir -p $(1)/$(2) && \
 # The project's list of open items, whose row of this product lets a
 # corner end OPEN: switchover_phase for the 90 MHz product and
 # switchover_phase_100 for the 100 MHz grade. The duty-cycle stage table
-# reads DUTY_ROW in the same way. Both products keep their rows in
-# signoff/pending, because the sign-off command refuses a project that
-# also has a tb/pending.
-PENDING_FILE ?= signoff/pending
+# reads DUTY_ROW in the same way. Every product keeps its rows in
+# tb/pending, the one list that the sign-off command reads.
+PENDING_FILE ?= tb/pending
 SWITCHOVER_ROW = switchover_phase$(if $(GRADE),_$(GRADE))
 DUTY_ROW = duty_cycle$(if $(GRADE),_$(GRADE))
 OPEN_ITEMS_TIMED_DIR ?= $(TIMED_BUILD)
