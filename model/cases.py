@@ -511,9 +511,52 @@ def case_bothreset():
                   "word. Run 3 is read out in full.")
 
 
+def begin_requests(case, ended):
+    case.op(pm.READY, 0)
+    case.config(frame_points=9, run_frames=1, step=0x10000, drift_gain=0)
+    case.request()
+    case.frame(1)
+    case.samples(700)
+
+    # the first run begins on the frame start that carries the next request
+    case.request()
+    case.frame(10)
+    case.frame(10)
+    case.idle(40)
+    case.op(pm.WAIT_READOUTS, ended + 1)
+    case.samples(700)
+
+    # the second run, of two frames, carries the third request, and a later one merges with it
+    case.config(run_frames=2)
+    case.request()
+    case.frame(10)
+    case.request()
+    case.frame(10)
+    case.op(pm.READY, 1)
+    case.frame(10)
+    case.idle(40)
+
+    # hold the second readout while two frames pass, then let the waiting request clear
+    case.frame(10)
+    case.frame(10)
+    case.op(pm.READY, 0)
+    case.op(pm.WAIT_READOUTS, ended + 2)
+    case.samples(700)
+    for _ in range(3):
+        case.frame(10)
+    case.idle(40)
+    case.op(pm.WAIT_READOUTS, ended + 3)
+
+    # no run may follow the merged request
+    case.idle(600)
+    case.frame(10)
+    case.frame(10)
+    case.idle(40)
+
+
 def case_backpressure():
-    case = Case("backpressure", 909, "Random rd_ready and a run start held behind a readout",
-                readouts=2)
+    case = Case("backpressure", 909, "Random rd_ready, run starts held behind a readout and behind a run",
+                readouts=5)
     case.source = Source(case.rng, signal=20000, tone=0.057, chirp=1e-5, offset=-350.0, full_scale=0.003)
     case.op(pm.READY, 1)
     case.config(frame_points=255, run_frames=1, drift_gain=0x0080)
@@ -539,12 +582,22 @@ def case_backpressure():
     case.frame(300)
     case.idle(40)
     case.op(pm.READY, 2)
+    case.op(pm.WAIT_READOUTS, 2)
+    begin_requests(case, 2)
     case.end()
     return case, ("The host takes readout 1 at random with 50% and then holds rd_ready low "
                   "after 100 words. A run start and two frames sent meanwhile must not clear "
                   "the sums, so the rest of readout 1 still shows run 1. The host then takes "
                   "words with 10% probability, the waiting request clears once readout 1 has "
-                  "ended, and run 2 is read out at 50%.")
+                  "ended, and run 2 is read out at 50%. Then frames of 10 points at a step of "
+                  "exactly 1.0: the frame start that begins run 3 also carries a run start "
+                  "request, which must wait for run 3 and its readout and then clear. Run 4 "
+                  "begins once the host has taken readout 3 and the clear has ended. Its first "
+                  "frame start carries the request of run 5 and RUN_FRAMES = 2, and a second "
+                  "request during the run is merged with the waiting one. The host holds "
+                  "rd_ready low through the end of run 4, and two frames sent while readout 4 "
+                  "waits must neither begin a run nor reach the sums. Run 5 begins after the "
+                  "host has taken readout 4, and the frames after readout 5 begin no further run.")
 
 
 def case_lowrate():
@@ -649,6 +702,8 @@ def case_resetsweep():
                   "another. The clk_sys resets of five consecutive d cut one readout, which restarts "
                   "from its header each time and is then read out in full. "
                   "Words taken before each reset: " + "; ".join(plan) + ".")
+
+
 
 
 CASES = [case_workload, case_config, case_clamp, case_shortframe, case_switch, case_corereset,

@@ -174,14 +174,27 @@ header = pm.decode_header(engine.expected[0][1])
 check("header frames per run", header["frames"], 4096)
 check("largest sums fit 32 bits", engine.expected[1][1], 0x7FFFF000 << 32 | 0x80000000)
 
+# check that a request on the frame start that begins a run waits for that run
+print("request at the start of a run")
+engine = pm.Engine()
+items = [(pm.READY, 0, 0), config(pm.FRAME_POINTS, 0), config(pm.RUN_CONTROL, 1), sample(frame=1),
+         (pm.IDLE, 600, 0), config(pm.RUN_CONTROL, 1), sample(frame=1)]
+for item in items:
+    engine.step(*item)
+check("run 1 ends on its one point", (engine.running, len(engine.readouts)), (False, 1))
+check("the request waits for readout 1", (engine.waiting, engine.clear), (True, None))
+engine.step(pm.WAIT_READOUTS, 1, 0)
+check_true("the request clears after readout 1", not engine.waiting and engine.clear is not None)
+for item in [(pm.IDLE, 600, 0), sample(frame=1), (pm.WAIT_READOUTS, 2, 0), (pm.END, 0, 0)]:
+    engine.step(*item)
+check("run 2 follows", (len(engine.readouts), engine.waiting, engine.clear), (2, False, None))
+
 # check that undefined cases are refused
 print("undefined cases")
 base = [(pm.READY, 0, 0), config(pm.FRAME_POINTS, 0), config(pm.RUN_CONTROL, 1), sample(frame=1)]
 expect_case_error("frame start at the end of a clear", base + [(pm.IDLE, 500, 0), sample(frame=1), (pm.END, 0, 0)])
 expect_case_error("frame start after a switch inside the window", base + [(pm.RATE, 1, 0), (pm.IDLE, 100, 0),
                                                                            sample(frame=1), (pm.END, 0, 0)])
-expect_case_error("request at the frame start that begins a run",
-                  base + [(pm.IDLE, 600, 0), config(pm.RUN_CONTROL, 1), sample(frame=1), (pm.END, 0, 0)])
 expect_case_error("case without END", base)
 
 if failures:

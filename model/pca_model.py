@@ -446,20 +446,17 @@ class Engine:
         self.frame_points = self.shadow[FRAME_POINTS]
         self.run_frames = self.shadow[RUN_FRAMES]
 
-        begins = False
         if cleared and not self.running:
             self.clear = None
             self.running = True
-            begins = True
             self.frame = 1
             self.frame_written = 0
             self.short = self.short_length = self.dropped = self.clamped = 0
             self.log("run begins")
 
+        # take the request after a run begins, so one on its first frame start waits for that run
         if self.request_written:
             self.request_written = False
-            if begins:
-                raise CaseError("run request at the frame start that begins a run")
             if self.clear is not None:
                 self.log("request merged with the clear in service")
             elif self.running or self.readout_in_progress("run request"):
