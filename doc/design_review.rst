@@ -130,9 +130,12 @@ Second review
        asynchronously.
      - medium
      - The other domain's reset is synchronized on assertion and release
-       and clears that side synchronously. Storage is not reset.
+       and clears that side synchronously. Storage is not reset. Each
+       pointer copy takes three flops, one more than the watcher of the
+       reset that clears its pointer, so the watcher clears its side first.
      - bench ``corereset`` and ``sysreset`` (rd_valid stable until taken,
-       rd_valid low in reset)
+       rd_valid low in reset); ``make fifo-reset`` (each watcher taking
+       its reset up to one period late, against the cleared pointer)
    * - SR-4
      - A clk_sys reset looks like the host taking the last word after an
        odd number of readouts.

@@ -91,10 +91,13 @@ so entering reset turns both legs off without cutting a pulse.
 
 The readout FIFO has one side in each domain. Each side is reset by its own
 reset and is also cleared synchronously by the other domain's reset,
-synchronized into its clock on assertion and on release. The FIFO storage
-is not reset. The core side's copy of the read pointer is cleared together
-with the write pointer, and its clear lasts until both pointers are zero,
-so no room or fill figure is computed from a half-cleared pair.
+synchronized into its clock by two flops on assertion and on release. The
+FIFO storage is not reset. A reset clears its own side's pointer at once,
+and the other side copies that pointer through three flops, one more than
+its watcher of the reset, so each side is cleared before the cleared
+pointer can reach it. The core side's copy of the read pointer is cleared
+together with the write pointer, and its clear lasts until both pointers
+are zero, so no room or fill figure is computed from a half-cleared pair.
 
 A reset of clk_sys alone clears the FIFO, rd_valid and the pass-through
 registers. The core side sees it as a readout abort, and the readout starts
@@ -383,8 +386,8 @@ issues a read only when the FIFO, counting the reads in flight, has room,
 so the host's rd_ready alone sets the pace. The readout stays in progress
 until the host has taken the word with rd_last. pca_async_fifo holds 8
 words of 64 data bits and the last flag, with Gray pointers synchronized by
-two flops in each direction. A toggle synchronizer reports the acceptance
-of the last word back to clk_core.
+three flops in each direction. A toggle synchronizer of three flops reports
+the acceptance of the last word back to clk_core.
 
 Pass-through
 ~~~~~~~~~~~~

@@ -70,10 +70,12 @@ module pca_async_fifo (
 
   assign write_clear = !reader_active || clear_hold;
 
-  // Copy the read pointer, flushed to zero while clearing
+  // Copy the read pointer, flushed to zero while clearing. A sys reset
+  // clears the pointer at once, so the copy takes one stage more than
+  // u_reader_sync and the reset is always seen before the cleared pointer.
   pca_sync #(
     .WIDTH      (4),
-    .STAGES     (2),
+    .STAGES     (3),
     .RESET_VALUE(4'd0)
   ) u_read_pointer_sync (
     .clk  (core_clk),
@@ -159,10 +161,11 @@ module pca_async_fifo (
 
   assign read_clear = !writer_active;
 
-  // Copy the write pointer
+  // Copy the write pointer, one stage more than u_writer_sync, so a core
+  // reset is seen before its cleared pointer
   pca_sync #(
     .WIDTH      (4),
-    .STAGES     (2),
+    .STAGES     (3),
     .RESET_VALUE(4'd0)
   ) u_write_pointer_sync (
     .clk  (sys_clk),

@@ -173,7 +173,7 @@ module pca_averager
       end_frame_points <= '0;
       end_run_frames <= '0;
     end else begin
-      if (run_request && (state != STATE_CLEAR) && (state != STATE_ARMED)) begin
+      if (run_request && (state != STATE_CLEAR)) begin
         request_waiting <= 1'b1;
       end
       case (state)

@@ -105,8 +105,15 @@ reason = "clk_sys reset pin, asserted asynchronously and released through a sync
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.chain_q", "u_sys_reset_sync.chain_q"]
-reason = "each domain's synchronized reset clears the FIFO side of the other domain through a two-flop synchronizer there, on assertion and on release"
+from = ["u_core_reset_sync.chain_q"]
+to = ["u_async_fifo.u_writer_sync.stage_q"]
+reason = "the synchronized core reset reaches clk_sys only through the FIFO's two-flop reset watcher, which clears the read side on assertion and on release; it clears the write pointer at once, and the read side's three-flop copy of that pointer shows the cleared value a stage after the watcher has cleared the read side"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_sys_reset_sync.chain_q"]
+to = ["u_async_fifo.u_reader_sync.stage_q"]
+reason = "the synchronized sys reset reaches clk_core only through the FIFO's two-flop reset watcher, which clears the write side on assertion and on release; it clears the read pointer at once, and the write side's three-flop copy of that pointer shows the cleared value a stage after the watcher has cleared the write side"
 
 [[crossing]]
 scheme = "other"
@@ -127,8 +134,17 @@ reason = "each leg's enable is seen by the other leg and by the rate controller 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_async_fifo.read_pointer_gray", "u_async_fifo.write_pointer_gray", "u_async_fifo.last_toggle"]
-reason = "Gray-coded FIFO pointers and the last-word toggle, each through a two-flop synchronizer"
+from = ["u_async_fifo.read_pointer_gray", "u_async_fifo.write_pointer_gray"]
+to = ["u_async_fifo.u_read_pointer_sync.stage_q", "u_async_fifo.u_write_pointer_sync.stage_q"]
+stages = 3
+reason = "FIFO pointers through three-flop synchronizers, Gray-coded while they count; a reset of the pointer's own domain clears it to zero at once, which can change several bits at one edge, but the receiving side's two-flop reset watcher sees that reset a stage earlier and holds its side clear for the whole reset (400 ns at least), in which the copy flushes to zero, so no copy taken from a half-cleared pointer is used"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_async_fifo.last_toggle"]
+to = ["u_async_fifo.u_last_sync.stage_q"]
+stages = 3
+reason = "the last-word toggle through a three-flop synchronizer, one stage more than the sys reset's watcher, so a toggle cleared by a sys reset never reads as a taken word"
 
 [[crossing]]
 scheme = "qualified"
