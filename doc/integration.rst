@@ -480,8 +480,7 @@ core     400 ns     clk_core stops and everything on clk_core and the mux
 sys      400 ns     the FIFO, rd_valid and the pass-through registers are
                     cleared and a readout in progress is aborted. It
                     starts again from its header, because the sums stay
-                    in the SRAMs. pt_out is 0 until the sixth rising edge
-                    of clk_sys after the release.
+                    in the SRAMs.
 ======== ========== ======================================================
 
 In test_mode the reset synchronizers are bypassed, so core_rst_n and
@@ -499,7 +498,8 @@ change the rate:
 #. Stop sending words (smp_valid low). The block drops and counts words
    while core_ready is low.
 #. Keep clk_hi and clk_lo running. After 64 clk_core cycles without a
-   word the block switches, and clk_core stops for about 140 to 160 ns.
+   word, counted as the interface specification gives under Rate switch,
+   the block switches, and clk_core stops for about 140 to 160 ns.
 #. Wait until rate_ack equals the new rate_sel and core_ready is high,
    then send words from the new clock.
 

@@ -127,9 +127,11 @@ Pass-through
 ------------
 
 pt_out equals pt_in two clk_sys rising edges earlier. It is 0 while
-sys_rst_n is asserted and until the sixth rising edge of clk_sys after its
-release, because the reset synchronizer takes three edges to release and
-the two stages then fill.
+sys_rst_n is asserted and stays 0 after the release until just after the
+fifth rising edge of clk_sys, when it takes the pt_in of the fourth. A
+register on clk_sys therefore first takes pass-through data at the sixth
+edge. The reset synchronizer takes three edges to release and the two
+stages then fill.
 
 Rate switch
 -----------
@@ -146,9 +148,12 @@ these rules:
    rate_sel.
 #. Both clk_hi and clk_lo run during a switch and during a core reset.
 
-A switch starts after 64 clk_core cycles with smp_valid low. Every switch
-that starts is completed. The first phase increment after a switch is 0,
-and the drift estimate returns to the active DRIFT_START.
+A switch starts after 64 clk_core cycles with smp_valid low, counted from
+the cycle in which the switch becomes pending (rate_sel, synchronized into
+clk_core, differs from rate_ack). A stream that was already idle still
+waits those 64 cycles. Every switch that starts is completed. The first
+phase increment after a switch is 0, and the drift estimate returns to the
+active DRIFT_START.
 
 Resets
 ------
@@ -158,6 +163,11 @@ reset    min length what it does alone
 ======== ========== ======================================================
 core     400 ns     stops clk_core, clears everything on clk_core and the
                     mux legs, clears the FIFO's read side (rd_valid falls).
+                    The read side sees the reset through a synchronizer
+                    of two flops, so the word on rd_data and up to three
+                    more words of the readout from the FIFO can still be
+                    transferred, the last at the fourth rising edge of
+                    clk_sys after the assertion.
                     A run, readout or switch in progress is abandoned.
                     After release clk_core restarts on the leg that
                     rate_sel names, and core_ready rises once the reset
@@ -165,7 +175,11 @@ core     400 ns     stops clk_core, clears everything on clk_core and the
 sys      400 ns     clears the FIFO, rd_valid and the pass-through
                     registers, and aborts a readout in progress. The
                     readout then starts again from its header, because
-                    the sums stay in the SRAMs.
+                    the sums stay in the SRAMs. The host's acceptance of
+                    rd_last reaches clk_core one stage later than the
+                    reset, so a reset asserted up to about two clk_core
+                    cycles after the host took rd_last still aborts that
+                    readout, and the host receives it again whole.
 ======== ========== ======================================================
 
 400 ns covers four cycles of the slowest functional clock on each side of
