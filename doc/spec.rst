@@ -1006,14 +1006,26 @@ beside each gate, an or2b of read_pending and rst_n beside each
 read_pending register, and the decode of the armed state and the four
 write holds beside w1_valid. The new nets that cross the block, the
 write holds and the read holds, are buffered by a repair that may touch
-no cell or net of release 1.1, and each gate takes scan_en from the
-nearest scan register's leaf of the scan_en tree. Each gate takes the
+no cell or net of release 1.1 and keeps a fifth of each slew and
+capacitance limit in hand, because it sees the new nets on placement
+estimates. Each gate takes scan_en through a buffer of its own beside
+the nearest scan register, on that register's leaf of the scan_en tree,
+so that no leaf net takes more than one new load. Each gate takes the
 SRAM pin's place on its branch of the tree. Where the pin's leaf driver would make the gated pin later
 than the registers, the gate is fed from the same-polarity point two
 stages up, and leaf drivers left with no load are taken out. A cell in
 front of an SRAM clock pin must stand at the pin: placed at the macro's
 origin, as release 1.3's closure did, it lands 0.11 to 0.18 ns later on
 the routed wire than on the estimate (``runs/pd-eco-gate.rst``).
+
+Release 1.0's flow, whose layout the ECO gates, prepares for it. Before
+the clock tree it reads each mode's constraints through a copy that gives
+the 16 SRAM clock pins a clock latency of -0.4 ns
+(``flow/sram_clock_latency.sdc``), so that synthesis and placement keep
+the paths into the SRAMs, csb among them, the margin that a gate's
+earlier CLK and larger setup time will take. The tree's stage takes the
+latency off, and neither the hand-off constraints nor sign-off read it.
+Its repairs keep a tenth of each slew limit in hand (``SLEW_MARGIN``).
 
 Clock and power targets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1051,8 +1063,8 @@ SRAM port clock gating in the grade and the derivative (release 1.6)
 Since release 1.6 the 100 MHz grade and the compact derivative
 synthesize the patched RTL of release 1.5 (``eco/gate.patch`` on a copy
 of ``rtl/``), so every product has the same function and the same
-gate enables, DR-16's extra edge included. ``rtl/`` stays frozen, and
-release 1.0, 1.1 and 1.5 rebuild as before. Each product keeps its
+gate enables, DR-16's extra edge included. Release 1.0, 1.1 and 1.5
+build from ``rtl/`` itself. Each product keeps its
 sign-off configuration, its limits, its outline, pins and pin order: the
 grade's LEF stays equal to release 1.1's, and the derivative's pins stay
 those of ``doc/pin_order_compact.txt``. The grade synthesizes the
@@ -1074,7 +1086,10 @@ Here the gates come from synthesis, so the layout is built around them:
 * Each gate drives its SRAM pin alone, so the pin has no stage behind
   the gate. The trunk gives each gate a tap of its own beside it, a
   clkbuf_2 or clkinv_2 on the trunk stop that a register tap there
-  would take. A tap with one load arrives earlier than a register tap's
+  would take; on the derivative, whose trunk stops reach across the
+  whole die, the port taps of each half of a region hang on a stop of
+  their own beside the mux (``PORT_TAP_STOPS``), so that no register
+  tap shares a net with them. A tap with one load arrives earlier than a register tap's
   tree, and the branch balance delays it with cells in front of the
   gate, beside it, until the SRAM pin ends with the registers. The gate's
   own stage, CLK to SRAM pin, is about 0.32 to 0.35 ns at ss, so the
@@ -1089,6 +1104,11 @@ Here the gates come from synthesis, so the layout is built around them:
   needing more delay more than 0.02 ns past its aim
   (``CLOSE_MAX_OVERSHOOT``): its first closure overshot one branch by
   0.10 ns, which made the launch of the worst setup path late.
+* The closure stage of both products adds to a branch no more delay
+  than the setup slack of the paths that its sinks launch holds above
+  the product's setup floor plus 0.05 ns (grade 0.35 ns, derivative
+  0.55 ns, ``CLOSE_SETUP_FLOOR``), read on sign-off's parasitics in
+  func_hi at ss before the change.
 * The derivative keeps the 66 readout port registers in a band 15 um
   wide at the east edge, by the readout pins. On the patched RTL's
   netlist 11 of them stayed in the channel otherwise. A band over the

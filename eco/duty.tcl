@@ -49,24 +49,50 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Clear the filler cells between the driver and the load, where the pair goes
+# Clear the filler cells between the driver and the load, where the pair
+# goes. Where they leave less than twice the pair's width, the window grows
+# by a row and 6 um on each side at a time: on release 1.7's layout the
+# first window held six fillers, too few for the pair
 lassign [$driver_inst getLocation] driver_x driver_y
 lassign [$load_inst getLocation] load_x load_y
-set margin [expr {round(6.0 * $dbu)}]
-set window_x0 [expr {min($driver_x, $load_x) - $margin}]
-set window_x1 [expr {max($driver_x, $load_x) + $margin}]
-set window_y0 [expr {min($driver_y, $load_y)}]
-set window_y1 [expr {max($driver_y, $load_y)}]
-set cleared {}
+set pair_width 0
+foreach name [list $first_cell $second_cell] {
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco: no master $name"
+  }
+  incr pair_width [$master getWidth]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fillers {}
 foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} {
+    lappend fillers $inst
   }
-  set box [$inst getBBox]
-  if {[$box xMax] > $window_x0 && [$box xMin] < $window_x1 && [$box yMax] > $window_y0 && [$box yMin] < $window_y1} {
-    lappend cleared [$inst getName]
-    odb::dbInst_destroy $inst
+}
+for {set grow 0} {$grow <= 8} {incr grow} {
+  set margin [expr {round((6.0 + 6.0 * $grow) * $dbu)}]
+  set window_x0 [expr {min($driver_x, $load_x) - $margin}]
+  set window_x1 [expr {max($driver_x, $load_x) + $margin}]
+  set window_y0 [expr {min($driver_y, $load_y) - $grow * $row_height}]
+  set window_y1 [expr {max($driver_y, $load_y) + $grow * $row_height}]
+  set chosen {}
+  set free 0
+  foreach inst $fillers {
+    set box [$inst getBBox]
+    if {[$box xMax] > $window_x0 && [$box xMin] < $window_x1 && [$box yMax] > $window_y0 && [$box yMin] < $window_y1} {
+      lappend chosen $inst
+      incr free [expr {[$box xMax] - [$box xMin]}]
+    }
   }
+  if {$free >= 2 * $pair_width} {
+    break
+  }
+}
+set cleared {}
+foreach inst $chosen {
+  lappend cleared [$inst getName]
+  odb::dbInst_destroy $inst
 }
 puts "eco: [llength $cleared] filler cells cleared: [join $cleared { }]"
 

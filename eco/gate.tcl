@@ -374,8 +374,11 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
-# Take scan_en from the nearest scan register, so that no leaf of its
-# tree gets a long branch. Every scan input is on scan_en.
+# Take scan_en from the nearest scan register, through a buffer of the
+# gate's own beside that register, so that no leaf of its tree gets a long
+# branch or more than one new load. Every scan input is on scan_en. Taken
+# straight from the leaf within 100 um, two gates pushed their leaf nets
+# to 0.79 ns of slew at ss on release 1.7's layout.
 set new_names [dict create]
 foreach inst $added_cells {
   dict set new_names [$inst getName] 1
@@ -388,7 +391,6 @@ foreach flop [$block getInsts] {
   }
 }
 puts "eco: [llength [dict get $sources SCE]] scan inputs"
-set buffer_distance 100
 foreach entry $local_pins {
   lassign $entry inst pin flop_pin buffer_name
   lassign [centre $inst] x y
@@ -407,15 +409,12 @@ foreach entry $local_pins {
   }
   set net [$nearest getNet]
 
-  # Buffer a far leaf at its register, so that its own wire stays short
-  if {$best > $buffer_distance * $dbu} {
-    lassign [centre [$nearest getInst]] flop_x flop_y
-    set buffer [add_cell sky130_fd_sc_hd__buf_2 $buffer_name $flop_x $flop_y]
-    connect $buffer A $net
-    set net [odb::dbNet_create $block [string map {eco_ {}} $buffer_name]]
-    connect $buffer X $net
-    dict set new_names $buffer_name 1
-  }
+  lassign [centre [$nearest getInst]] flop_x flop_y
+  set buffer [add_cell sky130_fd_sc_hd__buf_2 $buffer_name $flop_x $flop_y]
+  connect $buffer A $net
+  set net [odb::dbNet_create $block [string map {eco_ {}} $buffer_name]]
+  connect $buffer X $net
+  dict set new_names $buffer_name 1
   connect $inst $pin $net
   puts [format "eco: %s/%s on %s from %s, %.1f um away" [$inst getName] $pin [$net getName] \
     [[$nearest getInst] getName] [expr {$best / double($dbu)}]]
@@ -436,8 +435,11 @@ foreach net [$block getNets] {
     lappend kept $net
   }
 }
+# The repair sees the new nets on placement estimates; routed, they came
+# out at up to 0.772 ns of slew at ss against 0.75 ns, so it keeps a fifth
+# of each limit in hand
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set buffered 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && [lsearch $added_cells $inst] < 0} {

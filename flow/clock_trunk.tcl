@@ -179,6 +179,25 @@ if {[info exists ::env(CLOCK_GATE_FEEDS)] && $::env(CLOCK_GATE_FEEDS) ne ""} {
     east_column   east         $inverter $::clock_east_split           $mux_y
   set gate_stop [dict create sample sample_gates channel {channel_south channel_north} east east_column]
 }
+# Where PORT_TAP_STOPS is set, the port taps of each half of a region get
+# a stop of their own beside the mux, on the root of the register taps'
+# stop there. On the derivative the channel's north stop drove six
+# register taps and four port taps over the whole die, at 1.12 ns of slew.
+if {[dict size $port_taps] && [info exists ::env(PORT_TAP_STOPS)] && $::env(PORT_TAP_STOPS) ne ""} {
+  set port_stop_y 95
+  foreach region [lsort [dict keys $port_taps]] {
+    foreach half {south north} {
+      set register_stop [expr {$region eq "channel" ? "channel_taps_$half" : "${region}_$half"}]
+      set index [lsearch -exact $stops $register_stop]
+      if {$index < 0 || $index % 5 != 0} {
+        utl::error FLW 57 "no trunk stop $register_stop for the $region port taps"
+      }
+      lappend stops ${region}_ports_$half [lindex $stops [expr {$index + 1}]] $inverter $mux_x \
+        [expr {$half eq "south" ? $mux_y - [um $port_stop_y] : $mux_y + [um $port_stop_y]}]
+      incr port_stop_y 15
+    }
+  }
+}
 set trunk_nets [dict create core_net [list $core_net 0]]
 foreach {stop input master x y} $stops {
   lassign [dict get $trunk_nets $input] input_net input_inverted
@@ -252,7 +271,9 @@ foreach region [lsort [dict keys $port_taps]] {
   set index 0
   foreach iterm [dict get $port_taps $region] {
     lassign [iterm_center $iterm] x y
-    if {$region eq "channel" && [dict exists $trunk_nets channel_taps]} {
+    if {[dict exists $trunk_nets ${region}_ports_south]} {
+      set stop ${region}_ports_[expr {$y < $mux_y ? "south" : "north"}]
+    } elseif {$region eq "channel" && [dict exists $trunk_nets channel_taps]} {
       set stop channel_taps
     } elseif {$region eq "channel"} {
       set stop channel_taps_[expr {$y < $mux_y ? "south" : "north"}]

@@ -134,6 +134,42 @@ foreach branch $branches {
 puts [format "close: before, clk_core late arrival at ss %.3f to %.3f ns, skew %.3f ns over %d branches" \
   $earliest_all $latest_all [expr {$latest_all - $earliest_all}] [llength $branches]]
 
+# Where CLOSE_SETUP_FLOOR is set, note the worst setup slack of the paths
+# that each branch's sinks launch, on sign-off's parasitics in func_hi at
+# ss, so that delay added to a branch spends only what that slack holds
+# above the floor. The gated grade's closure put 0.23 ns in front of the
+# sample tap that launched its worst path, and setup fell from +0.40 ns
+# to +0.14 ns on sign-off's parasitics.
+set ::setup_floor [expr {[info exists ::env(CLOSE_SETUP_FLOOR)] ? $::env(CLOSE_SETUP_FLOOR) : ""}]
+set launch_slacks {}
+foreach branch $branches {
+  set worst 1e9
+  if {$::setup_floor ne ""} {
+    set seen [dict create]
+    foreach sink [lindex $branch 1] {
+      set inst [$sink getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set slack [get_property [get_pins [$iterm getName /]] slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  lappend launch_slacks $worst
+}
+if {$::setup_floor ne ""} {
+  puts [format "close: setup floor %.3f ns, worst launch slack %.3f ns on sign-off's parasitics" \
+    $::setup_floor [tcl::mathfunc::min {*}$launch_slacks]]
+}
+
 # Give the delay cells in front of a branch, nearest the trunk first
 proc delay_cells_at {input} {
   set cells {}
@@ -368,7 +404,7 @@ proc try_change {change probe pin} {
 
 set touched {}
 set ::changed_cells [dict create]
-foreach branch $branches range $measured {
+foreach branch $branches range $measured launch_slack $launch_slacks {
   lassign $branch input sinks
   set shift [expr {$target - [lindex $range 1]}]
   if {abs($shift) <= $tolerance} {
@@ -440,6 +476,9 @@ foreach branch $branches range $measured {
       # that take delay off a late branch are not bounded: bounding them
       # too left 14 late branches unchanged and the skew at 0.314 ns.
       if {$::max_overshoot ne "" && $aim > $start && $now - $aim > $::max_overshoot} {
+        continue
+      }
+      if {$::setup_floor ne "" && $now > $start && $launch_slack - ($now - $start) < $::setup_floor} {
         continue
       }
       if {abs($aim - $now) < $best_error} {

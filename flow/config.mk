@@ -54,10 +54,18 @@ export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/mousebird_pca.v
 endif
 # Before the clock tree, a product with port gates reads its constraints
 # through a copy that gives the gates' CLK pins an early clock latency
-# (flow/port_gate_latency.sdc); the tree's stage takes it off again
-ifeq ($(PORT_GATES),)
+# (flow/port_gate_latency.sdc); the tree's stage takes it off again.
+# Release 1.0's layout, which release 1.5's ECO gates at the SRAM pins,
+# gives the SRAM clock pins such a latency instead
+# (flow/sram_clock_latency.sdc)
+ifeq ($(PORT_GATES)$(GRADE),)
+export SRAM_CLOCK_LATENCY ?= -0.4
+export FLOW_SDC = $(FLOW_BUILD)/constraints/func_hi.sdc
+else ifeq ($(PORT_GATES),)
+export SRAM_CLOCK_LATENCY =
 export FLOW_SDC = $(CONSTRAINTS_DIR)/func_hi.sdc
 else
+export SRAM_CLOCK_LATENCY =
 export FLOW_SDC = $(FLOW_BUILD)/constraints/func_hi.sdc
 endif
 export SDC_FILE = $(FLOW_SDC)
@@ -169,6 +177,13 @@ export PORT_GATE_LATENCY ?= -0.3
 # Each port gate's own tap, beside it on a trunk stop (flow/clock_trunk.tcl)
 export PORT_TAP_BUFFER ?= sky130_fd_sc_hd__clkbuf_2
 export PORT_TAP_INVERTER ?= sky130_fd_sc_hd__clkinv_2
+# The derivative's port taps hang on trunk stops of their own, not on the
+# register taps' stops (clock_trunk.tcl)
+ifeq ($(GRADE)$(PORT_GATES),compact1)
+export PORT_TAP_STOPS = 1
+else
+export PORT_TAP_STOPS =
+endif
 export PWR_NETS_VOLTAGES = VPWR 1.8
 export GND_NETS_VOLTAGES = VGND 0.0
 
@@ -201,6 +216,13 @@ export SKEW_BUDGET = 0.6
 # from the tree's estimate, so its hold repair aims 0.05 ns further
 export HOLD_SLACK_MARGIN = $(if $(GRADE),0.2,0.15)
 export SETUP_SLACK_MARGIN = 0.05
+# Release 1.0's repairs keep a tenth of each slew limit in hand: without
+# it one routed net of release 1.7's layout read 0.77 ns at ss on
+# sign-off's parasitics against 0.75 ns (the grades repair on those
+# parasitics in their closure stage)
+ifeq ($(GRADE),)
+export SLEW_MARGIN = 10
+endif
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -14,20 +14,18 @@ gds = "build/flow/results/sky130hd/mousebird_pca/gated/6_final.gds"
 start = "build/flow/stages/duty_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "clkbuf_1_0__f_clk_core_tap_channel_0_net",
-  "clkbuf_1_2__f_clk_core_tap_channel_1_net",
-  "clkbuf_1_6__f_clk_core_tap_channel_0_net",
-  "clkbuf_leaf_0_clk_core_tap_channel_0_net",
-  "clkbuf_leaf_1_clk_core_tap_east_0_net",
-  "clkbuf_leaf_28_clk_core_tap_sample_5_net",
-  "clkbuf_leaf_2_clk_core_tap_channel_1_net",
-  "clkbuf_leaf_31_clk_core_tap_sample_7_net",
-  "clkbuf_leaf_3_clk_core_tap_channel_1_net",
-  "clkbuf_leaf_6_clk_core_tap_channel_0_net",
-  "clkbuf_leaf_6_clk_core_tap_east_1_net",
-  "clkbuf_leaf_7_clk_core_tap_channel_0_net"
+  "clkbuf_leaf_10_clk_core_tap_channel_1_net",
+  "clkbuf_leaf_1_clk_core_tap_east_1_net",
+  "clkbuf_leaf_4_clk_core_tap_east_0_net",
+  "clkbuf_leaf_6_clk_core_tap_channel_1_net",
+  "clkbuf_leaf_7_clk_core_tap_channel_0_net",
+  "clkbuf_leaf_7_clk_core_tap_channel_1_net",
+  "clkbuf_leaf_8_clk_core_tap_channel_0_net",
+  "clkbuf_leaf_8_clk_core_tap_channel_1_net",
+  "clkbuf_leaf_9_clk_core_tap_channel_0_net",
+  "clkbuf_leaf_9_clk_core_tap_channel_1_net"
 ]
-reason = "the ECO adds a clock gate in front of each of the 16 SRAM clock pins and the cells of the gates' enables, and keeps the place of every other cell of release 1.1; each gate is fed from the point of its pin's branch whose arrival plus the gate's delay lands nearest the pin's own arrival, so the clock leaf drivers in except, which drove only SRAM clock pins, drive nothing and are taken out"
+reason = "the ECO adds a clock gate in front of each of the 16 SRAM clock pins and the cells of the gates' enables, and keeps the place of every other cell of release 1.1; each gate is fed from the point of its pin's branch whose arrival plus the gate's delay lands nearest the pin's own arrival, so the clock cells in except, which drove only SRAM clock pins, drive nothing and are taken out"
 
 # the port clock gating bench (tests/gated): readouts cut by clk_sys resets
 # after an odd number of readouts, core resets in traffic, and rate
