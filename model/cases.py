@@ -632,7 +632,7 @@ def case_passthrough():
 
 
 def case_resetsweep():
-    offsets = range(0, 100, 2)
+    offsets = range(0, 140, 2)
     group = 5
     case = Case("resetsweep", 1212, "Each reset swept across the transfer of a readout word between the clocks",
                 readouts=2 * len(offsets) + len(offsets) // group)
@@ -695,7 +695,7 @@ def case_resetsweep():
                   "then takes 1 to 4 words and holds rd_ready low again, so a word is still to be "
                   "pushed into the slot that the last transfer frees. A reset of 400 ns is asserted d ns "
                   "after the clk_sys edge of that transfer, where the WAIT_WORDS item carries d in "
-                  "picoseconds with bit 64 set. d steps from 0 to 98 ns by 2 ns, across the clk_sys and "
+                  "picoseconds with bit 64 set. d steps from 0 to 138 ns by 2 ns, across the clk_sys and "
                   "clk_core cycles from the transfer to the read side seeing the pushed word, and the "
                   "testbench counts the cycle of each assertion and the quarter period of each release. "
                   "For each d a core reset abandons one readout and both resets together abandon "
