@@ -106,7 +106,7 @@ reason = "the synchronized sys reset reaches clk_core only through the FIFO's tw
 
 [[crossing]]
 scheme = "other"
-from = ["rate_sel", "u_rate_control.select"]
+from = ["rate_sel", "u_rate_control.select", "u_core_reset_sync.chain_q"]
 to = ["u_clock_mux.u_hi_select_sync.stage_q", "u_clock_mux.u_lo_select_sync.stage_q"]
 reason = "each mux leg takes the rate_sel pin while clk_core is in reset and the controller's select after it, through a mux on the synchronized core reset and then a two-flop synchronizer; the select is loaded from the synchronized rate_sel during reset and rate_sel is held from reset until core_ready, so both inputs agree when the mux switches, and a leg acts only on eight equal samples in a row"
 
