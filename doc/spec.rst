@@ -1024,7 +1024,8 @@ the 16 SRAM clock pins a clock latency of -0.4 ns
 (``flow/sram_clock_latency.sdc``), so that synthesis and placement keep
 the paths into the SRAMs, csb among them, the margin that a gate's
 earlier CLK and larger setup time will take. The tree's stage takes the
-latency off, and neither the hand-off constraints nor sign-off read it.
+latency off before it builds or balances anything, and neither the
+hand-off constraints nor sign-off read it.
 Its repairs keep a tenth of each slew limit in hand (``SLEW_MARGIN``).
 
 Clock and power targets

@@ -57,9 +57,13 @@ GATE_START_RC = $(GATE_BUILD)/start_rc
 # with which each gate's feed is chosen on the branch of its pin, the
 # distance from the macro's edge at which the gate is put before
 # legalisation, and the drive of the write holds, which reach both
-# columns. GATE_FEEDS names a feed by hand, as PIN=NET.
+# columns. GATE_FEEDS names a feed by hand, as PIN=NET. A gate may also
+# take an inverted point of its branch through an inverter of its own
+# (GATE_INVERTER, GATE_INVERTER_DELAY at ss).
 GATE_CELL ?= sky130_fd_sc_hd__sdlclkp_2
 GATE_DELAY ?= 0.30
+GATE_INVERTER ?= sky130_fd_sc_hd__clkinv_2
+GATE_INVERTER_DELAY ?= 0.10
 GATE_DISTANCE ?= 12
 GATE_HOLD_SIZE ?= 4
 GATE_FEEDS ?=
@@ -71,7 +75,7 @@ GATE_FEEDS ?=
 GATE_SETTINGS = $(STAGES)/eco_gated_settings.txt
 $(GATE_SETTINGS): gated-settings-file
 	@mkdir -p $(dir $@)
-	@echo "$(GATE_CELL) $(GATE_DELAY) $(GATE_DISTANCE) $(GATE_HOLD_SIZE) $(GATE_FEEDS)" > $@.tmp
+	@echo "$(GATE_CELL) $(GATE_DELAY) $(GATE_DISTANCE) $(GATE_HOLD_SIZE) $(GATE_FEEDS) $(GATE_INVERTER) $(GATE_INVERTER_DELAY)" > $@.tmp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 gated-settings-file:
 
@@ -93,6 +97,7 @@ $(GATE_DEF) $(GATE_RESULTS)/6_final.gds: $(DUTY_DEF) $(DUTY_RESULTS)/6_final.gds
 	ECO_INPUT=$(DUTY_RESULTS)/6_final.odb ECO_OUTPUT=$(GATE_RESULTS)/6_1_fill.odb ECO_REPORTS=$(STAGES) \
 	ECO_SPEF_SLOW=$(GATE_START_RC)/parasitics/ss_100C_1v60.spef ECO_SPEF_FAST=$(GATE_START_RC)/parasitics/ff_n40C_1v95.spef \
 	GATE_CELL=$(GATE_CELL) GATE_DELAY=$(GATE_DELAY) GATE_DISTANCE=$(GATE_DISTANCE) GATE_HOLD_SIZE=$(GATE_HOLD_SIZE) \
+	GATE_INVERTER=$(GATE_INVERTER) GATE_INVERTER_DELAY=$(GATE_INVERTER_DELAY) \
 	GATE_FEEDS="$(GATE_FEEDS)" \
 	  $(call pnr_run,$(PROJECT_DIR)/eco/gate.tcl) > $(STAGES)/gated_eco.log 2>&1 || (tail -20 $(STAGES)/gated_eco.log; exit 1)
 	grep -E '^eco:' $(STAGES)/gated_eco.log | cut -c1-300

@@ -5,6 +5,8 @@ set eco_output $::env(ECO_OUTPUT)
 set report_dir $::env(ECO_REPORTS)
 set gate_cell $::env(GATE_CELL)
 set gate_delay $::env(GATE_DELAY)
+set inverter_master_name $::env(GATE_INVERTER)
+set inverter_delay $::env(GATE_INVERTER_DELAY)
 set gate_distance $::env(GATE_DISTANCE)
 set hold_cell_size $::env(GATE_HOLD_SIZE)
 set feeds $::env(GATE_FEEDS)
@@ -93,7 +95,9 @@ proc branch_feeds {pin_name} {
       break
     }
     if {!$inverted} {
-      lappend feeds [list [get_full_name $net] [get_property $driver arrival_max_rise] $depth]
+      lappend feeds [list [get_full_name $net] [get_property $driver arrival_max_rise] $depth 0]
+    } else {
+      lappend feeds [list [get_full_name $net] [get_property $driver arrival_max_fall] $depth 1]
     }
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
@@ -111,10 +115,12 @@ proc branch_feeds {pin_name} {
   return $feeds
 }
 
-# Choose each SRAM clock pin's feed: the same-polarity point of its branch
-# whose arrival plus the gate's delay lands nearest the pin's own arrival,
-# held inside the registers' range. GATE_FEEDS names a feed by hand as
-# PIN=NET.
+# Choose each SRAM clock pin's feed: the point of its branch whose arrival
+# plus the gate's delay, and an inverter's on an inverted point, lands
+# nearest the pin's own arrival, held inside the registers' range. Where a
+# pin's own leaf is as late as the registers, the gate behind it would end
+# a gate stage later: the inverted net one stage up, through an inverter,
+# lands nearer. GATE_FEEDS names a feed by hand as PIN=NET.
 set ports {}
 foreach bank {0 1 2 3} {
   foreach column {i q} {
@@ -130,8 +136,8 @@ foreach bank {0 1 2 3} {
       set best {}
       set best_error 1e9
       foreach feed [branch_feeds $pin_name] {
-        lassign $feed net_name feed_arrival depth
-        set error [expr {abs($feed_arrival + $gate_delay - $aim)}]
+        lassign $feed net_name feed_arrival depth inverted
+        set error [expr {abs($feed_arrival + $gate_delay + $inverted * $inverter_delay - $aim)}]
         if {$error < $best_error} {
           set best $feed
           set best_error $error
@@ -140,13 +146,14 @@ foreach bank {0 1 2 3} {
       foreach choice $feeds {
         lassign [split $choice =] choice_pin choice_net
         if {$choice_pin eq $pin_name} {
-          set best [list $choice_net [get_property [get_pins -of_objects [get_nets $choice_net] -filter "direction == output"] arrival_max_rise] by_hand]
+          set best [list $choice_net [get_property [get_pins -of_objects [get_nets $choice_net] -filter "direction == output"] arrival_max_rise] by_hand 0]
         }
       }
-      lassign $best feed_name feed_arrival depth
-      puts [format "eco: %s arrives at %.3f ns, fed from %s (%.3f ns, depth %s), estimate %.3f ns" \
-        $pin_name $arrival $feed_name $feed_arrival $depth [expr {$feed_arrival + $gate_delay}]]
-      lappend ports [list $bank $column $port $clock_pin $select_pin $gate_name $feed_name]
+      lassign $best feed_name feed_arrival depth inverted
+      puts [format "eco: %s arrives at %.3f ns, fed from %s (%.3f ns, depth %s%s), estimate %.3f ns" \
+        $pin_name $arrival $feed_name $feed_arrival $depth [expr {$inverted ? ", inverted" : ""}] \
+        [expr {$feed_arrival + $gate_delay + $inverted * $inverter_delay}]]
+      lappend ports [list $bank $column $port $clock_pin $select_pin $gate_name $feed_name $inverted]
     }
   }
 }
@@ -269,7 +276,7 @@ set gates {}
 set old_nets {}
 set local_pins {}
 foreach entry $ports {
-  lassign $entry bank column port clock_pin select_pin gate_name feed_name
+  lassign $entry bank column port clock_pin select_pin gate_name feed_name inverted
   set sram u_averager.u_sram_$column$bank
   set macro [$block findInst $sram.u_macro]
   set pending_flop [find_one "$sram.read_pending\$"]
@@ -319,6 +326,14 @@ foreach entry $ports {
   set gated_net [odb::dbNet_create $block $sram.${port}_clk]
   $gated_net setSigType CLOCK
   $clock_iterm disconnect
+  if {$inverted} {
+    set inverter [add_cell $inverter_master_name $sram.eco_${port}_clock_inverter $gate_x $gate_y]
+    set inverted_net [odb::dbNet_create $block $sram.${port}_clock_feed]
+    $inverted_net setSigType CLOCK
+    connect $inverter A $feed_net
+    connect $inverter Y $inverted_net
+    set feed_net $inverted_net
+  }
   connect $gate CLK $feed_net
   connect $gate GATE $enable_net
   lappend local_pins [list $gate SCE SCE $sram.eco_${port}_scan_buffer]

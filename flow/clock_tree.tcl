@@ -48,12 +48,6 @@ if {[info exists ::env(PORT_GATES)] && $::env(PORT_GATES) ne ""} {
   puts "clock_tree: the port gates' early latency taken off"
 }
 
-# Take off the SRAM clock pins' early latency (flow/sram_clock_latency.sdc)
-if {[info exists ::env(SRAM_CLOCK_LATENCY)] && $::env(SRAM_CLOCK_LATENCY) ne ""} {
-  unset_clock_latency [get_pins {u_averager.u_sram_*.u_macro/clk0 u_averager.u_sram_*.u_macro/clk1}]
-  puts "clock_tree: the SRAM clock pins' early latency taken off"
-}
-
 # Time every mode behind the tree
 source $::env(FLOW_DIR)/modes.tcl
 estimate_parasitics -placement

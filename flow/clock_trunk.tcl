@@ -11,6 +11,15 @@
 # evens out the branches after it.
 source $::env(FLOW_DIR)/padding.tcl
 
+# Take off the SRAM clock pins' early latency (flow/sram_clock_latency.sdc)
+# before anything builds or balances the tree: left on, the branch balance
+# read the SRAM pins 0.4 ns early and delayed them, and release 1.5's gates
+# then ended the latest SRAM pins at 3.58 ns against the 3.5 ns limit
+if {[info exists ::env(SRAM_CLOCK_LATENCY)] && $::env(SRAM_CLOCK_LATENCY) ne ""} {
+  unset_clock_latency [get_pins {u_averager.u_sram_*.u_macro/clk0 u_averager.u_sram_*.u_macro/clk1}]
+  puts "clock_trunk: the SRAM clock pins' early latency taken off"
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set inverter [[ord::get_db] findMaster $::env(CLOCK_INVERTER_CELL)]

@@ -7,7 +7,7 @@
 # gate's CLK, a gate stage earlier than the pin and with the gate's larger
 # setup time. The latency lets synthesis and placement give the paths
 # into the SRAMs that margin. It stands only while clocks are ideal: the
-# tree's stage takes it off (flow/clock_tree.tcl), and neither the
+# tree's stage takes it off first (flow/clock_trunk.tcl), and neither the
 # hand-off constraints nor sign-off read this file.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set sram_clocks [get_pins -quiet {u_averager.u_sram_*.u_macro/clk0 u_averager.u_sram_*.u_macro/clk1}]

@@ -16,7 +16,10 @@ keep = ["pins", "pin_order", "outline", "placement"]
 except = [
   "clkbuf_leaf_10_clk_core_tap_channel_1_net",
   "clkbuf_leaf_1_clk_core_tap_east_1_net",
+  "clkbuf_leaf_22_clk_core_tap_sample_2_net",
+  "clkbuf_leaf_27_clk_core_tap_sample_7_net",
   "clkbuf_leaf_4_clk_core_tap_east_0_net",
+  "clkbuf_leaf_50_clk_core_tap_sample_3_net",
   "clkbuf_leaf_6_clk_core_tap_channel_1_net",
   "clkbuf_leaf_7_clk_core_tap_channel_0_net",
   "clkbuf_leaf_7_clk_core_tap_channel_1_net",
