@@ -1011,9 +1011,12 @@ capacitance limit in hand, because it sees the new nets on placement
 estimates. Each gate takes scan_en through a buffer of its own beside
 the nearest scan register, on that register's leaf of the scan_en tree,
 so that no leaf net takes more than one new load. Each gate takes the
-SRAM pin's place on its branch of the tree. Where the pin's leaf driver would make the gated pin later
-than the registers, the gate is fed from the same-polarity point two
-stages up, and leaf drivers left with no load are taken out. A cell in
+SRAM pin's place on its branch of the tree. Each gate is fed from the
+point of the pin's branch whose arrival plus the gate's delay lands
+nearest the pin's own arrival, held within the registers' range: its own
+leaf net, a point of the same polarity further up, or an inverted point
+through a clkinv_2 of the gate's own. Leaf drivers left with no load are
+taken out. A cell in
 front of an SRAM clock pin must stand at the pin: placed at the macro's
 origin, as release 1.3's closure did, it lands 0.11 to 0.18 ns later on
 the routed wire than on the estimate (``runs/pd-eco-gate.rst``).
@@ -1038,14 +1041,14 @@ clock pin counts as a clk_core sink behind its gate.
 =================================== =======================================
 item                                target
 =================================== =======================================
-setup at ss, func_hi                at least +0.5 ns (release 1.1: +1.070)
-hold at ff, every mode              at least +0.100 ns (release 1.1: +0.132)
+setup at ss, func_hi                at least +0.5 ns (release 1.1: +0.744)
+hold at ff, every mode              at least +0.100 ns (release 1.1: +0.121)
 clk_core insertion at ss            at most 3.35 ns in every mode
 clk_core skew at ss                 at most 0.50 ns in every mode
-SRAMs' Liberty power, tt, workload  at most half of release 1.1's 39.8 mW,
+SRAMs' Liberty power, tt, workload  at most half of release 1.1's (39.8 mW),
                                     within 10% of the port-enable duty's
                                     prediction
-everything but the SRAMs, tt        at most 2% above release 1.1's 48.6 mW
+everything but the SRAMs, tt        at most 2% above release 1.1's (48.4 mW)
 =================================== =======================================
 
 The prediction counts each port's gated edges in simulation of the
