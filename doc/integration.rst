@@ -15,11 +15,13 @@ The block comes as four products. The 90 MHz product is release 1.5, the
 SRAM port clock gating ECO of release 1.1's layout, and release 1.1, the
 duty-cycle ECO of release 1.0's layout, stays available. The
 100 MHz grade is its own layout built and closed at a clk_hi period of
-10.000 ns (release 1.2 was its first layout, release 1.6 its latest). The
+10.000 ns (release 1.2 was its first layout, release 1.7 its latest). The
 compact derivative is a 90 MHz netlist on a smaller outline of its own
-(release 1.4 was its first layout, release 1.6 its latest). Since release
-1.6 the grade and the derivative are built from the gated RTL of release
-1.5, so every product has the same function.
+(release 1.4 was its first layout, release 1.7 its latest). The grade and
+the derivative are built from the gated RTL of release 1.5, so every
+product has the same function. Release 1.7 laid out all four again from
+the RTL with the port defects mended (a run start request on the frame
+start that begins a run, and a word after a core reset).
 
 The 90 MHz product and the grade are drop-ins for each other: the
 grade's abstract has release 1.1's size and every pin shape of it
@@ -47,11 +49,11 @@ product        views                         built by
                                              sign-off run in
                                              ``build/signoff/mousebird_pca_duty``
 100 MHz        ``build/handoff_100/``        ``make GRADE=100 handoff``, from
-(release 1.6)                                the layout of ``make GRADE=100
+(release 1.7)                                the layout of ``make GRADE=100
                                              close`` and the sign-off run in
                                              ``build/signoff/mousebird_pca_100``
 compact        ``build/handoff_compact/``    ``make GRADE=compact handoff``,
-(release 1.6)                                from the layout of ``make
+(release 1.7)                                from the layout of ``make
                                              GRADE=compact close`` and the
                                              sign-off run in
                                              ``build/signoff/mousebird_pca_compact``
@@ -61,13 +63,18 @@ The 100 MHz grade's Liberty views time clk_hi at 10.000 ns, and its SDC
 files are resolved from ``constraints/grade_100``. The compact
 derivative's views time the 90 MHz clocks and are resolved from
 ``constraints/``. The figures in the rest of these notes are release
-1.1's where they differ, except where a product is named.
+1.1's where they differ, except where a product is named. Each table
+names the run that gave it: release 1.7 laid release 1.1 out again from
+the mended RTL, and the tables from earlier runs (port budgets and
+interfaces among them) describe its earlier layout and were not measured
+again; in run release-1.7 sign-off's slack check, which times every
+port budget, passed on every product.
 
 Pictures of the routed layouts are in ``doc/layout.png`` (release 1.1,
 ``make picture``), ``doc/layout_100.png`` (the 100 MHz grade after its
-closure stage, ``make GRADE=100 picture``, release 1.6) and ``doc/layout_compact.png``
+closure stage, ``make GRADE=100 picture``, release 1.7) and ``doc/layout_compact.png``
 (the compact derivative after its closure stage, ``make GRADE=compact
-picture``, release 1.6). The congestion maps of the derivative's three floorplans are
+picture``, release 1.7). The congestion maps of the derivative's three floorplans are
 ``runs/pd-compact-congestion-a1.png`` to ``-a3.png``.
 
 Release 1.5 in place of release 1.1
@@ -79,21 +86,23 @@ this against release 1.1's LEF), its pin order is ``doc/pin_order.txt``,
 and its ports, constraints, modes and port budgets are release 1.1's.
 What changes for the chip:
 
-* Power. The block draws 97.0 mW at tt on the bench workload against
-  128.4 mW, because each SRAM port's clock now runs only in the cycles
+* Power. The block draws 96.9 mW at tt on the bench workload against
+  128.2 mW, because each SRAM port's clock now runs only in the cycles
   that access it and in the cycle after. The SRAMs' Liberty power falls
-  from 39.8 to 8.4 mW; the rest is 48.6 mW as before. The sign-off
+  from 39.8 to 8.4 mW; the rest is 48.5 mW against 48.4 mW. The sign-off
   figure still adds 5 mW to each SRAM for the IR drop case, and the
   static drop falls from 0.227% to 0.157%. The saving follows the
   workload: a block that streams samples without pause saves about three
   quarters of the SRAMs' clock power, and an idle block all of it.
 * SRAM clock arrival. Each SRAM clock pin now sits behind a clock gate,
-  and 14 of the 16 gates are fed from earlier points of their branches,
-  so the pins keep release 1.1's range of arrival. clk_core's insertion
-  delay is 3.132 ns at ss in func_hi (3.135 ns in release 1.1), 3.118 ns
-  in func_lo and 2.700 ns in scan_shift, and its skew 0.470 ns at ss and
-  0.159 ns at ff (0.473 and 0.156 ns). The table of arrivals below holds
-  for both releases within 5 ps.
+  fed from the point of its branch that lands nearest the pin's own
+  arrival, some through an inverter of the gate's own. On release 1.7's
+  layout the pins arrive with the registers, so the gates make the
+  latest of them later: clk_core's insertion delay is 3.440 ns at ss in
+  func_hi (3.324 ns in release 1.1), 3.424 ns in func_lo, and its skew
+  0.432 ns at ss and 0.165 ns at ff (0.316 and 0.128 ns). The table of
+  arrivals below is release 1.1's; for release 1.5 its clk_core rows end
+  up to 0.12 ns later at ss.
 * Scan shift. While scan_en is high the gates pass every clock edge, as
   in release 1.1, so the SRAMs see every scan_clk edge with whatever csb
   the chains hold. Once scan_en falls each gate follows its enable: a
@@ -104,36 +113,31 @@ What changes for the chip:
   SRAMs get edges with csb high until the clock mux stops clk_core, as
   in release 1.1.
 
-The grade and the derivative of release 1.6
+The grade and the derivative of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both keep their abstracts, pins, pin order, constraints, modes and port
 budgets: the grade's LEF equals release 1.1's, and the derivative's pins
 are those of ``doc/pin_order_compact.txt``. What changes for the chip
-(figures of ``runs/pd-gate-derivatives.rst``; the release run's are in
-``runs/release-1.6.rst``):
+(figures of the release run, ``runs/release-1.7.rst``):
 
 * Power. Each SRAM port's clock runs only in the cycles that access it
   and the cycle after, as in release 1.5. At tt on the bench workload the
-  grade draws about 107.3 mW against release 1.4's 142.3 mW, its SRAMs'
-  Liberty power 9.2 mW against 44.2 mW, the rest 53.6 mW as before; the
-  derivative draws about 99.6 mW against 129.7 mW, its SRAMs 8.4 mW
+  grade draws about 107.0 mW against release 1.4's 142.3 mW, its SRAMs'
+  Liberty power 9.2 mW against 44.2 mW, the rest 53.4 mW against 53.7 mW;
+  the derivative draws about 99.7 mW against 129.7 mW, its SRAMs 8.4 mW
   against 39.8 mW and the rest 51.2 mW against 49.9 mW. The sign-off
   figures still add the limits' per-SRAM estimate (5.56 mW in the grade,
   5 mW in the derivative) for the IR drop case.
 * SRAM clock arrival. Each SRAM clock pin sits behind its gate, which is
   the pin's leaf driver, fed by a tap of its own and delay cells beside
-  it, so the pins end with the registers. The gates' CLK pins arrive
-  0.31 to 0.35 ns before their SRAM pins at ss, at most 2.885 ns (grade)
-  and 2.840 ns (derivative). clk_core's insertion delay at ss is about
-  3.24 ns in the grade (3.177 ns in release 1.4) and 3.23 ns in the
-  derivative (3.358 ns), its skew 0.315 ns (0.253 ns) and 0.287 ns
-  (0.261 ns); at ff the insertion is about 1.24 ns in both.
-* The derivative of release 1.6 is not signed off: sign-off's electrical
-  check finds the input slew of 16 of its channel's clock taps over the
-  0.75 ns limit at ss, at most 1.12 ns (``runs/release-1.6.rst``). Use
-  its views for planning only; release 1.4's derivative stays buildable
-  with ``make GRADE=compact UNGATED=1``.
+  it, so the pins end with the registers; the gates' CLK pins arrive
+  about 0.3 ns before their SRAM pins at ss. clk_core's insertion delay
+  at ss is about 3.10 ns in the grade (3.177 ns in release 1.4) and
+  3.48 ns in the derivative (3.358 ns), its skew 0.343 ns (0.253 ns) and
+  0.261 ns (0.261 ns); at ff the insertion is about 1.19 ns and 1.32 ns.
+  Release 1.4's builds stay buildable with ``make GRADE=100 UNGATED=1``
+  and ``make GRADE=compact UNGATED=1``.
 * Scan shift and core reset behave as in release 1.5: while scan_en is
   high or core reset is asserted every gate is open. The scan chains are
   the products' own, stitched after placement as before.
@@ -255,17 +259,17 @@ only widens the allowance on the slack, so the slack alone cannot show it.
 =========== ============== ==================== ==================== ==========
 mode        corner         worst setup (ns)     worst hold (ns)      checked
 =========== ============== ==================== ==================== ==========
-func_hi     ss_100C_1v60   +1.0705              +0.5288              equal
-func_hi     ff_n40C_1v95   +4.2799              +0.1319              equal
-func_lo     ss_100C_1v60   +2.6898              +0.5288              equal
-func_lo     ff_n40C_1v95   +4.5215              +0.1319              equal
-scan_shift  ss_100C_1v60   +2.6898              +0.5288              equal
-scan_shift  ff_n40C_1v95   +4.5215              +0.1319              equal
+func_hi     ss_100C_1v60   +0.7440              +0.4679              equal
+func_hi     ff_n40C_1v95   +4.3021              +0.1210              equal
+func_lo     ss_100C_1v60   +2.6711              +0.4679              equal
+func_lo     ff_n40C_1v95   +4.5182              +0.1210              equal
+scan_shift  ss_100C_1v60   +2.6711              +0.4679              equal
+scan_shift  ff_n40C_1v95   +4.5182              +0.1210              equal
 =========== ============== ==================== ==================== ==========
 
-These slacks come from ``make handoff`` on the duty-cycle ECO's layout in
-``make signoff`` of release-1.1 (commit a55916c), with the parasitics and
-report of its sign-off run. The hand-off constraints, the project's
+These slacks come from ``make handoff`` on release 1.1's layout in run
+release-1.7 (commit 1c64e50), with the parasitics and report of its
+sign-off run. The hand-off constraints, the project's
 constraints and the sign-off report agree on every figure to within 0.1 ps.
 
 The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C), which the
@@ -325,8 +329,8 @@ east             every met5 strap
 ======== ======= ===============================================================
 
 Feed every met5 strap at both ends, as for release 1.1. The derivative's
-straps are 2,081 um long, and its static drop is 0.157% (2.83 mV) on the
-sign-off run of release 1.4.
+straps are 2,081 um long, and its static drop is 0.107% (1.93 mV) on the
+sign-off run of release 1.7.
 
 Clocks
 ------
@@ -348,16 +352,16 @@ legs' own ten flops each on clk_hi and clk_lo are given apart.
 =========== ============= ========= ========================= =========================
 mode        pin           sinks     ss_100C_1v60 (ns)         ff_n40C_1v95 (ns)
 =========== ============= ========= ========================= =========================
-func_hi     clk_hi        5,814     2.408 to 3.135            0.924 to 1.179
-func_lo     clk_lo        5,814     2.393 to 3.121            0.922 to 1.178
-scan_shift  scan_clk      5,814     2.018 to 2.703            0.789 to 1.028
-every mode  clk_sys       232       1.718 to 2.052            0.671 to 0.815
-every mode  clk_hi leg    10        0.153 to 0.448            0.061 to 0.166
-every mode  clk_lo leg    10        0.138 to 0.430            0.056 to 0.160
+func_hi     clk_hi        5,818     2.719 to 3.324            1.019 to 1.256
+func_lo     clk_lo        5,818     2.706 to 3.308            1.017 to 1.252
+scan_shift  scan_clk      5,818     2.315 to 2.876            0.880 to 1.101
+every mode  clk_sys       236       1.706 to 1.995            0.665 to 0.797
+every mode  clk_hi leg    10        0.150 to 0.448            0.060 to 0.166
+every mode  clk_lo leg    10        0.133 to 0.424            0.055 to 0.159
 =========== ============= ========= ========================= =========================
 
 The figures come from ``make clock-report`` on the sign-off parasitics of
-the duty-cycle ECO in release-1.1 (commit a55916c). The ECO's inverter pair
+release 1.1 in run release-1.7 (commit 1c64e50). The ECO's inverter pair
 in the mux adds about 0.16 ns at ss and 0.06 ns at ff to the clk_core
 insertion in func_hi and func_lo, and nothing to the other figures. Skew within clk_core is 0.473 ns at ss and
 0.156 ns at ff, within clk_sys 0.154 ns and 0.074 ns.
@@ -562,8 +566,9 @@ With the supply held ideal at these pins, the static drop is 4.09 mV
 (0.23%) on VPWR and 4.02 mV (0.22%) on VGND. Both peak at the supply pins
 of the SRAM u_averager.u_sram_i1.u_macro, reported at (1085.83, 793.07) um.
 These figures come from the whole sign-off run on the layout of commit
-c8b970c (signoff-4 in ``runs/``, ir check), in func_hi at tt_025C_1v80,
-and the ECO's run in release-1.1 gave the same drop.
+c8b970c (signoff-4 in ``runs/``, ir check), in func_hi at tt_025C_1v80.
+Release 1.1's run in release-1.7 gave 4.09 mV (0.227%) as its worst drop;
+its split by net and its peak were not read again.
 Each SRAM is counted at its Liberty power plus 5 mW, about 10 mW, which
 bounds the required 5 mW at 90 MHz from above. Because the SRAMs have a
 typical view only, their power and the drop are estimates. The block

@@ -471,6 +471,78 @@ decided something are beside this file.
      - 0
      - 43,656
      -
+   * - mend-1-grade
+     - e700d2f
+     - grade from the mended RTL, closure as release 1.6, sign-off parasitics, slack, electrical, clocks
+     - 0.138
+     - 0.000
+     - -
+     - 0.172 (ff)
+     - -
+     - -
+     - 34,891
+     - -
+   * - mend-1-gated
+     - e700d2f
+     - release 1.5's ECO on the first rebuild of release 1.1, same checks with frozen; electrical failed
+     - 0.197
+     - 0.000
+     - -
+     - 0.136 (ff)
+     - -
+     - -
+     - 33,538
+     - -
+   * - mend-2-grade
+     - c01e343
+     - grade, closure bound by the setup floor (the derivative's closure as mend-1, +0.604)
+     - 0.405
+     - 0.000
+     - -
+     - 0.187 (ff)
+     - -
+     - -
+     - 34,891
+     - -
+   * - mend-4
+     - c01e343 in part
+     - release 1.0 with the SRAM clock latency; release 1.1 and 1.5 failed electrical
+     - 0.575
+     - 0.000
+     - -
+     - 0.124 (ff)
+     - -
+     - -
+     - 33,538
+     - -
+   * - mend-5
+     - c01e343
+     - release 1.0 with a slew margin, a scan_en buffer per gate; release 1.5
+     - 0.744
+     - 0.000
+     - -
+     - 0.121 (ff)
+     - -
+     - -
+     - 33,538
+     - -
+   * - release-1.7
+     - 1c64e50, 7990558
+     - clone, make signoff: release 1.1, the grade and the derivative OPEN after the row updates, release 1.5 rebuilt (mend-6); figures of release 1.5
+     - 0.744
+     - 0.000
+     - 2.671
+     - 0.121 (ff)
+     - -
+     - 0
+     - 42,765
+     - -
+
+Release 1.7's layout runs are recorded in runs/pd-port-mend.rst; the
+rows give one product each, on sign-off's parasitics, slack, electrical
+and clock checks, and runs mend-3 (the duty-cycle ECO stopped in
+legalization) and mend-6 (release 1.5's inverted feeds, the insertion
+that ``make signoff`` judged) are described there.
 
 Release 1.6's runs of the gated grade and derivative are recorded in
 runs/pd-gate-derivatives.rst; their WNS columns are sign-off's on its
@@ -511,7 +583,7 @@ Release history
 
 Each release was judged in a clean clone of its commit by ``make
 signoff``, and its record beside this file (``runs/release-1.0.rst`` to
-``runs/release-1.5.rst``) gives the runs, the checks and the figures.
+``runs/release-1.7.rst``) gives the runs, the checks and the figures.
 Figures are in ns at ss unless marked ff, insertion is under the late
 derate, the mux rise-fall difference is in ps, and an interface gives
 setup / hold slack (``make port-budgets``).
@@ -675,3 +747,25 @@ pt_out              out 9 ns             +7.642 / +0.822
 wire length         reported             2.428 m
 DRC                 clean                0 markers
 =================== ==================== ===============================
+
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 mends two defects at the ports in ``rtl/``: a run start
+request carried by the frame start that begins a run was lost, and a core
+reset could put a word of a finished readout on the readout port, because
+the FIFO's pointer copies and the reset watchers were unordered
+synchronizers of two flops (the copies now take three). Tests that fail
+without the mend came first: the generated case backpressure and ``make
+fifo-reset``. All four products were laid out again. The derivative's
+port taps hang on trunk stops of their own, which mended release 1.6's
+electrical failure; the closure stage keeps the setup slack of the paths
+that a branch launches above the product's floor; release 1.0's flow
+gives the SRAM clock pins an early latency before the tree and keeps a
+slew margin; release 1.5's ECO repairs with a margin, buffers every
+gate's scan_en and may feed a gate from an inverted point. ``make
+signoff`` gave SIGNOFF PASS for every product; release 1.5's first ECO
+failed its own clock report (insertion 3.577 ns against 3.5 ns) and was
+built and judged again, and the grade's rows that its layout now meets
+came off the list. The records are ``runs/pd-port-mend.rst`` and
+``runs/release-1.7.rst``.

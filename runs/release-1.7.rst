@@ -84,3 +84,76 @@ standing duty_cycle_100 row, and the clock_insertion_100 row has no miss
 behind it either. Both rows were taken off tb/pending, and the figures of
 switchover_phase_100 (1.5 ps short at ss, 1.4 ps at ff), logic_power_100
 (53.4 mW) and clock_skew_100 (0.343 ns) were updated from this run.
+
+The compact derivative
+----------------------
+
+::
+
+    figures: bench_samples_per_kcycle=1000 synth_cells=33538 die_area_um2=4.1991e+06 core_area_um2=4.1134e+06 cell_area_um2=4.648e+05 wire_length_um=2.5933e+06 power_mw=99.659 period_ns=11.111 setup_slack_ns=0.60369 hold_slack_ns=0.18933 timed_endpoints=46481 exceptions=27 excepted_endpoints=4710 max_delays_ns=67.778
+    SIGNOFF PASS mousebird_pca_compact: 31 passed; not applicable: levels, faults, record
+    handoff-lef: PASS, 337 signal pins on the reference's edges in the reference's order; size 2080.58 BY 2018.24, reference 2852 BY 2045.44
+    port-duty-check: PASS halving: the SRAMs' Liberty power 8.4271 mW against at most 19.9000 mW, half of release 1.4's derivative 39.8 mW
+    port-duty-check: PASS prediction: the SRAMs' Liberty power 8.4271 mW is +0.05 % from the 8.4225 mW that the port duty predicts (at most 10 %)
+    port-duty-check: OPEN other power: all but the SRAMs 51.2318 mW, +2.67 % from release 1.4's derivative 49.9 mW (at most 50.8980 mW, +2 %), and other_power_compact is on the pending list
+    gate_slack: func_hi ss_100C_1v60 gate enables setup +0.719 ns, u_averager.u_sram_q1.u_read_gate.u_cell/GATE
+    gate_slack: func_hi ff_n40C_1v95 gate enables hold  +0.416 ns, u_averager.u_sram_i2.u_read_gate.u_cell/GATE
+    clock_skew_compact: met, the clk_core skew meets 0.3 ns (0.261 ns, scan_shift at ss_100C_1v60)
+    open-items: 4 open: switchover_phase_compact, duty_cycle_compact, clock_insertion_compact, other_power_compact
+    make signoff: the compact derivative OPEN, every check passed but the items on tb/pending
+
+The electrical check that failed release 1.6's derivative passes (28 of
+28). Setup +0.604 ns at ss in func_hi (floor +0.5), hold +0.189 ns at
+ff, insertion 3.475 ns in func_hi and 3.483 ns in func_lo (3.2 ns plan
+missed; release 1.6: 3.227 ns), skew 0.261 ns, 99.7 mW at tt, IR drop
+0.107%, 33,538 cells synthesized and 43,475 placed.
+
+Open items and the rebuilt release 1.5
+--------------------------------------
+
+Commit 6b301fc took the figures of this run into ``tb/pending`` and took
+off the grade's two met rows; commit 7990558 before it changed release
+1.5's ECO (inverted feeds) and moved where the SRAM latency comes off.
+The clone was brought to 6b301fc. Release 1.0 and 1.1 rebuilt there with
+DEFs equal, byte for byte, to this run's, and the grade's and the
+derivative's closed DEFs, rebuilt from the tree's stage with the new
+scripts in the working checkout, equal this run's too, so their sign-off
+runs stand. In the clone:
+
+* ``make GRADE=100 -k own-checks`` passed every check, and ``make
+  GRADE=100 open-items`` gave ``open-items: 3 open: switchover_phase_100,
+  logic_power_100, clock_skew_100``.
+* ``make GRADE=compact -k own-checks`` passed, and ``make GRADE=compact
+  open-items`` gave the four open rows above.
+* ``make open-items`` (release 1.1) gave ``open-items: 1 open:
+  switchover_phase``.
+* ``make ECO=gated signoff-gated SIGNOFF_FLAGS=--record
+  SIGNOFF_CORES=12`` rebuilt the ECO and ran its whole sign-off::
+
+    figures: bench_samples_per_kcycle=1000 synth_cells=33538 die_area_um2=5.8336e+06 core_area_um2=5.7306e+06 cell_area_um2=4.5849e+05 wire_length_um=2.4466e+06 power_mw=96.887 period_ns=11.111 setup_slack_ns=0.74398 hold_slack_ns=0.12066 timed_endpoints=46436 exceptions=27 excepted_endpoints=4710 max_delays_ns=67.778
+    SIGNOFF PASS mousebird_pca_gated: 31 passed; not applicable: levels, faults, record
+    clock: func_hi ss_100C_1v60 clk_core  5818 sinks, insertion 3.440 ns (limit 3.5), skew 0.432 ns (limit 0.6), earliest early arrival 2.719 ns: ok
+    port-duty-check: PASS halving: the SRAMs' Liberty power 8.4226 mW against at most 19.8846 mW, half of release 1.1's 39.7691 mW
+    port-duty-check: PASS prediction: the SRAMs' Liberty power 8.4226 mW is +0.00 % from the 8.4225 mW that the port duty predicts (at most 10 %)
+    port-duty-check: PASS other power: all but the SRAMs 48.4645 mW, +0.04 % from release 1.1's 48.4443 mW (at most 49.4132 mW, +2 %)
+    gate_slack: func_hi ss_100C_1v60 gate enables setup +0.862 ns, u_averager.u_sram_q1.u_read_gate.u_cell/GATE
+    gate_slack: func_hi ff_n40C_1v95 gate enables hold  +0.442 ns, u_averager.u_sram_i1.u_write_gate.u_cell/GATE
+    clock_insertion_gated: open, clk_core insertion over 3.35 ns in func_hi 3.440 ns at ss_100C_1v60, func_lo 3.424 ns at ss_100C_1v60
+    clock_skew_gated: met, the clk_core skew meets 0.5 ns (0.432 ns, scan_shift at ss_100C_1v60)
+    open-items: 2 open: switchover_phase, clock_insertion_gated
+    make signoff: release 1.5 OPEN, every check passed but the items on tb/pending
+
+``runs/signoff.csv`` holds the rows that ``--record`` wrote: release 1.1,
+the grade and the derivative from the first run, release 1.5 from its
+rebuild.
+
+What was not run
+----------------
+
+* No sign-off run with the release bars (``--release``) was made in this
+  release.
+* The grade's and the derivative's own checks and open items ran again
+  on their layouts and sign-off runs of the first run, not in a whole
+  ``make signoff`` of commit 6b301fc.
+* CI (``.ci/run``, clean clone of cd12029, empty HOME): 22 passed, 0
+  failed, 519 s; later commits change records and documents only.

@@ -14,58 +14,58 @@ mousebird_pca,synth_cells,34062
 mousebird_pca,timed_endpoints,46310
 mousebird_pca,wire_length_um,2.41632e+06
 mousebird_pca_100,bench_samples_per_kcycle,1000
-mousebird_pca_100,cell_area_um2,464158
+mousebird_pca_100,cell_area_um2,461390
 mousebird_pca_100,core_area_um2,5.73058e+06
 mousebird_pca_100,die_area_um2,5.83359e+06
-mousebird_pca_100,excepted_endpoints,4696
+mousebird_pca_100,excepted_endpoints,4712
 mousebird_pca_100,exceptions,27
-mousebird_pca_100,hold_slack_ns,0.179217
+mousebird_pca_100,hold_slack_ns,0.187194
 mousebird_pca_100,max_delays_ns,66.667
 mousebird_pca_100,period_ns,10
-mousebird_pca_100,power_mw,107.279
-mousebird_pca_100,setup_slack_ns,0.430967
-mousebird_pca_100,synth_cells,34331
-mousebird_pca_100,timed_endpoints,46374
-mousebird_pca_100,wire_length_um,2.45268e+06
+mousebird_pca_100,power_mw,107.038
+mousebird_pca_100,setup_slack_ns,0.405466
+mousebird_pca_100,synth_cells,34891
+mousebird_pca_100,timed_endpoints,46437
+mousebird_pca_100,wire_length_um,2.44769e+06
 mousebird_pca_compact,bench_samples_per_kcycle,1000
-mousebird_pca_compact,cell_area_um2,479143
+mousebird_pca_compact,cell_area_um2,464803
 mousebird_pca_compact,core_area_um2,4.11343e+06
 mousebird_pca_compact,die_area_um2,4.19911e+06
-mousebird_pca_compact,excepted_endpoints,4696
+mousebird_pca_compact,excepted_endpoints,4710
 mousebird_pca_compact,exceptions,27
-mousebird_pca_compact,hold_slack_ns,0.180292
+mousebird_pca_compact,hold_slack_ns,0.189326
 mousebird_pca_compact,max_delays_ns,67.778
 mousebird_pca_compact,period_ns,11.111
-mousebird_pca_compact,power_mw,99.6396
-mousebird_pca_compact,setup_slack_ns,1.03086
-mousebird_pca_compact,synth_cells,35547
-mousebird_pca_compact,timed_endpoints,46416
-mousebird_pca_compact,wire_length_um,2.55183e+06
+mousebird_pca_compact,power_mw,99.6589
+mousebird_pca_compact,setup_slack_ns,0.603693
+mousebird_pca_compact,synth_cells,33538
+mousebird_pca_compact,timed_endpoints,46481
+mousebird_pca_compact,wire_length_um,2.59329e+06
 mousebird_pca_duty,bench_samples_per_kcycle,1000
-mousebird_pca_duty,cell_area_um2,467297
+mousebird_pca_duty,cell_area_um2,457827
 mousebird_pca_duty,core_area_um2,5.73058e+06
 mousebird_pca_duty,die_area_um2,5.83359e+06
-mousebird_pca_duty,excepted_endpoints,4662
+mousebird_pca_duty,excepted_endpoints,4678
 mousebird_pca_duty,exceptions,27
-mousebird_pca_duty,hold_slack_ns,0.131913
+mousebird_pca_duty,hold_slack_ns,0.12067
 mousebird_pca_duty,max_delays_ns,67.778
 mousebird_pca_duty,period_ns,11.111
-mousebird_pca_duty,power_mw,128.372
-mousebird_pca_duty,setup_slack_ns,1.07049
-mousebird_pca_duty,synth_cells,34062
-mousebird_pca_duty,timed_endpoints,46310
-mousebird_pca_duty,wire_length_um,2.41631e+06
+mousebird_pca_duty,power_mw,128.213
+mousebird_pca_duty,setup_slack_ns,0.743986
+mousebird_pca_duty,synth_cells,34214
+mousebird_pca_duty,timed_endpoints,46388
+mousebird_pca_duty,wire_length_um,2.43329e+06
 mousebird_pca_gated,bench_samples_per_kcycle,1000
-mousebird_pca_gated,cell_area_um2,467871
+mousebird_pca_gated,cell_area_um2,458495
 mousebird_pca_gated,core_area_um2,5.73058e+06
 mousebird_pca_gated,die_area_um2,5.83359e+06
-mousebird_pca_gated,excepted_endpoints,4694
+mousebird_pca_gated,excepted_endpoints,4710
 mousebird_pca_gated,exceptions,27
-mousebird_pca_gated,hold_slack_ns,0.119312
+mousebird_pca_gated,hold_slack_ns,0.120656
 mousebird_pca_gated,max_delays_ns,67.778
 mousebird_pca_gated,period_ns,11.111
-mousebird_pca_gated,power_mw,96.9979
-mousebird_pca_gated,setup_slack_ns,1.06957
-mousebird_pca_gated,synth_cells,35547
-mousebird_pca_gated,timed_endpoints,46358
-mousebird_pca_gated,wire_length_um,2.42756e+06
+mousebird_pca_gated,power_mw,96.8871
+mousebird_pca_gated,setup_slack_ns,0.743979
+mousebird_pca_gated,synth_cells,33538
+mousebird_pca_gated,timed_endpoints,46436
+mousebird_pca_gated,wire_length_um,2.4466e+06
