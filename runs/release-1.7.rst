@@ -147,13 +147,20 @@ runs stand. In the clone:
 the grade and the derivative from the first run, release 1.5 from its
 rebuild.
 
-What was not run
-----------------
+Release bars, CI, and what was not run
+--------------------------------------
 
-* No sign-off run with the release bars (``--release``) was made in this
-  release.
+* Release bars: ``signoff run signoff/mousebird_pca_gated.toml --release``
+  on the same build of release 1.5, with its own ``--out`` (commit
+  04a9ab4 in the clone, records only after 6b301fc): ``SIGNOFF PASS
+  mousebird_pca_gated: 32 passed; not applicable: levels, faults``,
+  record 16 of 16, report release: true. Then the same for the
+  derivative: ``SIGNOFF PASS mousebird_pca_compact: 32 passed; not
+  applicable: levels, faults``, record 16 of 16, report release: true.
+  No release-bar run was made for release 1.1 or the grade.
 * The grade's and the derivative's own checks and open items ran again
   on their layouts and sign-off runs of the first run, not in a whole
   ``make signoff`` of commit 6b301fc.
-* CI (``.ci/run``, clean clone of cd12029, empty HOME): 22 passed, 0
-  failed, 519 s; later commits change records and documents only.
+* CI (``.ci/run``, clean clone, empty HOME): 22 passed, 0 failed, at
+  cd12029 in 519 s and at b1d953e in 521 s; the commits after it change
+  records only.
