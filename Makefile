@@ -25,7 +25,8 @@ include flow/handoff.mk
 # Checks that CI runs on every landing, each in a make call of its own
 CI_STEPS = model cases-check function place place-checks place-checks-fault early floorplan-check equiv \
   equiv-fault grade-place-checks grade-early grade-equiv compact-place-checks compact-place-checks-fault compact-early \
-  compact-floorplan-check compact-equiv gated-cases-check gated-bench fifo-reset fifo-reset-fault
+  compact-floorplan-check compact-equiv gated-cases-check gated-bench fifo-reset fifo-reset-fault readout-pace \
+  readout-pace-fault
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -154,6 +155,7 @@ include scripts/power_groups.mk
 include scripts/port_duty.mk
 include tests/gated/gated.mk
 include tests/fifo/fifo.mk
+include tests/readout/readout.mk
 
 .PHONY: own-checks own-faults own-netlist clock-report clock-report-fault clock-stages port-budgets passthrough passthrough-fault \
   scan-shift scan-shift-fault switchover-bench switchover-netlist switchover-netlist-fault
