@@ -385,9 +385,15 @@ Readout
 ~~~~~~~
 
 pca_readout sends one header word and then one word per point, index 0
-first, with rd_last on the last word. It reads port 1 of the SRAMs and
-issues a read only when the FIFO, counting the reads in flight, has room,
-so the host's rd_ready alone sets the pace. The readout stays in progress
+first, with rd_last on the last word. It reads port 1 of the SRAMs into a
+queue of two words in front of the FIFO, and pushes the oldest queued word
+whenever the FIFO has room. It issues a read only when the FIFO's room and
+the queue's two places exceed the reads in flight and the queued words, so
+the host's rd_ready alone sets the pace. At clk_lo the room that clk_core
+sees comes back up to nine clk_sys cycles after the host frees a slot,
+more than the FIFO's eight words, and the queue covers the difference.
+With rd_ready held high the host gets a word at every clk_sys edge from
+the header to the last word. The readout stays in progress
 until the host has taken the word with rd_last. pca_async_fifo holds 8
 words of 64 data bits and the last flag, with Gray pointers synchronized by
 three flops in each direction. A toggle synchronizer of three flops reports

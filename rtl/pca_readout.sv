@@ -20,6 +20,7 @@ module pca_readout (
 );
 
   logic        storage_clk;
+  logic        storage_enable;
   logic [63:0] header_q;
   logic [10:0] last_index_q;
   logic        busy;
@@ -28,6 +29,7 @@ module pca_readout (
   logic [10:0] point;
   logic        point_last;
   logic [1:0]  in_flight;
+  logic [2:0]  reserved;
   logic        issue;
   logic        p1_valid;
   logic        p1_header;
@@ -35,23 +37,38 @@ module pca_readout (
   logic        p2_valid;
   logic        p2_header;
   logic        p2_last;
+  logic [64:0] queue [2];
+  logic [1:0]  queue_count;
+  logic        queue_write;
+  logic        queue_read;
 
-  // Latch the run's header and length
+  // Latch the run's header and length, and queue arriving words
+  assign storage_enable = start || p2_valid;
+
   pca_clock_gate u_storage_gate (
     .clk        (clk),
-    .enable     (start),
+    .enable     (storage_enable),
     .test_enable(scan_en),
     .gated_clk  (storage_clk)
   );
 
   always_ff @(posedge storage_clk) begin
-    header_q <= header;
-    last_index_q <= last_index;
+    if (start) begin
+      header_q <= header;
+      last_index_q <= last_index;
+    end
+    if (p2_valid) begin
+      queue[queue_write] <= {p2_last, p2_header ? header_q : read_data};
+    end
   end
 
-  // Issue a word when the FIFO has room for it and the words in flight
+  // Issue a word while the FIFO's room and the queue's two places exceed
+  // the words in flight and queued. At clk_lo the room seen here comes back
+  // up to nine clk_sys cycles after the host frees a slot, more than the
+  // FIFO's eight words, so reads run two words ahead and wait in the queue.
   assign in_flight = {1'b0, p1_valid} + {1'b0, p2_valid};
-  assign issue = busy && reader_active && !sent_all && (fifo_free > {2'b00, in_flight});
+  assign reserved = {1'b0, in_flight} + {1'b0, queue_count};
+  assign issue = busy && reader_active && !sent_all && ({1'b0, fifo_free} + 5'd2 > {2'b00, reserved});
   assign point_last = (point == last_index_q);
   assign read = issue && header_sent;
   assign read_index = point;
@@ -108,9 +125,29 @@ module pca_readout (
     end
   end
 
-  assign push = p2_valid;
-  assign push_data = p2_header ? header_q : read_data;
-  assign push_last = p2_last;
+  // Push the oldest queued word while the FIFO has room
+  assign push = (queue_count != 2'd0) && (fifo_free != 4'd0);
+  assign {push_last, push_data} = queue[queue_read];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+    end else if (!reader_active) begin
+      queue_count <= '0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+    end else begin
+      if (p2_valid) begin
+        queue_write <= !queue_write;
+      end
+      if (push) begin
+        queue_read <= !queue_read;
+      end
+      queue_count <= queue_count + {1'b0, p2_valid} - {1'b0, push};
+    end
+  end
 
   // Finish once the host has taken the last word
   assign done = busy && sent_all && last_taken && reader_active;
