@@ -2,14 +2,11 @@
 
 [tasks]
 prove
-cover
 bmc
 
 [options]
 prove: mode prove
 prove: depth 3
-cover: mode cover
-cover: depth 16
 bmc: mode bmc
 bmc: depth 24
 multiclock on

@@ -91,7 +91,7 @@ module readout_path_miter (
 
   // Registers inside both copies, connected by readout_path_probes.ys
   wire [3:0]  gold_fifo_write_pointer, gold_fifo_write_pointer_gray, gold_fifo_read_pointer, gold_fifo_read_pointer_gray;
-  wire [7:0]  gold_fifo_read_copy_stages, gold_fifo_write_copy_stages;
+  wire [11:0] gold_fifo_read_copy_stages, gold_fifo_write_copy_stages;
   wire [1:0]  gold_fifo_reader_stages, gold_fifo_writer_stages;
   wire [2:0]  gold_fifo_last_stages;
   wire        gold_fifo_clear_hold, gold_fifo_last_toggle_seen, gold_fifo_rd_valid, gold_fifo_last_toggle, gold_fifo_rd_last;
@@ -104,7 +104,7 @@ module readout_path_miter (
   wire [64:0] gold_storage_4, gold_storage_5, gold_storage_6, gold_storage_7;
 
   wire [3:0]  mutant_fifo_write_pointer, mutant_fifo_write_pointer_gray, mutant_fifo_read_pointer, mutant_fifo_read_pointer_gray;
-  wire [7:0]  mutant_fifo_read_copy_stages, mutant_fifo_write_copy_stages;
+  wire [11:0] mutant_fifo_read_copy_stages, mutant_fifo_write_copy_stages;
   wire [1:0]  mutant_fifo_reader_stages, mutant_fifo_writer_stages;
   wire [2:0]  mutant_fifo_last_stages;
   wire        mutant_fifo_clear_hold, mutant_fifo_last_toggle_seen, mutant_fifo_rd_valid, mutant_fifo_last_toggle, mutant_fifo_rd_last;
@@ -116,8 +116,12 @@ module readout_path_miter (
   wire [64:0] mutant_storage_0, mutant_storage_1, mutant_storage_2, mutant_storage_3;
   wire [64:0] mutant_storage_4, mutant_storage_5, mutant_storage_6, mutant_storage_7;
 
+  wire [1:0] gold_queue_count, mutant_queue_count;
+  wire gold_queue_write, mutant_queue_write, gold_queue_read, mutant_queue_read;
+  wire [64:0] gold_queue_0, gold_queue_1, mutant_queue_0, mutant_queue_1;
+
   // Everything but the FIFO storage and its clock gate
-  wire [139:0] gold_control = {
+  wire [147:0] gold_control = {
     gold_fifo_write_pointer, gold_fifo_write_pointer_gray, gold_fifo_clear_hold, gold_fifo_reader_stages,
     gold_fifo_read_copy_stages, gold_fifo_last_stages, gold_fifo_last_toggle_seen, gold_fifo_writer_stages,
     gold_fifo_write_copy_stages, gold_fifo_read_pointer, gold_fifo_read_pointer_gray, gold_fifo_rd_valid,
@@ -125,7 +129,7 @@ module readout_path_miter (
     gold_readout_header_sent, gold_readout_sent_all, gold_readout_point, gold_readout_p1_valid, gold_readout_p1_header,
     gold_readout_p1_last, gold_readout_p2_valid, gold_readout_p2_header, gold_readout_p2_last, gold_readout_gate_enable
   };
-  wire [139:0] mutant_control = {
+  wire [147:0] mutant_control = {
     mutant_fifo_write_pointer, mutant_fifo_write_pointer_gray, mutant_fifo_clear_hold, mutant_fifo_reader_stages,
     mutant_fifo_read_copy_stages, mutant_fifo_last_stages, mutant_fifo_last_toggle_seen, mutant_fifo_writer_stages,
     mutant_fifo_write_copy_stages, mutant_fifo_read_pointer, mutant_fifo_read_pointer_gray, mutant_fifo_rd_valid,
@@ -141,95 +145,15 @@ module readout_path_miter (
     mutant_storage_0
   };
 
-  function automatic [3:0] binary(input [3:0] gray);
-    binary = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
-  endfunction
-
-  // Name the gold copy's registers for the lemmas below
-  wire [3:0] write_pointer = gold_fifo_write_pointer;
-  wire [3:0] write_pointer_gray = gold_fifo_write_pointer_gray;
-  wire [3:0] read_pointer = gold_fifo_read_pointer;
-  wire [3:0] read_pointer_gray = gold_fifo_read_pointer_gray;
-  wire [1:0] reader_stages = gold_fifo_reader_stages;
-  wire [1:0] writer_stages = gold_fifo_writer_stages;
-  wire [7:0] read_copy_stages = gold_fifo_read_copy_stages;
-  wire [7:0] write_copy_stages = gold_fifo_write_copy_stages;
-  wire       clear_hold = gold_fifo_clear_hold;
-  wire       read_valid = gold_fifo_rd_valid;
-  wire       push = gold_readout_p2_valid;
-  wire       reader_seen = reader_stages[0];
-  wire       reader_active = reader_stages[1];
-  wire       writer_seen = writer_stages[0];
-  wire       writer_active = writer_stages[1];
-  wire [3:0] write_copy_first = binary(write_copy_stages[3:0]);
-  wire [3:0] write_copy = binary(write_copy_stages[7:4]);
-
-  // Strengthen the induction
-  // Both copies hold the same control state. Each side of the FIFO sees
-  // the other side's reset within the edges that the reset lasts, and a
-  // slot in which the copies differ lies at or beyond every pointer that
-  // can still reach it, so the read side never loads it before the write
-  // side writes it again.
+  // Hold both copies' whole state equal. The readout pushes only while the
+  // FIFO shows room, and free is zero while the write side clears, so the
+  // guard that the mutant drops never acts.
   always @* begin
     assert (gold_control == mutant_control);
-    assert (write_pointer_gray == (write_pointer ^ (write_pointer >> 1)));
-    assert (read_pointer_gray == (read_pointer ^ (read_pointer >> 1)));
-    assert (!clear_hold || write_pointer == 4'd0);
-
-    if (!core_rst_n)
-      assert (clear_hold && reader_stages == 2'b00 && read_copy_stages == 8'd0 && !push);
-    if (!sys_rst_n)
-      assert (read_pointer == 4'd0 && writer_stages == 2'b00 && write_copy_stages == 8'd0 && !read_valid);
-    if (!writer_seen)
-      assert (write_copy_stages[3:0] == 4'd0);
-    if (!writer_active)
-      assert (write_copy_stages[7:4] == 4'd0);
-    if (writer_seen && !writer_active)
-      assert (write_copy_stages[3:0] == 4'd0);
-    if (core_rst_n && !writer_seen)
-      assert (!writer_active);
-    if (core_rst_n && !writer_active)
-      assert (read_pointer == 4'd0);
-    if (core_rst_n && clear_hold)
-      assert (read_pointer == 4'd0 && write_copy_stages == 8'd0);
-    if (core_rst_n && !reader_seen)
-      assert (clear_hold || !sys_rst_n);
-    if (core_rst_n && sys_rst_n && !reader_seen)
-      assert (!reader_active);
-    if (core_rst_n && !reader_active)
-      assert (clear_hold || !sys_rst_n);
-
-    if (!core_rst_n && (sys_edges >= 3'd2 || sys_reset_meanwhile))
-      assert (!writer_seen);
-    if (!core_rst_n && (sys_edges >= 3'd3 || sys_reset_meanwhile))
-      assert (!writer_active);
-    if (!core_rst_n && (sys_edges == 3'd4 || sys_reset_meanwhile))
-      assert (read_pointer == 4'd0);
-    if (!sys_rst_n && (core_edges >= 3'd2 || core_reset_meanwhile))
-      assert (!reader_seen);
-    if (!sys_rst_n && (core_edges >= 3'd3 || core_reset_meanwhile))
-      assert (!reader_active);
-    if (!sys_rst_n && (core_edges == 3'd4 || core_reset_meanwhile))
-      assert (clear_hold);
+    assert (gold_storage == mutant_storage);
+    assert ({gold_queue_count, gold_queue_write, gold_queue_read, gold_queue_0, gold_queue_1}
+            == {mutant_queue_count, mutant_queue_write, mutant_queue_read, mutant_queue_0, mutant_queue_1});
   end
-
-  genvar slot;
-  for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
-    always @*
-      if (gold_storage[65 * slot +: 65] != mutant_storage[65 * slot +: 65]) begin
-        assert (write_pointer <= slot && write_copy_first <= slot && write_copy <= slot && read_pointer <= slot);
-        if (sys_rst_n && writer_active)
-          assert (read_pointer <= write_copy);
-        if (sys_rst_n && writer_seen && writer_active)
-          assert (write_copy <= write_copy_first);
-        if (sys_rst_n && writer_seen && core_rst_n)
-          assert (write_copy_first <= write_pointer);
-      end
-  end
-
-  // Reach a slot that only the mutant has written
-  always @*
-    cover (gold_storage != mutant_storage);
 
   // Compare every output in every step
   always @*

@@ -69,3 +69,13 @@ connect -nounset -set mutant_storage_4 mutant.u_async_fifo.storage[4]
 connect -nounset -set mutant_storage_5 mutant.u_async_fifo.storage[5]
 connect -nounset -set mutant_storage_6 mutant.u_async_fifo.storage[6]
 connect -nounset -set mutant_storage_7 mutant.u_async_fifo.storage[7]
+connect -nounset -set gold_queue_count gold.u_readout.queue_count
+connect -nounset -set gold_queue_write gold.u_readout.queue_write
+connect -nounset -set gold_queue_read gold.u_readout.queue_read
+connect -nounset -set gold_queue_0 gold.u_readout.queue[0]
+connect -nounset -set gold_queue_1 gold.u_readout.queue[1]
+connect -nounset -set mutant_queue_count mutant.u_readout.queue_count
+connect -nounset -set mutant_queue_write mutant.u_readout.queue_write
+connect -nounset -set mutant_queue_read mutant.u_readout.queue_read
+connect -nounset -set mutant_queue_0 mutant.u_readout.queue[0]
+connect -nounset -set mutant_queue_1 mutant.u_readout.queue[1]

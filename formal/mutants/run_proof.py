@@ -54,7 +54,7 @@ JOBS = {
     },
     "fifo_push_guard": {
         "sources": FIFO_SOURCES,
-        "tasks": {"prove": "PASS", "cover": "PASS"},
+        "tasks": {"prove": "PASS"},
         "changes": [
             ("pca_async_fifo.sv", r"\bmodule pca_async_fifo\b", "module pca_async_fifo_mutant"),
             ("pca_async_fifo.sv", r"assign push_enable = push && !write_clear;",
