@@ -11,9 +11,12 @@ DUTY_SCRIPTS = $(PROJECT_DIR)/eco/duty.tcl $(PROJECT_DIR)/eco/duty.mk $(FINAL_SC
 # faster than it falls, so the pair delays the clock pins' falling edge
 # by about what the pin driver and the NAND stages add to the rising one
 # (runs/pd-eco-duty.rst). DUTY_RESIZE can resize mux stages as well, each
-# as INSTANCE=MASTER.
-DUTY_FIRST_CELL ?= sky130_fd_sc_hd__inv_6
-DUTY_SECOND_CELL ?= sky130_fd_sc_hd__clkinv_4
+# as INSTANCE=MASTER. The sizes follow make duty-pairs on release 1.0's
+# layout: with the legs' loads beside their mux gates, inv_6 and clkinv_4
+# left the clk_hi rise 11.3 ps ahead of the fall at ss, and inv_2 and
+# inv_8 ranked first, within 3.8 ps on both legs at both corners.
+DUTY_FIRST_CELL ?= sky130_fd_sc_hd__inv_2
+DUTY_SECOND_CELL ?= sky130_fd_sc_hd__inv_8
 DUTY_LOAD_PIN ?= u_clock_mux.u_func_gate/A
 DUTY_RESIZE ?=
 

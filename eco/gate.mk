@@ -59,11 +59,14 @@ GATE_START_RC = $(GATE_BUILD)/start_rc
 # legalisation, and the drive of the write holds, which reach both
 # columns. GATE_FEEDS names a feed by hand, as PIN=NET. A gate may also
 # take an inverted point of its branch through an inverter of its own
-# (GATE_INVERTER, GATE_INVERTER_DELAY at ss).
+# (GATE_INVERTER, GATE_INVERTER_DELAY at ss). The inverter's estimate
+# holds the load that it and its wire add to the feed: release 1.7's
+# u_sram_i3 write pin, fed that way, read 0.2 ns later on sign-off's
+# parasitics than an estimate with 0.10 ns.
 GATE_CELL ?= sky130_fd_sc_hd__sdlclkp_2
 GATE_DELAY ?= 0.30
 GATE_INVERTER ?= sky130_fd_sc_hd__clkinv_2
-GATE_INVERTER_DELAY ?= 0.10
+GATE_INVERTER_DELAY ?= 0.30
 GATE_DISTANCE ?= 12
 GATE_HOLD_SIZE ?= 4
 GATE_FEEDS ?=

@@ -82,7 +82,11 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts [format "eco: register clock arrivals at ss from %.3f to %.3f ns" $earliest $latest]
 
-# Walk up a clock pin's branch and list the nets of the same polarity
+# Walk up a clock pin's branch and list its nets with their polarity. The
+# outputs of the branch balance's delay cells are left out: such a cell
+# drives one tap beside it, and on release 1.0's layout of the readout's
+# queue three gates fed from one of them took its slew to 0.95 ns at ss
+# and made its tap's registers late enough to miss hold.
 proc branch_feeds {pin_name} {
   set block [ord::get_db_block]
   set feeds {}
@@ -94,12 +98,11 @@ proc branch_feeds {pin_name} {
     if {[llength $driver] != 1} {
       break
     }
-    if {!$inverted} {
-      lappend feeds [list [get_full_name $net] [get_property $driver arrival_max_rise] $depth 0]
-    } else {
-      lappend feeds [list [get_full_name $net] [get_property $driver arrival_max_fall] $depth 1]
-    }
     set cell [get_cells -of_objects $driver]
+    if {![string match clk_core_delay_* [get_full_name $cell]]} {
+      set edge [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]
+      lappend feeds [list [get_full_name $net] [get_property $driver $edge] $depth $inverted]
+    }
     set master [get_property $cell ref_name]
     set inputs [get_pins -of_objects $cell -filter "direction == input"]
     if {[llength $inputs] != 1} {
@@ -117,10 +120,12 @@ proc branch_feeds {pin_name} {
 
 # Choose each SRAM clock pin's feed: the point of its branch whose arrival
 # plus the gate's delay, and an inverter's on an inverted point, lands
-# nearest the pin's own arrival, held inside the registers' range. Where a
-# pin's own leaf is as late as the registers, the gate behind it would end
-# a gate stage later: the inverted net one stage up, through an inverter,
-# lands nearer. GATE_FEEDS names a feed by hand as PIN=NET.
+# inside the registers' range and nearest the pin's own arrival there, or
+# else nearest the range. Where a pin's own leaf is as late as the
+# registers, the gate behind it would end a gate stage later, past the
+# latest register: a point further up, or the inverted net one stage up
+# through an inverter, lands inside. GATE_FEEDS names a feed by hand as
+# PIN=NET.
 set ports {}
 foreach bank {0 1 2 3} {
   foreach column {i q} {
@@ -134,12 +139,16 @@ foreach bank {0 1 2 3} {
       set arrival [get_property [get_pins $pin_name] arrival_max_rise]
       set aim [expr {min(max($arrival, $earliest), $latest)}]
       set best {}
+      set best_outside 1e9
       set best_error 1e9
       foreach feed [branch_feeds $pin_name] {
         lassign $feed net_name feed_arrival depth inverted
-        set error [expr {abs($feed_arrival + $gate_delay + $inverted * $inverter_delay - $aim)}]
-        if {$error < $best_error} {
+        set estimate [expr {$feed_arrival + $gate_delay + $inverted * $inverter_delay}]
+        set outside [expr {max($earliest - $estimate, $estimate - $latest, 0.0)}]
+        set error [expr {abs($estimate - $aim)}]
+        if {$outside < $best_outside || ($outside == $best_outside && $error < $best_error)} {
           set best $feed
+          set best_outside $outside
           set best_error $error
         }
       }

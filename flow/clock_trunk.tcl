@@ -188,6 +188,20 @@ if {[info exists ::env(CLOCK_GATE_FEEDS)] && $::env(CLOCK_GATE_FEEDS) ne ""} {
     east_column   east         $inverter $::clock_east_split           $mux_y
   set gate_stop [dict create sample sample_gates channel {channel_south channel_north} east east_column]
 }
+# Where CLOCK_EAST_GATE_STOPS is set as well, the east strip's gates hang
+# on two stops, one for each half. With the readout's two-word queue, one
+# stop for the 21 east gates left 0.40 ns of slew at their CLK pins, and
+# their branches ended latest in the tree (3.109 ns in release 1.0).
+if {[info exists ::env(CLOCK_EAST_GATE_STOPS)] && $::env(CLOCK_EAST_GATE_STOPS) ne ""} {
+  set index [lsearch -exact $stops east_column]
+  if {$index < 0 || $index % 5 != 0} {
+    utl::error FLW 58 "no trunk stop east_column to split"
+  }
+  set stops [lreplace $stops $index [expr {$index + 4}] \
+    east_column_south east $inverter $::clock_east_split [expr {$mux_y - [um 10]}] \
+    east_column_north east $inverter $::clock_east_split [expr {$mux_y + [um 10]}]]
+  dict set gate_stop east {east_column_south east_column_north}
+}
 # Where PORT_TAP_STOPS is set, the port taps of each half of a region get
 # a stop of their own beside the mux, on the root of the register taps'
 # stop there. On the derivative the channel's north stop drove six

@@ -149,14 +149,26 @@ export DUTY_PAIR = sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4 u_clock_mux.
 endif
 COMPACT_DUTY_PAIR ?= sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4
 
-# The grade's trunk feeds its clock gates from lighter stops and keeps
-# each gate's loads within 300 um
-ifeq ($(GRADE),)
-export CLOCK_GATE_FEEDS =
-export CLOCK_GATE_SPAN =
-else
+# The trunk feeds the clock gates from lighter stops and keeps each
+# gate's loads within 300 um, in every product. Release 1.7's release 1.0
+# had one hub for its eleven channel gates and no span bound: a pipeline
+# gate copy took 27 loads over 420 um, its branch ended at 3.070 ns on the
+# estimate, 0.23 ns after the latest register tap, and the balance delayed
+# every branch to it. A span bound alone split that cluster into small
+# copies whose load on the hub made the channel's gated branches later.
 export CLOCK_GATE_FEEDS = split
 export CLOCK_GATE_SPAN = 300
+
+# Release 1.0 hangs the east strip's gates on two trunk stops
+# (flow/clock_trunk.tcl), and puts each clock leg's buffer and the other
+# loads of the leg's pin beside the leg's mux gate (flow/clock_tree.tcl),
+# which keeps the two legs alike for the duty-cycle ECO
+ifeq ($(GRADE),)
+export CLOCK_LEG_AT_GATE = 1
+export CLOCK_EAST_GATE_STOPS = 1
+else
+export CLOCK_LEG_AT_GATE =
+export CLOCK_EAST_GATE_STOPS =
 endif
 
 # Power; with port gates, the floorplan's last step then places each
@@ -215,7 +227,17 @@ export SKEW_BUDGET = 0.6
 # The grade's closure stage and routing take about 0.07 ns of hold at ff
 # from the tree's estimate, so its hold repair aims 0.05 ns further
 export HOLD_SLACK_MARGIN = $(if $(GRADE),0.2,0.15)
+# Release 1.0's repairs aim setup at 0.95 ns on the placement estimate,
+# which reads about 0.2 ns above the routed figure. On the RTL of the
+# readout's two-word queue, release 1.1 then had +1.287 ns of setup and
+# +0.132 ns of hold on sign-off's parasitics, against +1.051 and +0.119 ns
+# with 0.05, for 0.5 mW more at tt. The grades close on sign-off's
+# parasitics in their own stage.
+ifeq ($(GRADE),)
+export SETUP_SLACK_MARGIN = 0.95
+else
 export SETUP_SLACK_MARGIN = 0.05
+endif
 # Release 1.0's repairs keep a tenth of each slew limit in hand: without
 # it one routed net of release 1.7's layout read 0.77 ns at ss on
 # sign-off's parasitics against 0.75 ns (the grades repair on those

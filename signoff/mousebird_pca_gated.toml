@@ -14,21 +14,18 @@ gds = "build/flow/results/sky130hd/mousebird_pca/gated/6_final.gds"
 start = "build/flow/stages/duty_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "clkbuf_leaf_10_clk_core_tap_channel_1_net",
-  "clkbuf_leaf_1_clk_core_tap_east_1_net",
-  "clkbuf_leaf_22_clk_core_tap_sample_2_net",
-  "clkbuf_leaf_27_clk_core_tap_sample_7_net",
-  "clkbuf_leaf_4_clk_core_tap_east_0_net",
-  "clkbuf_leaf_50_clk_core_tap_sample_3_net",
+  "clkbuf_leaf_34_clk_core_tap_sample_6_net",
+  "clkbuf_leaf_4_clk_core_tap_channel_0_net",
+  "clkbuf_leaf_4_clk_core_tap_channel_2_net",
+  "clkbuf_leaf_4_clk_core_tap_east_1_net",
+  "clkbuf_leaf_5_clk_core_tap_channel_0_net",
+  "clkbuf_leaf_5_clk_core_tap_east_0_net",
   "clkbuf_leaf_6_clk_core_tap_channel_1_net",
-  "clkbuf_leaf_7_clk_core_tap_channel_0_net",
   "clkbuf_leaf_7_clk_core_tap_channel_1_net",
-  "clkbuf_leaf_8_clk_core_tap_channel_0_net",
   "clkbuf_leaf_8_clk_core_tap_channel_1_net",
-  "clkbuf_leaf_9_clk_core_tap_channel_0_net",
-  "clkbuf_leaf_9_clk_core_tap_channel_1_net"
+  "clkbuf_leaf_8_clk_core_tap_sample_2_net"
 ]
-reason = "the ECO adds a clock gate in front of each of the 16 SRAM clock pins and the cells of the gates' enables, and keeps the place of every other cell of release 1.1; each gate is fed from the point of its pin's branch whose arrival plus the gate's delay lands nearest the pin's own arrival, so the clock cells in except, which drove only SRAM clock pins, drive nothing and are taken out"
+reason = "the ECO adds a clock gate in front of each of the 16 SRAM clock pins and the cells of the gates' enables, and keeps the place of every other cell of release 1.1; each gate is fed from the point of its pin's branch whose arrival plus the gate's delay lands inside the registers' arrival range and nearest the pin's own arrival there, never from a delay cell of the branch balance, so the clock cells in except, which drove only SRAM clock pins, drive nothing and are taken out"
 
 # the port clock gating bench (tests/gated): readouts cut by clk_sys resets
 # after an odd number of readouts, core resets in traffic, and rate
