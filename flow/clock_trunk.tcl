@@ -190,8 +190,9 @@ if {[info exists ::env(CLOCK_GATE_FEEDS)] && $::env(CLOCK_GATE_FEEDS) ne ""} {
 }
 # Where CLOCK_EAST_GATE_STOPS is set as well, the east strip's gates hang
 # on two stops, one for each half. With the readout's two-word queue, one
-# stop for the 21 east gates left 0.40 ns of slew at their CLK pins, and
-# their branches ended latest in the tree (3.109 ns in release 1.0).
+# stop for the 21 east gates of release 1.0 left 0.40 ns of slew at their
+# CLK pins and their branches ended latest in the tree (3.109 ns); on the
+# derivative its 29 east gates were the latest branches too.
 if {[info exists ::env(CLOCK_EAST_GATE_STOPS)] && $::env(CLOCK_EAST_GATE_STOPS) ne ""} {
   set index [lsearch -exact $stops east_column]
   if {$index < 0 || $index % 5 != 0} {
@@ -203,9 +204,15 @@ if {[info exists ::env(CLOCK_EAST_GATE_STOPS)] && $::env(CLOCK_EAST_GATE_STOPS) 
   dict set gate_stop east {east_column_south east_column_north}
 }
 # Where PORT_TAP_STOPS is set, the port taps of each half of a region get
-# a stop of their own beside the mux, on the root of the register taps'
-# stop there. On the derivative the channel's north stop drove six
-# register taps and four port taps over the whole die, at 1.12 ns of slew.
+# stops of their own beside the mux, on the root of the register taps'
+# stop there, one for every two taps in order of x. On the derivative the
+# channel's north stop drove six register taps and four port taps over the
+# whole die, at 1.12 ns of slew, and a stop for the four port taps alone
+# still left 0.77 ns. The port stops are buffers: six clock inverters more
+# on the two roots (0.038 pF each against 0.007 pF for a buffer) made
+# every register branch 0.2 ns later, and the port branches end early
+# enough either way.
+set port_stop [dict create]
 if {[dict size $port_taps] && [info exists ::env(PORT_TAP_STOPS)] && $::env(PORT_TAP_STOPS) ne ""} {
   set port_stop_y 95
   foreach region [lsort [dict keys $port_taps]] {
@@ -215,9 +222,24 @@ if {[dict size $port_taps] && [info exists ::env(PORT_TAP_STOPS)] && $::env(PORT
       if {$index < 0 || $index % 5 != 0} {
         utl::error FLW 57 "no trunk stop $register_stop for the $region port taps"
       }
-      lappend stops ${region}_ports_$half [lindex $stops [expr {$index + 1}]] $inverter $mux_x \
-        [expr {$half eq "south" ? $mux_y - [um $port_stop_y] : $mux_y + [um $port_stop_y]}]
-      incr port_stop_y 15
+      set half_taps {}
+      foreach iterm [dict get $port_taps $region] {
+        lassign [iterm_center $iterm] x y
+        if {($y < $mux_y) == ($half eq "south")} {
+          lappend half_taps [list $iterm $x]
+        }
+      }
+      set count 0
+      foreach pair [lsort -integer -index 1 $half_taps] {
+        set stop ${region}_ports_$half[expr {$count / 2 ? "_[expr {$count / 2}]" : ""}]
+        if {$count % 2 == 0} {
+          lappend stops $stop [lindex $stops [expr {$index + 1}]] $buffer $mux_x \
+            [expr {$half eq "south" ? $mux_y - [um $port_stop_y] : $mux_y + [um $port_stop_y]}]
+          incr port_stop_y 15
+        }
+        dict set port_stop [[lindex $pair 0] getName /] $stop
+        incr count
+      }
     }
   }
 }
@@ -294,8 +316,8 @@ foreach region [lsort [dict keys $port_taps]] {
   set index 0
   foreach iterm [dict get $port_taps $region] {
     lassign [iterm_center $iterm] x y
-    if {[dict exists $trunk_nets ${region}_ports_south]} {
-      set stop ${region}_ports_[expr {$y < $mux_y ? "south" : "north"}]
+    if {[dict exists $port_stop [$iterm getName /]]} {
+      set stop [dict get $port_stop [$iterm getName /]]
     } elseif {$region eq "channel" && [dict exists $trunk_nets channel_taps]} {
       set stop channel_taps
     } elseif {$region eq "channel"} {

@@ -402,6 +402,81 @@ proc try_change {change probe pin} {
   }
 }
 
+# Is a change's outcome acceptable: its slew at the branch pin, its load
+# on the trunk net, and where set its overshoot and the setup floor
+proc acceptable {now slew net_slew trunk_slew aim start launch_slack} {
+  if {$slew > $::max_slew} {
+    return 0
+  }
+
+  # Skip a change that loads the trunk net more. Sign-off read 0.76 ns
+  # on a trunk net where this estimate gave under 0.4 ns, after a
+  # delay cell on it grew from clkbuf_4 to clkbuf_16.
+  if {$net_slew > $trunk_slew + 0.0005} {
+    return 0
+  }
+
+  # Where CLOSE_MAX_OVERSHOOT is set, skip a change that would end a
+  # branch that needs more delay more than that past the aim. The gated
+  # grade's first closure took a clkbuf_16 that overshot its aim by
+  # 0.10 ns on the estimate, and the branch became the latest sink, at
+  # 3.238 ns on sign-off's parasitics against the 3.2 ns plan. Changes
+  # that take delay off a late branch are not bounded: bounding them
+  # too left 14 late branches unchanged and the skew at 0.314 ns.
+  if {$::max_overshoot ne "" && $aim > $start && $now - $aim > $::max_overshoot} {
+    return 0
+  }
+  if {$::setup_floor ne "" && $now > $start && $launch_slack - ($now - $start) < $::setup_floor} {
+    return 0
+  }
+  return 1
+}
+
+# Give how far a change ends a branch from its aim. An end before the aim
+# of a late branch counts CLOSE_EARLY_WEIGHT of its distance: the branch
+# then lies well inside the skew, and on the derivative an SRAM pin ended
+# 0.07 ns late where the one change that reached the aim went 0.08 ns
+# past it.
+set ::early_weight [expr {[info exists ::env(CLOSE_EARLY_WEIGHT)] && $::env(CLOSE_EARLY_WEIGHT) ne "" ? $::env(CLOSE_EARLY_WEIGHT) : 1}]
+proc miss {aim now start} {
+  if {$aim < $start && $now < $aim} {
+    return [expr {($aim - $now) * $::early_weight}]
+  }
+  return [expr {abs($aim - $now)}]
+}
+set ::pairs [expr {[info exists ::env(CLOSE_PAIRS)] && $::env(CLOSE_PAIRS) ne ""}]
+
+# Try a change of a branch's nearest delay cell and a new cell in front
+# of the branch together, and undo both: give what try_change gives
+proc try_pair {first second probe pin} {
+  lassign $first kind object master
+  if {$kind eq "swap"} {
+    set old [$object getMaster]
+    $object swapMaster $master
+    set now [try_change $second $probe $pin]
+    $object swapMaster $old
+    return $now
+  }
+  set input_net [[$object findITerm A] getNet]
+  set output_net [[$object findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  set now [try_change $second $probe $pin]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  return $now
+}
+
 set touched {}
 set ::changed_cells [dict create]
 foreach branch $branches range $measured launch_slack $launch_slacks {
@@ -419,11 +494,12 @@ foreach branch $branches range $measured launch_slack $launch_slacks {
   set trunk_slew [net_slew $::trunk_net]
   set estimate $start
   set steps {}
+  set paired 0
 
   # Take the change that lands nearest the aim, one at a time, while one
   # brings the branch nearer: remove or resize the delay cell nearest
   # the branch, or add one in front of it
-  while {abs($aim - $estimate) > $tolerance && [llength $steps] < 4} {
+  while {[miss $aim $estimate $start] > $tolerance && [llength $steps] < 4} {
     # A cell removed in front of an SRAM branch's input takes the net that
     # fed the input with it: judge the net that feeds the input now
     if {[$input getNet] ne $::trunk_net} {
@@ -454,68 +530,76 @@ foreach branch $branches range $measured launch_slack $launch_slacks {
       }
     }
     set best ""
-    set best_error [expr {abs($aim - $estimate) - 0.005}]
+    set best_error [expr {[miss $aim $estimate $start] - 0.005}]
+    set short {}
     foreach change $changes {
       lassign [try_change $change $probe $pin] now slew net_slew
-      if {$slew > $::max_slew} {
-        continue
+      if {[lindex $change 0] ne "add" && $now < $aim - $tolerance} {
+        lappend short $change
       }
+      if {[acceptable $now $slew $net_slew $trunk_slew $aim $start $launch_slack] && [miss $aim $now $start] < $best_error} {
+        set best [list $change]
+        set best_error [miss $aim $now $start]
+      }
+    }
 
-      # Skip a change that loads the trunk net more. Sign-off read 0.76 ns
-      # on a trunk net where this estimate gave under 0.4 ns, after a
-      # delay cell on it grew from clkbuf_4 to clkbuf_16.
-      if {$net_slew > $trunk_slew + 0.0005} {
-        continue
+    # Where CLOSE_PAIRS is set and no single change brings a late branch
+    # near its aim, take off or shrink the nearest cell and add a smaller
+    # one in front of the branch, once. A port gate's branch can hold one
+    # clkdlybuf4s50_2 of 0.93 ns, which every single change moved 0.25 ns
+    # or more past an aim of -0.17 ns. A new cell's net has no parasitics
+    # until it is placed, so a second pair would only trade a cell for its
+    # own copy.
+    if {$::pairs && $best_error > $tolerance && !$paired && $aim < $start && ![[[$input getInst] getMaster] isBlock]} {
+      foreach first $short {
+        foreach master $::delay_masters {
+          if {[lindex $first 0] eq "remove" && $master eq [[lindex $first 1] getMaster]} {
+            continue
+          }
+          set second [list add $pin $master]
+          lassign [try_pair $first $second $probe $pin] now slew net_slew
+          if {[acceptable $now $slew $net_slew $trunk_slew $aim $start $launch_slack] && [miss $aim $now $start] < $best_error} {
+            set best [list $first $second]
+            set best_error [miss $aim $now $start]
+          }
+        }
       }
-
-      # Where CLOSE_MAX_OVERSHOOT is set, skip a change that would end a
-      # branch that needs more delay more than that past the aim. The gated
-      # grade's first closure took a clkbuf_16 that overshot its aim by
-      # 0.10 ns on the estimate, and the branch became the latest sink, at
-      # 3.238 ns on sign-off's parasitics against the 3.2 ns plan. Changes
-      # that take delay off a late branch are not bounded: bounding them
-      # too left 14 late branches unchanged and the skew at 0.314 ns.
-      if {$::max_overshoot ne "" && $aim > $start && $now - $aim > $::max_overshoot} {
-        continue
-      }
-      if {$::setup_floor ne "" && $now > $start && $launch_slack - ($now - $start) < $::setup_floor} {
-        continue
-      }
-      if {abs($aim - $now) < $best_error} {
-        set best $change
-        set best_error [expr {abs($aim - $now)}]
+      if {[llength $best] == 2} {
+        set paired 1
       }
     }
     if {$best eq ""} {
       break
     }
-    lassign $best kind object master
-    switch $kind {
-      remove {
-        lappend steps "-[[$object getMaster] getName]"
-        if {[$object getName] eq [[$input getInst] getName]} {
-          foreach iterm [[[$object findITerm X] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-              set input $iterm
+    foreach change $best {
+      lassign $change kind object master
+      switch $kind {
+        remove {
+          lappend steps "-[[$object getMaster] getName]"
+          if {[$object getName] eq [[$input getInst] getName]} {
+            foreach iterm [[[$object findITerm X] getNet] getITerms] {
+              if {[$iterm isInputSignal]} {
+                set input $iterm
+              }
+            }
+          }
+          remove_delay_cell $object
+        }
+        swap {
+          lappend steps "[[$object getMaster] getName]>[$master getName]"
+          $object swapMaster $master
+          dict set ::changed_cells [$object getName] 1
+          foreach iterm [$object getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+              dict set ::touched_nets [[$iterm getNet] getName] 1
             }
           }
         }
-        remove_delay_cell $object
-      }
-      swap {
-        lappend steps "[[$object getMaster] getName]>[$master getName]"
-        $object swapMaster $master
-        dict set ::changed_cells [$object getName] 1
-        foreach iterm [$object getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            dict set ::touched_nets [[$iterm getNet] getName] 1
-          }
+        add {
+          set cell [add_delay_cell $object $master]
+          dict set ::changed_cells [$cell getName] 1
+          lappend steps "+[$master getName]"
         }
-      }
-      add {
-        set cell [add_delay_cell $object $master]
-        dict set ::changed_cells [$cell getName] 1
-        lappend steps "+[$master getName]"
       }
     }
     estimate_parasitics -placement

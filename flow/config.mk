@@ -147,7 +147,12 @@ export DUTY_PAIR = $(COMPACT_DUTY_PAIR) u_clock_mux.u_func_gate/A
 else
 export DUTY_PAIR = sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4 u_clock_mux.u_func_gate/A
 endif
-COMPACT_DUTY_PAIR ?= sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4
+# The stage table's ranking moves with the layout by several ps: inv_2 and
+# clkinv_4, first on release 1.7's derivative at an estimated 4.1 ps,
+# measured -8.4 ps at ss on a layout of the readout's queue and -6.8 ps at
+# ff on another, where inv_2 and clkinv_2 ranked at 1.4 and 6.7 ps. Both
+# are faster than inv_6 and clkinv_4, by 44 and 56 ps at ss.
+COMPACT_DUTY_PAIR ?= sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__clkinv_2
 
 # The trunk feeds the clock gates from lighter stops and keeps each
 # gate's loads within 300 um, in every product. Release 1.7's release 1.0
@@ -156,19 +161,22 @@ COMPACT_DUTY_PAIR ?= sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4
 # estimate, 0.23 ns after the latest register tap, and the balance delayed
 # every branch to it. A span bound alone split that cluster into small
 # copies whose load on the hub made the channel's gated branches later.
+# The derivative keeps them within 150 um: a FIFO copy whose loads lay in
+# two groups 280 um apart got a tree of three stages, 0.12 ns later than
+# any other branch.
 export CLOCK_GATE_FEEDS = split
-export CLOCK_GATE_SPAN = 300
+export CLOCK_GATE_SPAN = $(if $(filter compact,$(GRADE)),150,300)
 
-# Release 1.0 hangs the east strip's gates on two trunk stops
-# (flow/clock_trunk.tcl), and puts each clock leg's buffer and the other
-# loads of the leg's pin beside the leg's mux gate (flow/clock_tree.tcl),
-# which keeps the two legs alike for the duty-cycle ECO
+# Release 1.0 and the derivative hang the east strip's gates on two trunk
+# stops (flow/clock_trunk.tcl). Release 1.0 also puts each clock leg's
+# buffer and the other loads of the leg's pin beside the leg's mux gate
+# (flow/clock_tree.tcl), which keeps the two legs alike for the duty-cycle
+# ECO.
+export CLOCK_EAST_GATE_STOPS = $(if $(filter 100,$(GRADE)),,1)
 ifeq ($(GRADE),)
 export CLOCK_LEG_AT_GATE = 1
-export CLOCK_EAST_GATE_STOPS = 1
 else
 export CLOCK_LEG_AT_GATE =
-export CLOCK_EAST_GATE_STOPS =
 endif
 
 # Power; with port gates, the floorplan's last step then places each
@@ -232,9 +240,14 @@ export HOLD_SLACK_MARGIN = $(if $(GRADE),0.2,0.15)
 # readout's two-word queue, release 1.1 then had +1.287 ns of setup and
 # +0.132 ns of hold on sign-off's parasitics, against +1.051 and +0.119 ns
 # with 0.05, for 0.5 mW more at tt. The grades close on sign-off's
-# parasitics in their own stage.
+# parasitics in their own stage. The derivative's repairs keep its
+# +0.5 ns setup floor in hand: with the readout's queue the core reset
+# reaches the Q read gates' enables through 7 ns of repeaters, and their
+# clock-gating setup read +0.42 ns after routing with 0.05.
 ifeq ($(GRADE),)
 export SETUP_SLACK_MARGIN = 0.95
+else ifeq ($(GRADE),compact)
+export SETUP_SLACK_MARGIN = 0.55
 else
 export SETUP_SLACK_MARGIN = 0.05
 endif

@@ -46,6 +46,13 @@ CLOSE_MAX_OVERSHOOT ?= $(if $(and $(filter 100,$(GRADE)),$(PORT_GATES)),0.02)
 # (grade +0.3 ns, derivative +0.5 ns) and 0.05 ns for the difference to
 # sign-off's own timing
 CLOSE_SETUP_FLOOR ?= $(if $(PORT_GATES),$(if $(filter 100,$(GRADE)),0.35,0.55))
+# Where a late branch reaches its aim by no single change, whether it may
+# take off or shrink its nearest cell and add a smaller one, and how much
+# less an early end counts than a late one: the derivative's port gates
+# hold single delay cells of up to 0.93 ns, and its latest SRAM pins kept
+# 3.48 ns on sign-off's parasitics without these
+CLOSE_PAIRS ?= $(if $(filter compact,$(GRADE)),1)
+CLOSE_EARLY_WEIGHT ?= $(if $(filter compact,$(GRADE)),0.5,1)
 CLOSE_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_1 \
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOSE_SETTINGS = $(STAGES)/close_settings.txt
@@ -57,7 +64,7 @@ close-rc: $(CLOSE_RC)/parasitics/ss_100C_1v60.spef
 
 $(CLOSE_SETTINGS): close-settings-file
 	@mkdir -p $(dir $@)
-	@echo "$(CLOSE_TOLERANCE) $(CLOSE_MAX_SLEW) $(CLOSE_TARGET) $(CLOSE_HOLD_MARGIN) $(CLOSE_DELAY_CELLS)$(if $(CLOSE_MAX_OVERSHOOT), $(CLOSE_MAX_OVERSHOOT))$(if $(CLOSE_SETUP_FLOOR), floor $(CLOSE_SETUP_FLOOR))" > $@.tmp
+	@echo "$(CLOSE_TOLERANCE) $(CLOSE_MAX_SLEW) $(CLOSE_TARGET) $(CLOSE_HOLD_MARGIN) $(CLOSE_DELAY_CELLS)$(if $(CLOSE_MAX_OVERSHOOT), $(CLOSE_MAX_OVERSHOOT))$(if $(CLOSE_SETUP_FLOOR), floor $(CLOSE_SETUP_FLOOR))$(if $(CLOSE_PAIRS), pairs)$(if $(filter-out 1,$(CLOSE_EARLY_WEIGHT)), early $(CLOSE_EARLY_WEIGHT))" > $@.tmp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 close-settings-file:
 
@@ -76,6 +83,7 @@ $(CLOSE_DEF) $(CLOSE_RESULTS)/6_final.gds: $(CLOSE_RC)/parasitics/ss_100C_1v60.s
 	CLOSE_SPEF_DIR=$(CLOSE_RC)/parasitics CLOSE_TOLERANCE=$(CLOSE_TOLERANCE) CLOSE_TARGET=$(CLOSE_TARGET) \
 	CLOSE_DELAY_CELLS="$(CLOSE_DELAY_CELLS)" CLOSE_MAX_SLEW=$(CLOSE_MAX_SLEW) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) \
 	CLOSE_MAX_OVERSHOOT=$(CLOSE_MAX_OVERSHOOT) CLOSE_SETUP_FLOOR=$(CLOSE_SETUP_FLOOR) \
+	CLOSE_PAIRS=$(CLOSE_PAIRS) CLOSE_EARLY_WEIGHT=$(CLOSE_EARLY_WEIGHT) \
 	  $(call pnr_run,$(FLOW_MK_DIR)/close.tcl) > $(STAGES)/close.log 2>&1 || { tail -20 $(STAGES)/close.log; exit 1; }
 	grep -E '^close:' $(STAGES)/close.log
 	$(ORFS_MAKE) FLOW_VARIANT=close KLAYOUT_TECH_FILE=$(FLOW_BUILD)/views/$(PLATFORM).lyt do-6_report do-gds \
