@@ -131,7 +131,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 # Clock mux beside the clock pins
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export CLOCK_MUX_FENCE_WIDTH = 40
-export CLOCK_MUX_FENCE_HEIGHT = 80
+# The grade's fence is half as tall: on the RTL with the readout's queue
+# the placer spread the mux's clock path over 68 um of it, and clk_core
+# left the mux 0.18 ns later than in release 1.7, which the whole tree
+# then carried
+export CLOCK_MUX_FENCE_HEIGHT = $(if $(filter 100,$(GRADE)),40,80)
 
 # The grade's layout carries the mux's duty-cycle correction of release
 # 1.1 (eco/duty.mk): an inverter pair ahead of the functional clock gate,

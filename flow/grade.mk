@@ -46,6 +46,23 @@ CLOSE_MAX_OVERSHOOT ?= $(if $(and $(filter 100,$(GRADE)),$(PORT_GATES)),0.02)
 # (grade +0.3 ns, derivative +0.5 ns) and 0.05 ns for the difference to
 # sign-off's own timing
 CLOSE_SETUP_FLOOR ?= $(if $(PORT_GATES),$(if $(filter 100,$(GRADE)),0.35,0.55))
+# The gated grade judges a change by both ends of each path that it
+# moves, and keeps the worst path's slack: its worst path ran between two
+# sample taps that were 0.16 to 0.21 ns early
+CLOSE_SETUP_CAPTURES ?= $(if $(and $(filter 100,$(GRADE)),$(PORT_GATES)),1)
+# Transition at the loads of a resized tap or gate copy, on the estimate,
+# that no change may exceed: the sample taps' nets read within 0.03 ns of
+# the estimate on sign-off's parasitics, and the limit is 0.75 ns
+CLOSE_MAX_DRIVER_SLEW ?= $(if $(and $(filter 100,$(GRADE)),$(PORT_GATES)),0.5)
+# The same for a gate copy that drives registers itself: the tree aims
+# its leaves at 0.2 ns at ss, and sign-off holds the registers' clock
+# pins to 150 ps at tt, about 0.27 ns at ss
+CLOSE_MAX_SINK_SLEW ?= $(if $(and $(filter 100,$(GRADE)),$(PORT_GATES)),0.25)
+# Slew of a net that feeds a branch, projected on sign-off's parasitics,
+# that a change may take it to: the late channel taps' net read 0.686 ns
+# there against 0.563 ns on the estimate, and a faster delay cell on it
+# was refused for 2 ps more on the estimate
+CLOSE_MAX_TRUNK_SLEW ?= $(if $(and $(filter 100,$(GRADE)),$(PORT_GATES)),0.7)
 # Where a late branch reaches its aim by no single change, whether it may
 # take off or shrink its nearest cell and add a smaller one, and how much
 # less an early end counts than a late one: the derivative's port gates
@@ -64,7 +81,7 @@ close-rc: $(CLOSE_RC)/parasitics/ss_100C_1v60.spef
 
 $(CLOSE_SETTINGS): close-settings-file
 	@mkdir -p $(dir $@)
-	@echo "$(CLOSE_TOLERANCE) $(CLOSE_MAX_SLEW) $(CLOSE_TARGET) $(CLOSE_HOLD_MARGIN) $(CLOSE_DELAY_CELLS)$(if $(CLOSE_MAX_OVERSHOOT), $(CLOSE_MAX_OVERSHOOT))$(if $(CLOSE_SETUP_FLOOR), floor $(CLOSE_SETUP_FLOOR))$(if $(CLOSE_PAIRS), pairs)$(if $(filter-out 1,$(CLOSE_EARLY_WEIGHT)), early $(CLOSE_EARLY_WEIGHT))" > $@.tmp
+	@echo "$(CLOSE_TOLERANCE) $(CLOSE_MAX_SLEW) $(CLOSE_TARGET) $(CLOSE_HOLD_MARGIN) $(CLOSE_DELAY_CELLS)$(if $(CLOSE_MAX_OVERSHOOT), $(CLOSE_MAX_OVERSHOOT))$(if $(CLOSE_SETUP_FLOOR), floor $(CLOSE_SETUP_FLOOR))$(if $(CLOSE_SETUP_CAPTURES), captures)$(if $(CLOSE_MAX_DRIVER_SLEW), driver $(CLOSE_MAX_DRIVER_SLEW) $(CLOSE_MAX_SINK_SLEW))$(if $(CLOSE_MAX_TRUNK_SLEW), trunk $(CLOSE_MAX_TRUNK_SLEW))$(if $(CLOSE_PAIRS), pairs)$(if $(filter-out 1,$(CLOSE_EARLY_WEIGHT)), early $(CLOSE_EARLY_WEIGHT))" > $@.tmp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 close-settings-file:
 
@@ -82,7 +99,8 @@ $(CLOSE_DEF) $(CLOSE_RESULTS)/6_final.gds: $(CLOSE_RC)/parasitics/ss_100C_1v60.s
 	CLOSE_INPUT=$(RESULTS)/6_final.odb CLOSE_OUTPUT=$(CLOSE_RESULTS)/6_1_fill.odb CLOSE_REPORTS=$(STAGES) \
 	CLOSE_SPEF_DIR=$(CLOSE_RC)/parasitics CLOSE_TOLERANCE=$(CLOSE_TOLERANCE) CLOSE_TARGET=$(CLOSE_TARGET) \
 	CLOSE_DELAY_CELLS="$(CLOSE_DELAY_CELLS)" CLOSE_MAX_SLEW=$(CLOSE_MAX_SLEW) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) \
-	CLOSE_MAX_OVERSHOOT=$(CLOSE_MAX_OVERSHOOT) CLOSE_SETUP_FLOOR=$(CLOSE_SETUP_FLOOR) \
+	CLOSE_MAX_OVERSHOOT=$(CLOSE_MAX_OVERSHOOT) CLOSE_SETUP_FLOOR=$(CLOSE_SETUP_FLOOR) CLOSE_SETUP_CAPTURES=$(CLOSE_SETUP_CAPTURES) \
+	CLOSE_MAX_DRIVER_SLEW=$(CLOSE_MAX_DRIVER_SLEW) CLOSE_MAX_SINK_SLEW=$(CLOSE_MAX_SINK_SLEW) CLOSE_MAX_TRUNK_SLEW=$(CLOSE_MAX_TRUNK_SLEW) \
 	CLOSE_PAIRS=$(CLOSE_PAIRS) CLOSE_EARLY_WEIGHT=$(CLOSE_EARLY_WEIGHT) \
 	  $(call pnr_run,$(FLOW_MK_DIR)/close.tcl) > $(STAGES)/close.log 2>&1 || { tail -20 $(STAGES)/close.log; exit 1; }
 	grep -E '^close:' $(STAGES)/close.log
