@@ -646,14 +646,24 @@ clkinv_4 in release 1.3 only) is inserted at the floorplan, where release
 grade's closure stage also repairs hold on sign-off's parasitics after
 its balance, to 0.13 ns.
 
-From release 1.3 the grade's trunk differs from release 1.1's in four
-places. The sample gates' inverter has its own feed from the west root.
+The grade's trunk has four features that release 1.0's has too. The sample gates' inverter has its own feed from the west root.
 The channel gate copies hang on two hubs, one for each half of the
 channel. The channel taps hang on two stops, the southern pair's on the
 west root and the northern pair's on the east root. Each clock gate copy
 takes loads within 300 um of each other. One hub and one tap stop for
 the whole channel had carried 0.41 pF and 0.60 pF and made the channel's
-branches the latest of the tree.
+branches the latest of the tree. The grade's mux fence is 40 um tall, half
+of release 1.1's, because the placer spread the mux's clock path over 68
+um of the taller fence and clk_core left the mux 0.18 ns later.
+
+The grade's closure stage judges a change by both ends of every path that
+it moves, with the derates, and keeps the worst setup slack at or above
+its value before the closure. It may also resize a tap or a gate copy,
+within 0.5 ns of slew at its loads (0.25 ns where a gate copy drives
+registers), and may load a feeding net more while that net's slew,
+projected onto sign-off's parasitics, stays within 0.7 ns. It takes the
+branches in up to six passes, so that taps whose paths link them can
+follow each other.
 
 Budgets at 10 ns
 ~~~~~~~~~~~~~~~~
@@ -875,7 +885,18 @@ Clock plan
 
 The trunk starts from release 1.3's structure: the sample gates and the
 channel taps on lighter stops of their own, the channel taps on two
-stops, and each gate copy's loads within 300 um. The farthest SRAM clock
+stops. Each gate copy's loads lie within 150 um, and the east strip's
+gate copies hang on two stops. The port gates' taps hang on stops of
+their own beside the mux, one buffer for every two taps: as clock
+inverters those stops loaded the trunk roots so much that every register
+branch came 0.2 ns later, and one stop for four taps broke the slew
+limit. The closure stage may take a late branch's one delay cell off or
+shrink it and add a smaller cell, once, and counts an early end of a
+late branch at half its distance, because a port gate's branch can hold a
+single delay cell of 0.93 ns that no single change brings near its aim.
+The derivative's repairs aim setup 0.55 ns beyond zero, which keeps the
+Q read gates' enables, reached by the core reset through about 7 ns of
+repeaters, above the +0.5 ns floor. The farthest SRAM clock
 pin is about 2.4 mm of wire from the mux instead of 2.7 mm, which saves
 about 0.01 ns, since the stage count sets the insertion delay. The
 duty-cycle inverter pair at the mux output is part of the derivative's
@@ -903,9 +924,10 @@ add at each sample input, as in release 1.1. The flow's hold repair aims
 0.2 ns beyond zero, as the grade's does, and the closure stage repairs
 hold again on sign-off's parasitics to 0.13 ns after its balance.
 
-The duty-cycle pair is chosen from the stage table (``make
-duty-stages``) measured on the derivative's routed layout, starting from
-release 1.1's pair (inv_6 and clkinv_4).
+The duty-cycle pair, inv_2 and clkinv_2, was chosen from the stage table
+(``make duty-stages``) measured on the derivative's routed layouts. Each
+placement change moves the mux's rise-fall difference by about 5 ps, so
+the pair is measured again on every new layout.
 
 Targets
 ~~~~~~~
@@ -1019,10 +1041,13 @@ the nearest scan register, on that register's leaf of the scan_en tree,
 so that no leaf net takes more than one new load. Each gate takes the
 SRAM pin's place on its branch of the tree. Each gate is fed from the
 point of the pin's branch whose arrival plus the gate's delay lands
-nearest the pin's own arrival, held within the registers' range: its own
-leaf net, a point of the same polarity further up, or an inverted point
-through a clkinv_2 of the gate's own. Leaf drivers left with no load are
-taken out. A cell in
+inside the registers' arrival range, nearest the pin's own arrival there
+(or else nearest the range): its own leaf net, a point of the same
+polarity further up, or an inverted point through a clkinv_2 of the
+gate's own, whose delay the estimate takes as 0.30 ns. The output of a
+delay cell of the branch balance is never a feed, because such a cell
+drives one tap and three gates on one of them broke its slew and its
+tap's hold. Leaf drivers left with no load are taken out. A cell in
 front of an SRAM clock pin must stand at the pin: placed at the macro's
 origin, as release 1.3's closure did, it lands 0.11 to 0.18 ns later on
 the routed wire than on the estimate (``runs/pd-eco-gate.rst``).
@@ -1035,7 +1060,17 @@ the paths into the SRAMs, csb among them, the margin that a gate's
 earlier CLK and larger setup time will take. The tree's stage takes the
 latency off before it builds or balances anything, and neither the
 hand-off constraints nor sign-off read it.
-Its repairs keep a tenth of each slew limit in hand (``SLEW_MARGIN``).
+Its repairs keep a tenth of each slew limit in hand (``SLEW_MARGIN``)
+and aim setup 0.95 ns beyond zero on the placement estimate
+(``SETUP_SLACK_MARGIN``), which left +1.29 ns of setup and +0.13 ns of
+hold on sign-off's parasitics. Its trunk feeds the clock gates as the
+grade's does, from lighter stops, with each gate copy's loads within 300
+um, and hangs the east strip's gate copies on two stops. Each clock leg's
+buffer and the other loads of the leg's pin stand beside the leg's mux
+gate, in the mux fence, so that both pin nets are short and alike. The
+SRAM clock pins then arrive with the registers at about 3.1 ns, and each
+gate, fed from a point further up its branch, ends its pin within the
+registers' range.
 
 Clock and power targets
 ~~~~~~~~~~~~~~~~~~~~~~~
