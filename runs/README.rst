@@ -537,6 +537,55 @@ decided something are beside this file.
      - 0
      - 42,765
      - -
+   * - queue-1.0
+     - 2bb62c9
+     - release 1.0 and 1.1 with split gate feeds, two east gate stops, leg buffers at the mux gates and a setup margin of 0.95; release 1.5's feed rule; figures of release 1.1
+     - 1.287
+     - 0.000
+     - 2.542
+     - 0.132 (ff)
+     - -
+     - 0
+     - 43,019
+     - -
+   * - queue-compact
+     - e153961
+     - derivative with buffer port stops, 150 um gate span, two east stops, the closure's pairs, setup margin 0.55, pair inv_2 and clkinv_2
+     - 0.808
+     - 0.000
+     - 2.569
+     - 0.159 (ff)
+     - -
+     - 0
+     - 44,543
+     - -
+   * - queue-grade
+     - 9fbc063
+     - grade with the closure on both ends of each path, driver resizes and six passes, mux fence 40 um
+     - 0.424
+     - 0.000
+     - 1.892
+     - 0.181 (ff)
+     - -
+     - 0
+     - 44,306
+     - -
+   * - release-1.8
+     - 2bb62c9, fc30b43
+     - clones, make signoff-product of each product: release 1.1, release 1.5, the grade and the derivative OPEN; figures of release 1.5
+     - 1.272
+     - 0.000
+     - 2.542
+     - 0.132 (ff)
+     - -
+     - 0
+     - 43,088
+     - -
+
+Release 1.8's layout runs are recorded in runs/pd-readout-queue.rst;
+each row there is one product judged on sign-off's parasitics, slack,
+electrical and clock checks in a clone of its own, and the judged DEFs
+equal those of release 1.8's sign-off runs byte for byte.
 
 Release 1.7's layout runs are recorded in runs/pd-port-mend.rst; the
 rows give one product each, on sign-off's parasitics, slack, electrical
@@ -583,7 +632,7 @@ Release history
 
 Each release was judged in a clean clone of its commit by ``make
 signoff``, and its record beside this file (``runs/release-1.0.rst`` to
-``runs/release-1.7.rst``) gives the runs, the checks and the figures.
+``runs/release-1.8.rst``) gives the runs, the checks and the figures.
 Figures are in ns at ss unless marked ff, insertion is under the late
 derate, the mux rise-fall difference is in ps, and an interface gives
 setup / hold slack (``make port-budgets``).
@@ -769,3 +818,24 @@ failed its own clock report (insertion 3.577 ns against 3.5 ns) and was
 built and judged again, and the grade's rows that its layout now meets
 came off the list. The records are ``runs/pd-port-mend.rst`` and
 ``runs/release-1.7.rst``.
+
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8 gives ``pca_readout`` a queue of two words in front of the
+readout FIFO, so that its reads run two words ahead of the room that
+clk_core sees. Since release 1.7's three-flop read pointer copy, the host
+had seen a clk_sys cycle without a word now and then at clk_lo with
+rd_ready held high. The test came first (``make readout-pace``). All four
+products were laid out again, and the layouts take back the figures that
+release 1.7's had made worse than release 1.6's: release 1.0's trunk
+feeds its gates as the grade's does and ends 0.23 ns earlier, release
+1.5's gates are fed inside the registers' range (insertion 3.101 ns), the
+clock legs' buffers stand at the mux gates, the grade's closure judges
+both ends of each path (skew 0.303 ns), and the derivative's port stops
+are buffers (insertion 3.185 ns, rise-fall within 5 ps). Release 1.8 was
+not judged by one ``make signoff`` in a clean clone: each product ran
+``make signoff-product`` in a clone of its own, and a further clone of
+the final scripts rebuilt every layout with DEFs equal to the judged
+ones. The records are ``runs/pd-readout-queue.rst`` and
+``runs/release-1.8.rst``.
