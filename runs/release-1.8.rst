@@ -172,6 +172,13 @@ Mux rise-fall clk_hi +1.1 ps at ss and -2.4 ps at ff, clk_lo +0.3 and
 switchover's steady clk_hi high phase is 5554.4 ps at ss and 5557.9 ps at
 ff, and the low phase 5556.6 and 5553.1 ps.
 
+CI
+--
+
+``.ci/run`` in a clean clone with an empty HOME: 24 passed, 0 failed, at
+fc30b43 in 576 s and at 63bb4e9 in 473 s; the commits after it change
+records only.
+
 Not run
 -------
 
