@@ -21,6 +21,7 @@ POWER_FIGURE = re.compile(r"logic \(all but the SRAMs\)\s+([0-9.]+)")
 CLOCK_ROW = re.compile(r"clock_(insertion|skew)(_(\d+|compact|gated))?")
 OTHER_ROW = re.compile(r"other_power_(\d+|compact)")
 OTHER_LINE = re.compile(r"^port-duty-check: (PASS|FAIL|OPEN) other power: (.*)$")
+OTHER_FIGURE = re.compile(r"all but the SRAMs ([0-9.]+) mW, ")
 CLOCK_FIGURE = re.compile(
     r"clock: (\S+) (\S+) clk_core +(\d+) sinks, insertion ([0-9.]+) ns \(limit [0-9.]+\), skew ([0-9.]+) ns .*")
 
@@ -45,6 +46,27 @@ def read_rows(path):
             raise Unsettled(f"{path}:{number}: the row {key} stands twice")
         rows[key] = reason
     return rows
+
+
+# The figure with which a row stands on the list, which the row excuses and
+# no worse one
+def listed_figure(listed, key, row):
+    if key not in listed:
+        raise Unsettled(f"no listed figure of the {row} row{'' if key == row else ' at ' + key} is given")
+    return listed[key]
+
+
+def parse_listed(texts, option):
+    listed = {}
+    for text in texts:
+        key, _, value = text.rpartition("=")
+        try:
+            listed[key] = float(value)
+        except ValueError:
+            raise Unsettled(f"unreadable {option} {text}")
+        if not key:
+            raise Unsettled(f"unreadable {option} {text}")
+    return listed
 
 
 def timed_verdict(timed_dir, corner):
@@ -80,6 +102,11 @@ def switchover_phase(arguments):
             raise Unsettled(f"{log} judges against {half:.1f} ps, not half of {arguments.period_ns} ns")
         misses = [f"{level} {float(value):.1f} ps, {half - float(value):.1f} ps short"
                   for level, value in (("high", match[1]), ("low", match[2])) if value]
+        short = round(half - min(float(value) for value in match.group(1, 2) if value), 1)
+        listed = listed_figure(arguments.phase_listed, corner, arguments.row)
+        if short > listed:
+            raise Unsettled(f"the mux output is {short:.1f} ps short at {corner}, worse than the {listed:.1f} ps "
+                            f"that the {arguments.row} row stands with")
         figures.append(f"{corner} mux output {' and '.join(misses)}")
         open_corners += 1
     if not open_corners:
@@ -149,13 +176,17 @@ def logic_power(arguments):
     limit = arguments.power_limit_mw
     if logic <= limit:
         raise Unsettled(f"the logic power {logic:.3f} mW meets {limit} mW: remove the {arguments.power_row} row")
+    listed = listed_figure(arguments.power_listed, arguments.power_row, arguments.power_row)
+    if round(logic, 3) > listed:
+        raise Unsettled(f"the logic power {logic:.3f} mW is worse than the {listed} mW that the "
+                        f"{arguments.power_row} row stands with")
     return f"logic power at tt {logic:.3f} mW, over {limit} mW by {logic - limit:.3f} mW"
 
 
 # A clk_core figure of the clock report against the product's target:
 # the largest insertion delay or skew over the modes, at one corner or at
 # every corner
-def clock_figure(arguments, row):
+def clock_figure(arguments, row, listed_row=True):
     kind = CLOCK_ROW.fullmatch(row)[1]
     limit, corners = arguments.clock_targets[row]
     folder = arguments.clock_dir
@@ -177,6 +208,10 @@ def clock_figure(arguments, row):
     if worst[0] <= limit:
         raise Unsettled(f"the clk_core {kind} meets {limit} ns ({worst[0]:.3f} ns, {worst[1]} at {worst[2]}): "
                         f"remove the {row} row")
+    listed = listed_figure(arguments.clock_listed, row, row) if listed_row else worst[0]
+    if worst[0] > listed:
+        raise Unsettled(f"the clk_core {kind} {worst[0]:.3f} ns ({worst[1]} at {worst[2]}) is worse than the "
+                        f"{listed} ns that the {row} row stands with")
     over = [f"{mode} {value:.3f} ns at {corner}" for value, mode, corner in figures if value > limit]
     return f"clk_core {kind} over {limit} ns in {', '.join(over)}"
 
@@ -191,6 +226,13 @@ def other_power(arguments):
         raise Unsettled(f"{arguments.other_log} has {len(verdicts)} other-power verdicts, where one is expected")
     if verdicts[0][1] != "OPEN":
         raise Unsettled(f"the port-duty check's other-power verdict is {verdicts[0][1]}: {verdicts[0][2]}")
+    figure = OTHER_FIGURE.match(verdicts[0][2])
+    if not figure:
+        raise Unsettled(f"{arguments.other_log}: unparsed other-power verdict: {verdicts[0][2]}")
+    listed = listed_figure(arguments.other_listed, arguments.other_row, arguments.other_row)
+    if round(float(figure[1]), 3) > listed:
+        raise Unsettled(f"all but the SRAMs draw {float(figure[1]):.3f} mW, worse than the {listed} mW that the "
+                        f"{arguments.other_row} row stands with")
     return verdicts[0][2].split(", and ")[0]
 
 
@@ -219,7 +261,23 @@ def main():
     parser.add_argument("--other-log", type=pathlib.Path, help="the output of this product's port-duty check")
     parser.add_argument("--power-limit-mw", type=float, default=0.0,
                         help="largest logic power at tt, total less the SRAMs")
+    parser.add_argument("--phase-listed", nargs="+", default=[], metavar="CORNER=PS",
+                        help="the shortfall at each corner with which the timed switchover row stands on the list")
+    parser.add_argument("--power-listed", nargs="+", default=[], metavar="ROW=MW",
+                        help="the logic power with which a power row stands on the list")
+    parser.add_argument("--other-listed", nargs="+", default=[], metavar="ROW=MW",
+                        help="the power of all but the SRAMs with which an other-power row stands on the list")
+    parser.add_argument("--clock-listed", nargs="+", default=[], metavar="ROW=NS",
+                        help="the figure with which a clock row stands on the list")
     arguments = parser.parse_args()
+    try:
+        arguments.phase_listed = parse_listed(arguments.phase_listed, "--phase-listed")
+        arguments.power_listed = parse_listed(arguments.power_listed, "--power-listed")
+        arguments.other_listed = parse_listed(arguments.other_listed, "--other-listed")
+        arguments.clock_listed = parse_listed(arguments.clock_listed, "--clock-listed")
+    except Unsettled as problem:
+        print(f"open-items: FAILED, {problem}")
+        return 1
     if not SWITCHOVER_ROW.fullmatch(arguments.row):
         print(f"open-items: FAILED, {arguments.row} is not a timed switchover row")
         return 1
@@ -300,7 +358,7 @@ def main():
         if row in project_rows:
             continue
         try:
-            over = clock_figure(arguments, row)
+            over = clock_figure(arguments, row, listed_row=False)
             print(f"{row}: FAILED, {over}, and the row is not on the pending list")
             failures += 1
         except Unsettled as problem:

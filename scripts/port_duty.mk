@@ -125,8 +125,11 @@ port_duty_check = $(PYTHON) scripts/port_duty.py check --limits $(PORT_DUTY_LIMI
   --base $(PORT_DUTY_BASE) $(PORT_DUTY_RECORD_OPTIONS) --prediction $(or $(2),$(PORT_DUTY_REPORT)) \
   --bench-log $(PORT_DUTY_SIM)/bench.log --run $(1) $(PORT_DUTY_OPEN_OPTIONS)
 
-# The derivative's other-power target may stand open on the pending list
-PORT_DUTY_OPEN_OPTIONS = $(if $(filter compact,$(GRADE)),--pending tb/pending --other-row other_power_compact)
+# The derivative's other-power target may stand open on the pending list,
+# up to the figure with which its row stands there
+PORT_DUTY_OTHER_LISTED_MW = 51.2
+PORT_DUTY_OPEN_OPTIONS = $(if $(filter compact,$(GRADE)),--pending tb/pending --other-row other_power_compact \
+  --other-listed-mw $(PORT_DUTY_OTHER_LISTED_MW))
 
 port-duty-check: port-duty
 	@$(call port_duty_check,$(PORT_DUTY_RUN)) > $(PORT_DUTY_BUILD)/check.log; status=$$?; \
@@ -266,8 +269,9 @@ port-duty-groups:
 	status=$$?; cat $(PORT_DUTY_GROUPS)/groups.log; exit $$status
 
 # The derivative's open other-power row: the run judged against a list
-# without the row, and the copy at the prediction, whose other power meets
-# the target, against the list with it, must both fail
+# without the row, the copy at the prediction, whose other power meets the
+# target, and a copy just over the row's listed figure against the list
+# with it must fail, and a copy just under that figure must end OPEN
 define port_duty_open_fault
 echo "port-duty-fault: the run against a list without other_power_compact"; \
 awk '$$1 != "other_power_compact"' tb/pending > $(PORT_DUTY_FAULT)/pending_without_row; \
@@ -278,6 +282,20 @@ echo "port-duty-fault: the copy at the prediction against the list with other_po
 ! $(call port_duty_check,$(PORT_DUTY_FAULT)/good) --pending tb/pending --other-row other_power_compact \
   > $(PORT_DUTY_FAULT)/open_met.log || { cat $(PORT_DUTY_FAULT)/open_met.log; exit 1; }; \
 grep -E '^port-duty-check: FAIL other power.*must leave' $(PORT_DUTY_FAULT)/open_met.log; \
+echo "port-duty-fault: a copy 0.2 % under the listed $(PORT_DUTY_OTHER_LISTED_MW) mW against the list with the row"; \
+$(call port_duty_plant,$(PORT_DUTY_FAULT)/listed_under) --sram-factor 1.0 --other-factor 0.998 \
+  --other-base-mw $(PORT_DUTY_OTHER_LISTED_MW); \
+$(call port_duty_check,$(PORT_DUTY_FAULT)/listed_under) --pending tb/pending --other-row other_power_compact \
+  --other-listed-mw $(PORT_DUTY_OTHER_LISTED_MW) > $(PORT_DUTY_FAULT)/listed_under.log \
+  || { cat $(PORT_DUTY_FAULT)/listed_under.log; exit 1; }; \
+grep -E '^port-duty-check: OPEN other power.*on the pending list with' $(PORT_DUTY_FAULT)/listed_under.log; \
+echo "port-duty-fault: a copy 0.2 % over the listed $(PORT_DUTY_OTHER_LISTED_MW) mW against the list with the row"; \
+$(call port_duty_plant,$(PORT_DUTY_FAULT)/listed_over) --sram-factor 1.0 --other-factor 1.002 \
+  --other-base-mw $(PORT_DUTY_OTHER_LISTED_MW); \
+! $(call port_duty_check,$(PORT_DUTY_FAULT)/listed_over) --pending tb/pending --other-row other_power_compact \
+  --other-listed-mw $(PORT_DUTY_OTHER_LISTED_MW) > $(PORT_DUTY_FAULT)/listed_over.log \
+  || { cat $(PORT_DUTY_FAULT)/listed_over.log; exit 1; }; \
+grep -E '^port-duty-check: FAIL other power.*worse than the' $(PORT_DUTY_FAULT)/listed_over.log; \
 echo "port-duty-fault: open-items on a check output whose other-power verdict reads PASS"; \
 test -f $(PORT_DUTY_BUILD)/check.log || { echo "port-duty-fault: no $(PORT_DUTY_BUILD)/check.log"; exit 1; }; \
 sed 's/^port-duty-check: OPEN other power/port-duty-check: PASS other power/' $(PORT_DUTY_BUILD)/check.log \

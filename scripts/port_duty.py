@@ -637,12 +637,20 @@ def check(arguments):
     for index, (passed, text) in enumerate(verdicts):
         word = "PASS" if passed else "FAIL"
         if index == 2 and open_row:
-            word = "FAIL" if passed else "OPEN"
+            listed = arguments.other_listed_mw
             if passed:
+                word = "FAIL"
                 text += f", so the {open_row} row must leave {arguments.pending}"
+            elif listed is None:
+                word = "FAIL"
+                text += f", and no figure is given with which {open_row} stands on the pending list"
+            elif round(run["other"], 3) > listed:
+                word = "FAIL"
+                text += f", worse than the {listed:g} mW with which {open_row} stands on the pending list"
             else:
-                text += f", and {open_row} is on the pending list"
-            passed = not passed
+                word = "OPEN"
+                text += f", and {open_row} is on the pending list with {listed:g} mW"
+            passed = word == "OPEN"
         print(f"port-duty-check: {word} {text}")
         results.append(passed)
     return all(results)
@@ -796,6 +804,8 @@ def main():
     judging.add_argument("--bench-log", help="output of the probed workload run, to compare clock toggles")
     judging.add_argument("--pending", help="the list of open items")
     judging.add_argument("--other-row", help="the product's row for the other-power target on that list")
+    judging.add_argument("--other-listed-mw", type=float,
+                         help="the power of all but the SRAMs with which that row stands on the list")
     changing = steps.add_parser("plant", parents=[common], help="write a changed copy of a run's power")
     changing.add_argument("--run", required=True)
     changing.add_argument("--out", required=True)

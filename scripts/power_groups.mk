@@ -75,6 +75,13 @@ power-open-fault:
 	@grep -q '^logic_power_$(GRADE): FAILED, the logic power 40.000 mW meets' $(POWER_OPEN_FAULT)/met.log \
 	  || { echo "power-open-fault: open-items did not fail on the table that meets the limit"; exit 1; }
 
+	@echo "power-open-fault: a table whose logic total is worse than the row's listed figure"
+	@sed -E 's/^(logic \(all but the SRAMs\) +)[0-9.]+/\1 99.0000/' $(POWER_BUILD)/groups.txt > $(POWER_OPEN_FAULT)/worse.txt
+	@$(call power_open_items,$(POWER_OPEN_FAULT)/worse.txt) > $(POWER_OPEN_FAULT)/worse.log; status=$$?; \
+	cat $(POWER_OPEN_FAULT)/worse.log; [ $$status != 0 ] || { echo "power-open-fault: open-items passed"; exit 1; }
+	@grep -q '^logic_power_$(GRADE): FAILED, the logic power 99.000 mW is worse than' $(POWER_OPEN_FAULT)/worse.log \
+	  || { echo "power-open-fault: open-items did not fail on the table worse than the listed figure"; exit 1; }
+
 	@echo "power-open-fault: no table"
 	@$(call power_open_items,$(POWER_OPEN_FAULT)/none.txt) > $(POWER_OPEN_FAULT)/none.log; status=$$?; \
 	cat $(POWER_OPEN_FAULT)/none.log; [ $$status != 0 ] || { echo "power-open-fault: open-items passed"; exit 1; }

@@ -86,7 +86,22 @@ CLOCK_TARGETS = $(if $(filter 100,$(GRADE)),clock_skew_100$(comma)0.25$(comma)$(
   $(if $(ECO),clock_skew_$(ECO)$(comma)0.5$(comma)$(SLOW_CORNER) clock_insertion_$(ECO)$(comma)3.35$(comma)$(SLOW_CORNER))
 comma := ,
 
-# Judge both corners' verdicts against the list: $(call timed_verdict,FOLDER,PENDING)
+# The figure with which each open row stands on the list. A row excuses
+# that miss and no worse one: for the switchover, the shortfall of the
+# mux output's worst steady clk_hi phase at each corner in ps
+ifeq ($(GRADE),100)
+LISTED_PHASE_SHORT = $(SLOW_CORNER)=8.9 $(FAST_CORNER)=6.6
+LISTED_FIGURES = --power-listed logic_power_100=53.6 --clock-listed clock_skew_100=0.315 clock_insertion_100=3.242
+else ifeq ($(GRADE),compact)
+LISTED_PHASE_SHORT = $(SLOW_CORNER)=12.4 $(FAST_CORNER)=2.7
+LISTED_FIGURES = --other-listed other_power_compact=$(PORT_DUTY_OTHER_LISTED_MW) --clock-listed clock_insertion_compact=3.227
+else
+LISTED_PHASE_SHORT = $(SLOW_CORNER)=1.7 $(FAST_CORNER)=1.5
+LISTED_FIGURES =
+endif
+
+# Judge both corners' verdicts against the list, and an OPEN one against
+# its row's listed shortfall: $(call timed_verdict,FOLDER,PENDING[,CORNER=PS ...])
 timed_verdict = opens=0; fails=0; \
   for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
     verdict=$$(cat $(1)/$$corner/verdict 2> /dev/null); \
@@ -99,7 +114,14 @@ timed_verdict = opens=0; fails=0; \
   listed=0; \
   if [ -f $(2) ] && awk '$$1 == "$(SWITCHOVER_ROW)" && NF > 1 { found = 1 } END { exit !found }' $(2); then listed=1; fi; \
   if [ $$fails != 0 ]; then echo "switchover-timed: FAILED"; false; \
-  elif [ $$opens != 0 ] && [ $$listed = 1 ]; then echo "switchover-timed: OPEN, $(SWITCHOVER_ROW) is on the pending list"; \
+  elif [ $$opens != 0 ] && [ $$listed = 1 ]; then \
+    awk '$$1 == "$(SWITCHOVER_ROW)"' $(2) > $(1)/listed_row; \
+    if $(PYTHON) scripts/open_items.py --row $(SWITCHOVER_ROW) --duty-row $(DUTY_ROW) --period-ns $(CLK_HI_PERIOD) \
+      --phase-listed $(or $(3),$(LISTED_PHASE_SHORT)) --pending $(1)/listed_row --timed-dir $(1) \
+      --corners $(SLOW_CORNER) $(FAST_CORNER) > $(1)/listed_row.log; then \
+      echo "switchover-timed: OPEN, $(SWITCHOVER_ROW) is on the pending list"; \
+    else grep '^$(SWITCHOVER_ROW):' $(1)/listed_row.log; \
+      echo "switchover-timed: FAILED, worse than the $(SWITCHOVER_ROW) row or unreadable"; false; fi; \
   elif [ $$opens != 0 ]; then \
     echo "switchover-timed: FAILED, OPEN at $$opens corners and $(SWITCHOVER_ROW) is not on the pending list ($(2))"; false; \
   elif [ $$listed = 1 ]; then \
@@ -125,7 +147,7 @@ switchover-timed-fault: switchover-sdf
 	@echo "switchover-timed-fault: the timed run fails on short phases without the interlock, as it must"
 
 # Show every project row of the list open, on its evidence
-OPEN_ITEMS_ROW = --row $(SWITCHOVER_ROW) --period-ns $(CLK_HI_PERIOD) \
+OPEN_ITEMS_ROW = --row $(SWITCHOVER_ROW) --period-ns $(CLK_HI_PERIOD) --phase-listed $(LISTED_PHASE_SHORT) $(LISTED_FIGURES) \
   --duty-row $(DUTY_ROW) --duty-dir $(OPEN_ITEMS_DUTY_DIR) --duty-limit-ps $(DUTY_LIMIT_PS) \
   $(if $(filter 100,$(GRADE)),--power-row logic_power_$(GRADE) --power-groups $(OPEN_ITEMS_POWER_GROUPS) --power-limit-mw $(LOGIC_POWER_LIMIT_MW)) \
   $(foreach target,$(CLOCK_TARGETS),--clock-target $(target)) --clock-dir $(OPEN_ITEMS_CLOCK_DIR) \
@@ -163,6 +185,21 @@ switchover-open-fault:
 	@cat $(OPEN_FAULT)/passed_row.log
 	@grep -q 'the $(SWITCHOVER_ROW) row must be removed' $(OPEN_FAULT)/passed_row.log \
 	  || { echo "switchover-open-fault: the verdict failed, but not on the stale row"; exit 1; }
+
+	@echo "switchover-open-fault: the timed verdicts against a row listed with 0.0 ps short"
+	@for corner in $(SLOW_CORNER) $(FAST_CORNER); do mkdir -p $(OPEN_FAULT)/tight/$$corner; \
+	  cp $(TIMED_BUILD)/$$corner/verdict $(TIMED_BUILD)/$$corner/timed.log $(OPEN_FAULT)/tight/$$corner/; done
+	@if ($(call timed_verdict,$(OPEN_FAULT)/tight,$(PENDING_FILE),$(SLOW_CORNER)=0.0 $(FAST_CORNER)=0.0)) \
+	  > $(OPEN_FAULT)/tight.log; then cat $(OPEN_FAULT)/tight.log; echo "switchover-open-fault: OPEN passed"; exit 1; fi
+	@cat $(OPEN_FAULT)/tight.log
+	@grep -q '^$(SWITCHOVER_ROW): FAILED, .*worse than the 0.0 ps' $(OPEN_FAULT)/tight.log \
+	  || { echo "switchover-open-fault: the verdict failed, but not on the listed figure"; exit 1; }
+	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --phase-listed $(SLOW_CORNER)=0.0 $(FAST_CORNER)=0.0 \
+	  --pending $(PENDING_FILE) --timed-dir $(TIMED_BUILD) --corners $(SLOW_CORNER) $(FAST_CORNER) \
+	  > $(OPEN_FAULT)/tight_items.log; status=$$?; \
+	cat $(OPEN_FAULT)/tight_items.log; [ $$status != 0 ] || { echo "switchover-open-fault: open-items passed"; exit 1; }
+	@grep -q '^$(SWITCHOVER_ROW): FAILED, .*worse than the 0.0 ps' $(OPEN_FAULT)/tight_items.log \
+	  || { echo "switchover-open-fault: open-items did not fail on the listed figure"; exit 1; }
 
 	@echo "switchover-open-fault: open-items with a made-up project row"
 	@{ cat $(PENDING_FILE); echo "spare_margin  a made-up row that no evidence stands behind"; } > $(OPEN_FAULT)/made_up
@@ -223,6 +260,26 @@ clock-open-fault:
 	cat $(CLOCK_OPEN_FAULT)/met.log; [ $$status != 0 ] || { echo "clock-open-fault: open-items passed"; exit 1; }
 	@test "$$(grep -c -E '^clock_(skew|insertion)_$(GRADE)$(ECO): FAILED, the clk_core (skew|insertion) meets' $(CLOCK_OPEN_FAULT)/met.log)" \
 	  = $(words $(CLOCK_TARGETS)) || { echo "clock-open-fault: open-items did not fail every clock row on met figures"; exit 1; }
+	@echo "clock-open-fault: a clock report whose clk_core figures are worse than the rows' listed ones"
+	@mkdir -p $(CLOCK_OPEN_FAULT)/worse
+	@for report in $(OPEN_ITEMS_CLOCK_DIR)/*.rpt; do \
+	  sed -E 's/(clk_core +[0-9]+ sinks, insertion )[0-9.]+( ns .*skew )[0-9.]+ ns/\19.000\29.000 ns/' $$report \
+	  > $(CLOCK_OPEN_FAULT)/worse/$$(basename $$report); done
+	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(CLOCK_OPEN_FAULT)/pending --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
+	  --corners $(SLOW_CORNER) $(FAST_CORNER) --clock-dir $(CLOCK_OPEN_FAULT)/worse \
+	  --clock-listed $(foreach target,$(CLOCK_TARGETS),$(word 1,$(subst $(comma), ,$(target)))=8.0) \
+	  > $(CLOCK_OPEN_FAULT)/worse.log; status=$$?; \
+	cat $(CLOCK_OPEN_FAULT)/worse.log; [ $$status != 0 ] || { echo "clock-open-fault: open-items passed"; exit 1; }
+	@test "$$(grep -c -E '^clock_(skew|insertion)_$(GRADE)$(ECO): FAILED, the clk_core (skew|insertion) 9.000 ns .* worse than the 8.0 ns' \
+	  $(CLOCK_OPEN_FAULT)/worse.log)" = $(words $(CLOCK_TARGETS)) \
+	  || { echo "clock-open-fault: open-items did not fail every clock row on figures worse than listed"; exit 1; }
+	@echo "clock-open-fault: the same report with no listed figures"
+	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(CLOCK_OPEN_FAULT)/pending --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
+	  --corners $(SLOW_CORNER) $(FAST_CORNER) --clock-dir $(CLOCK_OPEN_FAULT)/worse --clock-listed none=0 \
+	  > $(CLOCK_OPEN_FAULT)/unlisted.log; status=$$?; \
+	cat $(CLOCK_OPEN_FAULT)/unlisted.log; [ $$status != 0 ] || { echo "clock-open-fault: open-items passed"; exit 1; }
+	@test "$$(grep -c -E '^clock_(skew|insertion)_$(GRADE)$(ECO): FAILED, no listed figure' $(CLOCK_OPEN_FAULT)/unlisted.log)" \
+	  = $(words $(CLOCK_TARGETS)) || { echo "clock-open-fault: open-items did not fail every clock row without a listed figure"; exit 1; }
 	@echo "clock-open-fault: no clock report"
 	@$(PYTHON) scripts/open_items.py $(OPEN_ITEMS_ROW) --pending $(CLOCK_OPEN_FAULT)/pending --timed-dir $(OPEN_ITEMS_TIMED_DIR) \
 	  --corners $(SLOW_CORNER) $(FAST_CORNER) --clock-dir $(CLOCK_OPEN_FAULT)/none > $(CLOCK_OPEN_FAULT)/none.log; status=$$?; \
