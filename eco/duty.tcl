@@ -134,7 +134,7 @@ foreach inst [list $first $second] {
 }
 puts "eco: $first_cell [$first getName] and $second_cell [$second getName] ahead of $load_pin"
 
-# Resize the mux stages that DUTY_RESIZE names, each as INSTANCE=MASTER
+# Resize the cells that DUTY_RESIZE names, each as INSTANCE=MASTER
 foreach change $::env(DUTY_RESIZE) {
   lassign [split $change =] name master_name
   set inst [$block findInst $name]

@@ -13,8 +13,8 @@ gds = "build/flow/results/sky130hd/mousebird_pca/duty/6_final.gds"
 [frozen]
 start = "build/flow/stages/6_final.def"
 keep = ["logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_clock_mux.u_duty_first", "u_clock_mux.u_duty_second", "u_clock_mux.u_func_gate"]
-reason = "the ECO adds the inverter pair u_duty_first and u_duty_second ahead of u_func_gate/A on the mux's functional clock, so that u_func_gate is now driven by u_duty_second, to match the rise and fall delays from the clock pins to the mux output"
+except = ["u_clock_mux.u_duty_first", "u_clock_mux.u_duty_second", "u_clock_mux.u_func_gate", "_58928_", "clk_hi_leg_buffer"]
+reason = "the ECO adds the inverter pair u_duty_first and u_duty_second ahead of u_func_gate/A on the mux's functional clock, so that u_func_gate is now driven by u_duty_second, and resizes in place the two other loads of the clk_hi pin, the enable flop's clock inverter _58928_ and clk_hi_leg_buffer, to match the rise and fall delays from the clock pins to the mux output"
 
 # the pin order, a deliverable, as make handoff reads it from the layout
 [[rebuilt]]
