@@ -10,20 +10,15 @@ DUTY_SCRIPTS = $(PROJECT_DIR)/eco/duty.tcl $(PROJECT_DIR)/eco/duty.mk $(FINAL_SC
 # The first inverter falls faster than it rises, and the second rises
 # faster than it falls, so the pair delays the clock pins' falling edge
 # by about what the pin driver and the NAND stages add to the rising one
-# (runs/pd-eco-duty.rst). DUTY_RESIZE resizes other cells as well, each
+# (runs/pd-eco-duty.rst). DUTY_RESIZE resizes other cells in place, each
 # as INSTANCE=MASTER.
 #
-# The pair serves both legs. On release 1.8's layout the clk_hi leg's
-# rise-fall difference at the mux output stood 3.9 ps (ss) and 2.7 ps
-# (ff) below clk_lo's, mostly at u_leg_merge, so inv_2 and inv_8 left
-# clk_hi 1.9 ps short at both corners. A pair that lifts clk_hi by that
-# much takes clk_lo to the 5 ps limit (inv_1 and inv_6 with u_func_gate
-# at nand2_4 measured +5.8 ps at ss). The pin driver's difference grows
-# with the load on the pin's net, by about 1.4 ps per fF at ss and 0.5 ps
-# at ff, so the ECO lifts clk_hi alone by resizing the clk_hi pin's two
-# other loads in place: the enable flop's clock inverter _58928_ (a name
-# from release 1.0's synthesis) and the leg buffer. On sign-off's
-# parasitics clk_hi then reads +0.6 ps at ss and -1.0 ps at ff.
+# The pair serves both legs, and the clk_hi leg's own stages (mostly
+# u_leg_merge) leave it 3.9 ps (ss) and 2.7 ps (ff) below clk_lo. The pin
+# driver's rise-fall difference grows with the load on its net, by about
+# 1.4 ps per fF at ss and 0.5 ps at ff, so the clk_hi pin's two other
+# loads are resized to lift clk_hi alone: the enable flop's clock inverter
+# (_58928_, a name from release 1.0's synthesis) and the leg buffer.
 DUTY_FIRST_CELL ?= sky130_fd_sc_hd__inv_2
 DUTY_SECOND_CELL ?= sky130_fd_sc_hd__inv_8
 DUTY_LOAD_PIN ?= u_clock_mux.u_func_gate/A
