@@ -277,9 +277,23 @@ proc split_pins {iterms limit {span 0}} {
 # Drive the ungated sinks of each region from taps at the centres of
 # clusters of them, a sample or east tap from the root on its side of the
 # trunk
+#
+# Where CLOCK_TAP_INVERTERS names a cell for a region, its taps on an
+# inverted stop take that cell. A tap at the far end of a long trunk net
+# with no delay cell in front of it loads that net with its whole input:
+# at 80% density the grade's east and channel taps needed none, and the
+# port taps beside them read 0.81 to 0.84 ns of slew at ss on sign-off's
+# parasitics against the 0.75 ns limit.
+set tap_inverters [dict create]
+if {[info exists ::env(CLOCK_TAP_INVERTERS)]} {
+  foreach {region name} $::env(CLOCK_TAP_INVERTERS) {
+    dict set tap_inverters $region [[ord::get_db] findMaster $name]
+  }
+}
 set built_nets {}
 foreach region [lsort [dict keys $taps]] {
   set index 0
+  set tap_inverter [expr {[dict exists $tap_inverters $region] ? [dict get $tap_inverters $region] : $inverter}]
   foreach iterms [split_pins [dict get $taps $region] [dict get $::env(CLOCK_TAP_SINKS) $region]] {
     lassign [centre_of $iterms] x y
     if {$region eq "channel" && [dict exists $trunk_nets channel_taps]} {
@@ -289,7 +303,7 @@ foreach region [lsort [dict keys $taps]] {
     } else {
       set stop ${region}_[expr {$y < $mux_y ? "south" : "north"}]
     }
-    set tap_net [add_clock_cell clk_core_tap_${region}_$index [stop_cell $trunk_nets $stop $inverter $buffer] $x $y \
+    set tap_net [add_clock_cell clk_core_tap_${region}_$index [stop_cell $trunk_nets $stop $tap_inverter $buffer] $x $y \
       [lindex [dict get $trunk_nets $stop] 0]]
     foreach iterm $iterms {
       $iterm disconnect

@@ -217,7 +217,13 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Placement
-export PLACE_DENSITY = 0.50
+# The grade packs its cells at 80% density. Its logic power at tt is
+# mostly the switching of wires (leaf nets, repair buffers, trunk), and at
+# 50% the cells, 8% of the core, spread over twice their own area. On
+# release 1.8's netlist the tree stage's estimate fell from 55.10 to
+# 53.14 mW at 80% (53.53 mW at 70%), setup after the tree rose from +0.63
+# to +0.80 ns and the router left no violation.
+export PLACE_DENSITY = $(if $(filter 100,$(GRADE)),0.80,0.50)
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
@@ -230,6 +236,9 @@ export CLOCK_INVERTER_CELL = sky130_fd_sc_hd__clkinv_16
 export CLOCK_BUFFER_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_TAP_SINKS = sample 800 channel 64 east 64
+# The grade's channel and east taps, 40 to 60 sinks each at the far ends
+# of the trunk's longest nets, are clkinv_4 (flow/clock_trunk.tcl)
+export CLOCK_TAP_INVERTERS = $(if $(filter 100,$(GRADE)),channel sky130_fd_sc_hd__clkinv_4 east sky130_fd_sc_hd__clkinv_4)
 export CLOCK_GATE_CLUSTER = 48
 export CLOCK_BALANCE_TOLERANCE = 0.04
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
