@@ -52,8 +52,9 @@ CLOSE_SETUP_FLOOR ?= $(if $(PORT_GATES),$(if $(filter 100,$(GRADE)),0.35,0.55))
 CLOSE_SETUP_CAPTURES ?= $(if $(and $(filter 100,$(GRADE)),$(PORT_GATES)),1)
 # Transition at the loads of a resized tap or gate copy, on the estimate,
 # that no change may exceed: the sample taps' nets read within 0.03 ns of
-# the estimate on sign-off's parasitics, and the limit is 0.75 ns
-CLOSE_MAX_DRIVER_SLEW ?= $(if $(and $(filter 100,$(GRADE)),$(PORT_GATES)),0.5)
+# the estimate on sign-off's parasitics, and the limit is 0.75 ns. At 80%
+# density an early sample tap needed a clkinv_8, whose net came to 0.52 ns.
+CLOSE_MAX_DRIVER_SLEW ?= $(if $(and $(filter 100,$(GRADE)),$(PORT_GATES)),0.55)
 # The same for a gate copy that drives registers itself: the tree aims
 # its leaves at 0.2 ns at ss, and sign-off holds the registers' clock
 # pins to 150 ps at tt, about 0.27 ns at ss
