@@ -8,6 +8,9 @@ EQUIV = /usr/local/bin/eqcheck
 # The layout flow runs its steps in the router
 export OPENROAD_EXE = $(PNR)
 
+# Settings of the router's own for the repairs behind the tree
+export REPAIR_SETTINGS_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/repair_settings.tcl
+
 # Bound each tap tree's skew, leave the gate copies to flow/clock_trunk.tcl
 # and the mux gates uncopied, and aim the leaves at 200 ps of slew at ss
 export CLOCK_TREE_OPTIONS = -max_skew 0.4 -no_gate_clones -max_slew 0.2
