@@ -86,9 +86,19 @@ source $::env(FLOW_DIR)/modes.tcl
 estimate_parasitics -placement
 report_scenes tree
 
-# Repair hold and then setup in all six scenes at once
+# Settings of the router's own that the repairs keep in the design
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
+# Repair hold and then setup in all six scenes at once, to the setup
+# margin behind the tree where the product sets one of its own
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[info exists ::env(TREE_SETUP_SLACK_MARGIN)] && $::env(TREE_SETUP_SLACK_MARGIN) ne ""} {
+  set setup_margin $::env(TREE_SETUP_SLACK_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 estimate_parasitics -placement

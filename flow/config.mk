@@ -231,7 +231,15 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 24 $(CLOCK_TREE_OPTIONS)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 24 $(CLOCK_TREE_OPTIONS) \
+  $(if $(filter compact,$(GRADE)),-buf_list {$(COMPACT_CLOCK_TREE_CELLS)})
+# The derivative builds its trees from clock buffers and inverters alone.
+# Left to every buffer of the kit, the channel taps' trees took buf_12 and
+# buf_16 cells, which draw 14 and 19 uW of internal power each at tt,
+# where the sample taps' inverters draw 2 to 5 uW; the tree's estimate of
+# power at tt fell by 0.16 mW without them.
+COMPACT_CLOCK_TREE_CELLS = $(addprefix sky130_fd_sc_hd__,clkbuf_2 clkbuf_4 clkbuf_8 clkinv_2 clkinv_4 clkinv_8 clkinv_16 \
+  inv_2 inv_4 inv_6 inv_8 inv_12 inv_16)
 export CLOCK_INVERTER_CELL = sky130_fd_sc_hd__clkinv_16
 export CLOCK_BUFFER_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
@@ -253,10 +261,7 @@ export HOLD_SLACK_MARGIN = $(if $(GRADE),0.2,0.15)
 # readout's two-word queue, release 1.1 then had +1.287 ns of setup and
 # +0.132 ns of hold on sign-off's parasitics, against +1.051 and +0.119 ns
 # with 0.05, for 0.5 mW more at tt. The grades close on sign-off's
-# parasitics in their own stage. The derivative's repairs keep its
-# +0.5 ns setup floor in hand: with the readout's queue the core reset
-# reaches the Q read gates' enables through 7 ns of repeaters, and their
-# clock-gating setup read +0.42 ns after routing with 0.05.
+# parasitics in their own stage.
 ifeq ($(GRADE),)
 export SETUP_SLACK_MARGIN = 0.95
 else ifeq ($(GRADE),compact)
@@ -264,6 +269,27 @@ export SETUP_SLACK_MARGIN = 0.55
 else
 export SETUP_SLACK_MARGIN = 0.05
 endif
+# The derivative's floorplan repairs to 0.55 ns, which keeps release
+# 1.8's placement, mux and trunk: 0.05 there moved the balance target,
+# left clk_core at 3.240 / 3.263 ns after the closure and setup at
+# +0.488 ns on sign-off's parasitics. Behind the tree it repairs to 0.3 ns,
+# and the 16 port gates' enables keep 0.55 ns in the flow's own
+# constraints (flow/port_gate_margin.sdc): with the readout's queue the
+# core reset reaches the Q read gates' enables through 7 ns of repeaters,
+# and their clock-gating setup read +0.42 ns after routing with 0.05. A
+# margin of 0.55 on the whole block cost 0.13 mW at tt on the tree's and
+# the global route's estimates.
+ifeq ($(GRADE),compact)
+export TREE_SETUP_SLACK_MARGIN = 0.3
+export PORT_GATE_SETUP_MARGIN = 0.25
+else
+export TREE_SETUP_SLACK_MARGIN =
+export PORT_GATE_SETUP_MARGIN =
+endif
+# Weight of power against area in the repairs behind the tree
+# (tools/repair_settings.tcl): for the derivative 1 % of power is worth
+# 1 % of area, which took 0.33 mW off the tree's estimate of power at tt
+export REPAIR_POWER_WEIGHT = $(if $(filter compact,$(GRADE)),1)
 # Release 1.0's repairs keep a tenth of each slew limit in hand: without
 # it one routed net of release 1.7's layout read 0.77 ns at ss on
 # sign-off's parasitics against 0.75 ns (the grades repair on those

@@ -35,7 +35,7 @@ PORT_GATE_SCRIPTS = $(FLOW_MK_DIR)/port_gates.tcl $(FLOW_MK_DIR)/port_gate_laten
 endif
 PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/,floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl supply_pins.tcl padding.tcl \
   scan.tcl scan_swap.tcl scan_stitch.tcl detail_place.tcl timing.tcl parasitics.tcl write_def.tcl config.mk)
-CTS_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/,clock_trunk.tcl clock_balance.tcl clock_tree.tcl modes.tcl insertion.tcl)
+CTS_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/,clock_trunk.tcl clock_balance.tcl clock_tree.tcl modes.tcl port_gate_margin.sdc insertion.tcl)
 ROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/,global_route.tcl post_global_route.tcl)
 FINAL_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/,layer_map.py gds_pins.py)
 
@@ -145,7 +145,7 @@ $(STAGES)/3_place.def: $(SYNTH_NETLIST_FILES) $(SDC_SOURCES) $(PLACE_SCRIPTS) $(
 	$(call report_modes,3_place,timing.tcl,timing)
 
 # Clock tree and the repair behind it
-$(STAGES)/4_cts.def: $(STAGES)/3_place.def $(CTS_SCRIPTS) $(FLOW_MK_DIR)/config.mk $(TOOLS_MK)
+$(STAGES)/4_cts.def: $(STAGES)/3_place.def $(CTS_SCRIPTS) $(FLOW_MK_DIR)/config.mk $(TOOLS_MK) $(REPAIR_SETTINGS_TCL)
 	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_* $(STAGES)/4_*
 	$(ORFS_MAKE) cts
 	$(call write_def,4_cts)

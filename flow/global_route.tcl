@@ -11,5 +11,10 @@ set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.05
 
-# Repair in every mode after global routing
+# Repair in every mode after global routing, to the setup margin behind
+# the tree where the product sets one. The stock step's repair reads
+# SETUP_SLACK_MARGIN, which the floorplan's repair also takes.
 source $::env(FLOW_DIR)/modes.tcl
+if {[info exists ::env(TREE_SETUP_SLACK_MARGIN)] && $::env(TREE_SETUP_SLACK_MARGIN) ne ""} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_SLACK_MARGIN)
+}

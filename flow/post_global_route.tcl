@@ -15,7 +15,7 @@ detailed_placement
 global_route -end_incremental
 foreach mode $modes {
   set_mode $mode
-  read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
+  read_mode_constraints $mode
 }
 set_mode func_hi
 estimate_parasitics -global_routing
