@@ -865,6 +865,36 @@ if {[info exists ::env(CLOSE_HOLD_MARGIN)] && $::env(CLOSE_HOLD_MARGIN) ne ""} {
     $::env(CLOSE_HOLD_MARGIN) $hold_before $hold_after]
 }
 
+# Move each buffer of that hold repair beside its load, where
+# CLOSE_HOLD_AT_LOAD is set. The repair places a buffer at the driver's
+# end, and its output net has no parasitics here, so a long wire behind a
+# weak buffer goes unseen until sign-off.
+if {[info exists ::env(CLOSE_HOLD_AT_LOAD)] && $::env(CLOSE_HOLD_AT_LOAD) ne ""} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "close: $moved hold buffers moved beside their loads"
+}
+
 # Place the new cells beside their branches, leaving every other cell
 set held {}
 foreach inst [$block getInsts] {
