@@ -223,7 +223,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # release 1.8's netlist the tree stage's estimate fell from 55.10 to
 # 53.14 mW at 80% (53.53 mW at 70%), setup after the tree rose from +0.63
 # to +0.80 ns and the router left no violation.
-export PLACE_DENSITY = $(if $(filter 100,$(GRADE)),0.80,0.50)
+# The derivative, whose cells already cover 26% of the free core outside
+# the SRAMs, also packs them at 80%: its tree stage's estimate fell from
+# 52.43 to 49.29 mW (49.71 mW at 70%, 51.18 mW at 60%), and its global
+# route left 5 gcell edges over the adjusted capacity, all with free
+# tracks, against 1 at 50%.
+export PLACE_DENSITY = $(if $(filter 100 compact,$(GRADE)),0.80,0.50)
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
