@@ -134,8 +134,11 @@ export CLOCK_MUX_FENCE_WIDTH = 40
 # The grade's fence is half as tall: on the RTL with the readout's queue
 # the placer spread the mux's clock path over 68 um of it, and clk_core
 # left the mux 0.18 ns later than in release 1.7, which the whole tree
-# then carried
-export CLOCK_MUX_FENCE_HEIGHT = $(if $(filter 100,$(GRADE)),40,80)
+# then carried. The derivative's is as tall as the grade's: at 80%
+# density its mux settled 20 to 40 um north of the clock pins in the 80 um
+# fence, and the longer clk_hi and clk_lo nets put the mux output's rise
+# 10.7 and 12.2 ps behind its fall at ss (make duty-stages, limit 5 ps).
+export CLOCK_MUX_FENCE_HEIGHT = $(if $(filter 100 compact,$(GRADE)),40,80)
 
 # The grade's layout carries the mux's duty-cycle correction of release
 # 1.1 (eco/duty.mk): an inverter pair ahead of the functional clock gate,
@@ -251,7 +254,7 @@ export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_TAP_SINKS = sample 800 channel 64 east 64
 # The grade's channel and east taps, 40 to 60 sinks each at the far ends
 # of the trunk's longest nets, are clkinv_4 (flow/clock_trunk.tcl)
-export CLOCK_TAP_INVERTERS = $(if $(filter 100,$(GRADE)),channel sky130_fd_sc_hd__clkinv_4 east sky130_fd_sc_hd__clkinv_4)
+export CLOCK_TAP_INVERTERS = $(if $(filter 100 compact,$(GRADE)),channel sky130_fd_sc_hd__clkinv_4 east sky130_fd_sc_hd__clkinv_4)
 export CLOCK_GATE_CLUSTER = 48
 export CLOCK_BALANCE_TOLERANCE = 0.04
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \

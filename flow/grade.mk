@@ -30,6 +30,11 @@ CLOSE_REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/close
 CLOSE_DEF = $(STAGES)/close_final.def
 CLOSE_RC = $(STAGES)/close_rc
 CLOSE_TOLERANCE ?= 0.02
+# The derivative's closure aims at its latest branch, not the median: at
+# 80% density the east tap's branch ends 0.13 ns after the median on
+# sign-off's parasitics with no delay cell to lose, which left 0.38 ns of
+# skew against the 0.30 ns target
+CLOSE_TARGET ?= $(if $(filter compact,$(GRADE)),3.04)
 # Transition at a branch input, on the estimate, that no change may exceed:
 # a clkbuf_1 that met 0.4 ns there reached 0.77 ns on the routed wire
 CLOSE_MAX_SLEW ?= 0.4
