@@ -895,6 +895,22 @@ if {[info exists ::env(CLOSE_HOLD_AT_LOAD)] && $::env(CLOSE_HOLD_AT_LOAD) ne ""}
   puts "close: $moved hold buffers moved beside their loads"
 }
 
+# Resize the cells that CLOSE_RESIZE names in place, each as
+# INSTANCE=MASTER
+if {[info exists ::env(CLOSE_RESIZE)]} {
+  foreach change $::env(CLOSE_RESIZE) {
+    lassign [split $change =] name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "close: cannot resize $name to $master_name"
+    }
+    set old_master [[$inst getMaster] getName]
+    $inst swapMaster $master
+    puts "close: $name resized from $old_master to $master_name"
+  }
+}
+
 # Place the new cells beside their branches, leaving every other cell
 set held {}
 foreach inst [$block getInsts] {

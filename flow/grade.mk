@@ -80,6 +80,13 @@ CLOSE_EARLY_WEIGHT ?= $(if $(filter compact,$(GRADE)),0.5,1)
 # density one of the derivative's, left at the driver, drove a 278 um scan
 # hop at 0.89 ns of slew at ss
 CLOSE_HOLD_AT_LOAD ?= $(if $(filter compact,$(GRADE)),1)
+# The derivative's clk_hi pin driver has its rise 3.9 ps ahead of its fall
+# at the mux output at ff on this layout. Its rise-fall difference grows
+# with the load on the pin's net, so the enable flop's clock inverter on
+# that net (_59377_, a name from the patched RTL's 90 MHz synthesis) is an
+# inv_2 in place of an inv_1, of the same width: the arc sums give clk_hi
+# +3.2 ps at ss and -2.4 ps at ff against -1.2 and -3.8 ps
+CLOSE_RESIZE ?= $(if $(filter compact,$(GRADE)),_59377_=sky130_fd_sc_hd__inv_2)
 CLOSE_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_1 \
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOSE_SETTINGS = $(STAGES)/close_settings.txt
@@ -91,7 +98,7 @@ close-rc: $(CLOSE_RC)/parasitics/ss_100C_1v60.spef
 
 $(CLOSE_SETTINGS): close-settings-file
 	@mkdir -p $(dir $@)
-	@echo "$(CLOSE_TOLERANCE) $(CLOSE_MAX_SLEW) $(CLOSE_TARGET) $(CLOSE_HOLD_MARGIN) $(CLOSE_DELAY_CELLS)$(if $(CLOSE_MAX_OVERSHOOT), $(CLOSE_MAX_OVERSHOOT))$(if $(CLOSE_SETUP_FLOOR), floor $(CLOSE_SETUP_FLOOR))$(if $(CLOSE_SETUP_CAPTURES), captures)$(if $(CLOSE_MAX_DRIVER_SLEW), driver $(CLOSE_MAX_DRIVER_SLEW) $(CLOSE_MAX_SINK_SLEW))$(if $(CLOSE_MAX_TRUNK_SLEW), trunk $(CLOSE_MAX_TRUNK_SLEW))$(if $(CLOSE_PAIRS), pairs)$(if $(filter-out 1,$(CLOSE_EARLY_WEIGHT)), early $(CLOSE_EARLY_WEIGHT))$(if $(CLOSE_HOLD_AT_LOAD), hold-at-load)" > $@.tmp
+	@echo "$(CLOSE_TOLERANCE) $(CLOSE_MAX_SLEW) $(CLOSE_TARGET) $(CLOSE_HOLD_MARGIN) $(CLOSE_DELAY_CELLS)$(if $(CLOSE_MAX_OVERSHOOT), $(CLOSE_MAX_OVERSHOOT))$(if $(CLOSE_SETUP_FLOOR), floor $(CLOSE_SETUP_FLOOR))$(if $(CLOSE_SETUP_CAPTURES), captures)$(if $(CLOSE_MAX_DRIVER_SLEW), driver $(CLOSE_MAX_DRIVER_SLEW) $(CLOSE_MAX_SINK_SLEW))$(if $(CLOSE_MAX_TRUNK_SLEW), trunk $(CLOSE_MAX_TRUNK_SLEW))$(if $(CLOSE_PAIRS), pairs)$(if $(filter-out 1,$(CLOSE_EARLY_WEIGHT)), early $(CLOSE_EARLY_WEIGHT))$(if $(CLOSE_HOLD_AT_LOAD), hold-at-load)$(if $(CLOSE_RESIZE), resize $(CLOSE_RESIZE))" > $@.tmp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 close-settings-file:
 
@@ -111,7 +118,7 @@ $(CLOSE_DEF) $(CLOSE_RESULTS)/6_final.gds: $(CLOSE_RC)/parasitics/ss_100C_1v60.s
 	CLOSE_DELAY_CELLS="$(CLOSE_DELAY_CELLS)" CLOSE_MAX_SLEW=$(CLOSE_MAX_SLEW) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) \
 	CLOSE_MAX_OVERSHOOT=$(CLOSE_MAX_OVERSHOOT) CLOSE_SETUP_FLOOR=$(CLOSE_SETUP_FLOOR) CLOSE_SETUP_CAPTURES=$(CLOSE_SETUP_CAPTURES) \
 	CLOSE_MAX_DRIVER_SLEW=$(CLOSE_MAX_DRIVER_SLEW) CLOSE_MAX_SINK_SLEW=$(CLOSE_MAX_SINK_SLEW) CLOSE_MAX_TRUNK_SLEW=$(CLOSE_MAX_TRUNK_SLEW) \
-	CLOSE_PAIRS=$(CLOSE_PAIRS) CLOSE_EARLY_WEIGHT=$(CLOSE_EARLY_WEIGHT) CLOSE_HOLD_AT_LOAD=$(CLOSE_HOLD_AT_LOAD) \
+	CLOSE_PAIRS=$(CLOSE_PAIRS) CLOSE_EARLY_WEIGHT=$(CLOSE_EARLY_WEIGHT) CLOSE_HOLD_AT_LOAD=$(CLOSE_HOLD_AT_LOAD) CLOSE_RESIZE="$(CLOSE_RESIZE)" \
 	  $(call pnr_run,$(FLOW_MK_DIR)/close.tcl) > $(STAGES)/close.log 2>&1 || { tail -20 $(STAGES)/close.log; exit 1; }
 	grep -E '^close:' $(STAGES)/close.log
 	$(ORFS_MAKE) FLOW_VARIANT=close KLAYOUT_TECH_FILE=$(FLOW_BUILD)/views/$(PLATFORM).lyt do-6_report do-gds \
