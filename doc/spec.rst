@@ -512,6 +512,14 @@ clock-report``). clk_sys has its own tree from its pin and no trunk.
 The clock mux's own registers on the raw clk_hi and clk_lo pins hang on
 one buffer per leg.
 
+Release 1.1's duty-cycle ECO puts an inverter pair (inv_2 and inv_8)
+ahead of ``u_clock_mux.u_func_gate``, so that the functional legs' rise
+and fall delays to the mux output agree within 5 ps. The pair serves both
+legs, and the clk_hi leg's own stages leave it about 3 ps below clk_lo.
+The clk_hi pin driver's rise-fall difference grows with the load on the
+pin's net, so the ECO also sizes the pin's two other loads: the leg
+buffer becomes a buf_4 and the enable flop's clock inverter a clkinv_1.
+
 Budgets
 -------
 
@@ -656,13 +664,23 @@ branches the latest of the tree. The grade's mux fence is 40 um tall, half
 of release 1.1's, because the placer spread the mux's clock path over 68
 um of the taller fence and clk_core left the mux 0.18 ns later.
 
+The grade places its cells at 80% density (``PLACE_DENSITY``), where the
+other products take 50%. Its logic power at tt is mostly the switching of
+wires (leaf nets, repair buffers and the trunk), and its cells cover
+about 8% of the core, so at 50% the placer spread them over twice their
+own area. At 80% the balance leaves some channel and east taps without a
+delay cell in front of them, so that a clkinv_16 tap would load a long
+trunk net with its whole input. The grade's channel and east taps are
+therefore clkinv_4 cells (``CLOCK_TAP_INVERTERS``).
+
 The grade's closure stage judges a change by both ends of every path that
 it moves, with the derates, and keeps the worst setup slack at or above
 its value before the closure. It may also resize a tap or a gate copy,
-within 0.5 ns of slew at its loads (0.25 ns where a gate copy drives
-registers), and may load a feeding net more while that net's slew,
-projected onto sign-off's parasitics, stays within 0.7 ns. It takes the
-branches in up to six passes, so that taps whose paths link them can
+within 0.55 ns of slew at its loads (0.25 ns where a gate copy drives
+registers), and may load a feeding net more, or take a branch's delay
+cells off so that the branch hangs on the feeding net, while that net's
+slew, projected onto sign-off's parasitics, stays within 0.7 ns. It takes
+the branches in up to six passes, so that taps whose paths link them can
 follow each other.
 
 Budgets at 10 ns
@@ -1089,8 +1107,13 @@ clk_core skew at ss                 at most 0.50 ns in every mode
 SRAMs' Liberty power, tt, workload  at most half of release 1.1's (39.8 mW),
                                     within 10% of the port-enable duty's
                                     prediction
-everything but the SRAMs, tt        at most 2% above release 1.1's (48.4 mW)
+everything but the SRAMs, tt        at most 2% above release 1.1's (50.2 mW
+                                    in release 1.9, so at most 51.2 mW)
 =================================== =======================================
+
+Both power rows compare with release 1.1's sign-off run of the same
+release, which ``make signoff`` makes first, so release 1.1 and release
+1.5 have the same RTL and layout apart from the ECO.
 
 The prediction counts each port's gated edges in simulation of the
 patched RTL over the bench workload and charges each edge pair the
