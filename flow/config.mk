@@ -252,8 +252,9 @@ export CLOCK_INVERTER_CELL = sky130_fd_sc_hd__clkinv_16
 export CLOCK_BUFFER_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_TAP_SINKS = sample 800 channel 64 east 64
-# The grade's channel and east taps, 40 to 60 sinks each at the far ends
-# of the trunk's longest nets, are clkinv_4 (flow/clock_trunk.tcl)
+# The channel and east taps of the grade and the derivative, 40 to 60
+# sinks each at the far ends of the trunk's longest nets, are clkinv_4
+# (flow/clock_trunk.tcl)
 export CLOCK_TAP_INVERTERS = $(if $(filter 100 compact,$(GRADE)),channel sky130_fd_sc_hd__clkinv_4 east sky130_fd_sc_hd__clkinv_4)
 export CLOCK_GATE_CLUSTER = 48
 export CLOCK_BALANCE_TOLERANCE = 0.04
