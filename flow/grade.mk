@@ -80,13 +80,14 @@ CLOSE_EARLY_WEIGHT ?= $(if $(filter compact,$(GRADE)),0.5,1)
 # density one of the derivative's, left at the driver, drove a 278 um scan
 # hop at 0.89 ns of slew at ss
 CLOSE_HOLD_AT_LOAD ?= $(if $(filter compact,$(GRADE)),1)
-# The derivative's clk_hi pin driver has its rise 3.9 ps ahead of its fall
-# at the mux output at ff on this layout. Its rise-fall difference grows
-# with the load on the pin's net, so the enable flop's clock inverter on
-# that net (_59377_, a name from the patched RTL's 90 MHz synthesis) is an
-# inv_2 in place of an inv_1, of the same width: the arc sums give clk_hi
-# +3.2 ps at ss and -2.4 ps at ff against -1.2 and -3.8 ps
-CLOSE_RESIZE ?= $(if $(filter compact,$(GRADE)),_59377_=sky130_fd_sc_hd__inv_2)
+# The derivative's clk_hi leg is resized where the closure routes its
+# changes. A NAND stage's rise-fall difference falls with its size at ss
+# and rises at ff, the opposite of what the pin net's load does, so a
+# nand2_4 for the leg's own mux gate takes the rise-fall difference at the
+# mux output toward zero at both corners: the arc sums on sign-off's
+# parasitics give clk_hi +0.0 ps at ss and -0.1 ps at ff, against +2.1 and
+# -3.2 ps with the nand2_2
+CLOSE_RESIZE ?= $(if $(filter compact,$(GRADE)),u_clock_mux.u_hi_gate=sky130_fd_sc_hd__nand2_4)
 CLOSE_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_1 \
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CLOSE_SETTINGS = $(STAGES)/close_settings.txt
