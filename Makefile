@@ -283,10 +283,11 @@ scan-shift: $(ADDITIONAL_LIBS)
 	  TIME_LIMIT=$(CHECK_TIME_LIMIT) tests/scan/run.sh
 
 # Trace a netlist whose chain 15 starts from scan_in[14], and shift with
-# one chain's length off by one: both must fail
+# one chain's length off by one: both must fail. Hold and antenna cells
+# may share the scan input, so every load of scan_in[15] moves.
 scan-shift-fault: scan-shift
 	mkdir -p $(OWN_BUILD)/scan_fault
-	$(PYTHON) scripts/plant_fault.py $(FINAL_NETLIST) $(OWN_BUILD)/scan_fault/netlist.v \
+	$(PYTHON) scripts/plant_fault.py --every $(FINAL_NETLIST) $(OWN_BUILD)/scan_fault/netlist.v \
 	  '.A(scan_in[15])' '.A(scan_in[14])'
 	! $(PYTHON) scripts/scan_chains.py --netlist $(OWN_BUILD)/scan_fault/netlist.v --liberty $(SLOW_LIB_FILES) \
 	  --plusargs $(OWN_BUILD)/scan_fault/chains.args
