@@ -268,39 +268,45 @@ port-duty-groups:
 	  --session $(PORT_DUTY_GROUPS)/session --out $(PORT_DUTY_GROUPS) > $(PORT_DUTY_GROUPS)/groups.log; \
 	status=$$?; cat $(PORT_DUTY_GROUPS)/groups.log; exit $$status
 
-# The derivative's open other-power row: the run judged against a list
-# without the row, the copy at the prediction, whose other power meets the
-# target, and a copy just over the row's listed figure against the list
-# with it must fail, and a copy just under that figure must end OPEN
+# The derivative's other-power row, on a list that holds it (made up for
+# the fault where the list has none): a copy just under the row's listed
+# figure must end OPEN, and must fail against the list without the row; a
+# copy just over it and the copy at the prediction, whose other power
+# meets the target, must fail against the list with it
 define port_duty_open_fault
-echo "port-duty-fault: the run against a list without other_power_compact"; \
+{ awk '$$1 != "other_power_compact"' tb/pending; \
+  awk '$$1 == "other_power_compact" { found = 1; print } END { if (!found) print "other_power_compact  a row made up for the fault" }' \
+    tb/pending; } > $(PORT_DUTY_FAULT)/pending_with_row; \
 awk '$$1 != "other_power_compact"' tb/pending > $(PORT_DUTY_FAULT)/pending_without_row; \
-! $(call port_duty_check,$(PORT_DUTY_RUN)) --pending $(PORT_DUTY_FAULT)/pending_without_row --other-row other_power_compact \
-  > $(PORT_DUTY_FAULT)/open_without_row.log || { cat $(PORT_DUTY_FAULT)/open_without_row.log; exit 1; }; \
-grep -E '^port-duty-check: FAIL other power' $(PORT_DUTY_FAULT)/open_without_row.log; \
-echo "port-duty-fault: the copy at the prediction against the list with other_power_compact"; \
-! $(call port_duty_check,$(PORT_DUTY_FAULT)/good) --pending tb/pending --other-row other_power_compact \
-  > $(PORT_DUTY_FAULT)/open_met.log || { cat $(PORT_DUTY_FAULT)/open_met.log; exit 1; }; \
-grep -E '^port-duty-check: FAIL other power.*must leave' $(PORT_DUTY_FAULT)/open_met.log; \
 echo "port-duty-fault: a copy 0.2 % under the listed $(PORT_DUTY_OTHER_LISTED_MW) mW against the list with the row"; \
 $(call port_duty_plant,$(PORT_DUTY_FAULT)/listed_under) --sram-factor 1.0 --other-factor 0.998 \
   --other-base-mw $(PORT_DUTY_OTHER_LISTED_MW); \
-$(call port_duty_check,$(PORT_DUTY_FAULT)/listed_under) --pending tb/pending --other-row other_power_compact \
-  --other-listed-mw $(PORT_DUTY_OTHER_LISTED_MW) > $(PORT_DUTY_FAULT)/listed_under.log \
+$(call port_duty_check,$(PORT_DUTY_FAULT)/listed_under) --pending $(PORT_DUTY_FAULT)/pending_with_row \
+  --other-row other_power_compact --other-listed-mw $(PORT_DUTY_OTHER_LISTED_MW) > $(PORT_DUTY_FAULT)/listed_under.log \
   || { cat $(PORT_DUTY_FAULT)/listed_under.log; exit 1; }; \
 grep -E '^port-duty-check: OPEN other power.*on the pending list with' $(PORT_DUTY_FAULT)/listed_under.log; \
+echo "port-duty-fault: the same copy against the list without the row"; \
+! $(call port_duty_check,$(PORT_DUTY_FAULT)/listed_under) --pending $(PORT_DUTY_FAULT)/pending_without_row \
+  --other-row other_power_compact --other-listed-mw $(PORT_DUTY_OTHER_LISTED_MW) > $(PORT_DUTY_FAULT)/open_without_row.log \
+  || { cat $(PORT_DUTY_FAULT)/open_without_row.log; exit 1; }; \
+grep -E '^port-duty-check: FAIL other power' $(PORT_DUTY_FAULT)/open_without_row.log; \
 echo "port-duty-fault: a copy 0.2 % over the listed $(PORT_DUTY_OTHER_LISTED_MW) mW against the list with the row"; \
 $(call port_duty_plant,$(PORT_DUTY_FAULT)/listed_over) --sram-factor 1.0 --other-factor 1.002 \
   --other-base-mw $(PORT_DUTY_OTHER_LISTED_MW); \
-! $(call port_duty_check,$(PORT_DUTY_FAULT)/listed_over) --pending tb/pending --other-row other_power_compact \
-  --other-listed-mw $(PORT_DUTY_OTHER_LISTED_MW) > $(PORT_DUTY_FAULT)/listed_over.log \
+! $(call port_duty_check,$(PORT_DUTY_FAULT)/listed_over) --pending $(PORT_DUTY_FAULT)/pending_with_row \
+  --other-row other_power_compact --other-listed-mw $(PORT_DUTY_OTHER_LISTED_MW) > $(PORT_DUTY_FAULT)/listed_over.log \
   || { cat $(PORT_DUTY_FAULT)/listed_over.log; exit 1; }; \
 grep -E '^port-duty-check: FAIL other power.*worse than the' $(PORT_DUTY_FAULT)/listed_over.log; \
+echo "port-duty-fault: the copy at the prediction against the list with the row"; \
+! $(call port_duty_check,$(PORT_DUTY_FAULT)/good) --pending $(PORT_DUTY_FAULT)/pending_with_row --other-row other_power_compact \
+  --other-listed-mw $(PORT_DUTY_OTHER_LISTED_MW) > $(PORT_DUTY_FAULT)/open_met.log \
+  || { cat $(PORT_DUTY_FAULT)/open_met.log; exit 1; }; \
+grep -E '^port-duty-check: FAIL other power.*must leave' $(PORT_DUTY_FAULT)/open_met.log; \
 echo "port-duty-fault: open-items on a check output whose other-power verdict reads PASS"; \
 test -f $(PORT_DUTY_BUILD)/check.log || { echo "port-duty-fault: no $(PORT_DUTY_BUILD)/check.log"; exit 1; }; \
 sed 's/^port-duty-check: OPEN other power/port-duty-check: PASS other power/' $(PORT_DUTY_BUILD)/check.log \
   > $(PORT_DUTY_FAULT)/check_pass.log; \
-grep other_power_compact tb/pending > $(PORT_DUTY_FAULT)/pending_other; \
+grep other_power_compact $(PORT_DUTY_FAULT)/pending_with_row > $(PORT_DUTY_FAULT)/pending_other; \
 ! $(PYTHON) scripts/open_items.py --row switchover_phase_compact --duty-row duty_cycle_compact \
   --other-row other_power_compact --other-log $(PORT_DUTY_FAULT)/check_pass.log --pending $(PORT_DUTY_FAULT)/pending_other \
   > $(PORT_DUTY_FAULT)/open_items_pass.log || { cat $(PORT_DUTY_FAULT)/open_items_pass.log; exit 1; }; \
