@@ -905,8 +905,11 @@ if {[info exists ::env(CLOSE_RESIZE)]} {
     if {$inst eq "NULL" || $master eq "NULL"} {
       error "close: cannot resize $name to $master_name"
     }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set old_master [[$inst getMaster] getName]
     $inst swapMaster $master
+    $inst setDoNotTouch $kept
     puts "close: $name resized from $old_master to $master_name"
   }
 }
