@@ -912,9 +912,28 @@ limit. The closure stage may take a late branch's one delay cell off or
 shrink it and add a smaller cell, once, and counts an early end of a
 late branch at half its distance, because a port gate's branch can hold a
 single delay cell of 0.93 ns that no single change brings near its aim.
-The derivative's repairs aim setup 0.55 ns beyond zero, which keeps the
-Q read gates' enables, reached by the core reset through about 7 ns of
-repeaters, above the +0.5 ns floor. The farthest SRAM clock
+The derivative's floorplan repairs setup to 0.55 ns beyond zero, and the
+repairs behind the tree to 0.3 ns, while the flow's own constraints give
+the 16 port gates' clock pins 0.25 ns more setup uncertainty
+(``flow/port_gate_margin.sdc``), so that the Q read gates' enables,
+reached by the core reset through about 7 ns of repeaters, stay above the
++0.5 ns floor. Neither the hand-off constraints nor sign-off read that
+file. The repairs behind the tree weigh power against area, and the
+tree builder takes clock buffers and inverters only, because the kit's
+buf_12 and buf_16 draw three to four times the internal power of the
+inverters that it uses elsewhere.
+
+The derivative places its cells at 80% density, as the grade does, and
+its mux fence is 40 um tall, because in the 80 um fence the mux settled
+20 to 40 um north of the clock pins and the longer clk_hi and clk_lo nets
+put the mux output's rise more than 10 ps behind its fall. Its channel
+and east taps are clkinv_4 cells. The closure aims at 3.04 ns rather
+than at the median branch, because the east tap's branch ends later than
+the median with no delay cell to lose. The closure's hold buffers move
+beside their loads, so that a long wire stays with the stronger driver,
+and the closure sizes the enable flop's clock inverter on the clk_hi pin
+net as an inv_2, which lifts clk_hi's rise-fall difference at the mux
+output (``CLOSE_RESIZE``). The farthest SRAM clock
 pin is about 2.4 mm of wire from the mux instead of 2.7 mm, which saves
 about 0.01 ns, since the stage count sets the insertion delay. The
 duty-cycle inverter pair at the mux output is part of the derivative's
@@ -945,7 +964,8 @@ hold again on sign-off's parasitics to 0.13 ns after its balance.
 The duty-cycle pair, inv_2 and clkinv_2, was chosen from the stage table
 (``make duty-stages``) measured on the derivative's routed layouts. Each
 placement change moves the mux's rise-fall difference by about 5 ps, so
-the pair is measured again on every new layout.
+the pair and the clk_hi pin's load are measured again on every new
+layout.
 
 Targets
 ~~~~~~~
