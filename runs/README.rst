@@ -582,6 +582,66 @@ decided something are beside this file.
      - 43,088
      - -
 
+   * - legload
+     - 96c0b8a
+     - release 1.1's duty-cycle ECO with the clk_hi pin's other loads resized, partial sign-off
+     - 1.287
+     - 0.000
+     - 2.571
+     - 0.132 (ff)
+     - -
+     - -
+     - -
+     - -
+   * - grade-density
+     - 869510a
+     - grade at 80% density, clkinv_4 channel and east taps, closure removals bounded by the feeding net, partial sign-off
+     - 0.542
+     - 0.000
+     - 2.058
+     - 0.184 (ff)
+     - -
+     - 0
+     - -
+     - -
+   * - compact-repair
+     - 69bd2a0
+     - derivative with repairs behind the tree at 0.3 ns, port gate enables at 0.55 ns, power weighed, partial sign-off
+     - 0.564
+     - 0.000
+     - 2.580
+     - 0.180 (ff)
+     - -
+     - -
+     - -
+     - -
+   * - compact-density
+     - abb12ea
+     - derivative at 80% density, 40 um mux fence, clkinv_4 taps, closure aimed at 3.04 ns, partial sign-off
+     - 0.539
+     - 0.000
+     - 2.552
+     - 0.132 (ff)
+     - 45 gcell edges, free tracks
+     - 0
+     - -
+     - -
+   * - release-1.9
+     - fcc9af7, 869510a, b44825f
+     - clones, make signoff-product of each product: release 1.1, release 1.5, the grade and the derivative OPEN; figures of release 1.5
+     - 1.272
+     - 0.000
+     - 2.571
+     - 0.132 (ff)
+     - -
+     - 0
+     - 43,088
+     - -
+
+Release 1.9's layout runs are recorded in runs/pd-power-phase.rst; each
+row there was judged on sign-off's parasitics, slack, clock, power and
+electrical checks in a clone of its own.
+
 Release 1.8's layout runs are recorded in runs/pd-readout-queue.rst;
 each row there is one product judged on sign-off's parasitics, slack,
 electrical and clock checks in a clone of its own, and the judged DEFs
@@ -632,7 +692,7 @@ Release history
 
 Each release was judged in a clean clone of its commit by ``make
 signoff``, and its record beside this file (``runs/release-1.0.rst`` to
-``runs/release-1.8.rst``) gives the runs, the checks and the figures.
+``runs/release-1.9.rst``) gives the runs, the checks and the figures.
 Figures are in ns at ss unless marked ff, insertion is under the late
 derate, the mux rise-fall difference is in ps, and an interface gives
 setup / hold slack (``make port-budgets``).
@@ -839,3 +899,21 @@ not judged by one ``make signoff`` in a clean clone: each product ran
 the final scripts rebuilt every layout with DEFs equal to the judged
 ones. The records are ``runs/pd-readout-queue.rst`` and
 ``runs/release-1.8.rst``.
+
+Release 1.9
+~~~~~~~~~~~
+
+Release 1.9 takes back three figures that release 1.8's layouts had made
+worse than the ones their open rows stood with. Release 1.1's duty-cycle
+ECO resizes the clk_hi pin's two other loads, which lifts the clk_hi
+leg's rise-fall difference at the mux output alone, so that the worst
+steady clk_hi phase is 0.6 ps (ss) and 1.0 ps (ff) short of half a period
+in release 1.1 and 1.5. The grade and the derivative place their cells
+at 80% density, which cuts the switching of their wires: the grade's
+logic power fell from 54.19 to 52.46 mW and the derivative's power in
+all but the SRAMs from 52.51 to 50.31 mW. The open-items check now
+fails a row whose figure is worse than the one it stands with. Each
+product ran ``make signoff-product`` in a clone of its own, and a clone
+of the final scripts rebuilt release 1.0, 1.1, 1.5 and the grade with
+equal DEFs. The records are ``runs/pd-power-phase.rst`` and
+``runs/release-1.9.rst``.
