@@ -15,13 +15,15 @@ The block comes as four products. The 90 MHz product is release 1.5, the
 SRAM port clock gating ECO of release 1.1's layout, and release 1.1, the
 duty-cycle ECO of release 1.0's layout, stays available. The
 100 MHz grade is its own layout built and closed at a clk_hi period of
-10.000 ns (release 1.2 was its first layout, release 1.8 its latest). The
+10.000 ns (release 1.2 was its first layout, release 1.9 its latest). The
 compact derivative is a 90 MHz netlist on a smaller outline of its own
-(release 1.4 was its first layout, release 1.8 its latest). The grade and
+(release 1.4 was its first layout, release 1.9 its latest). The grade and
 the derivative are built from the gated RTL of release 1.5, so every
 product has the same function. Release 1.8 laid out all four again from
 the RTL whose readout queues two words ahead of the FIFO, so that the host
-sets the pace at both rates.
+sets the pace at both rates. Release 1.9 keeps that RTL, resizes two
+cells of release 1.1's clock mux, and lays the grade and the derivative
+out again at a higher placement density for less power.
 
 The 90 MHz product and the grade are drop-ins for each other: the
 grade's abstract has release 1.1's size and every pin shape of it
@@ -64,17 +66,17 @@ files are resolved from ``constraints/grade_100``. The compact
 derivative's views time the 90 MHz clocks and are resolved from
 ``constraints/``. The figures in the rest of these notes are release
 1.1's where they differ, except where a product is named. Each table
-names the run that gave it. Release 1.8 laid every product out again,
-and the tables from earlier runs, release 1.7's included, describe
-earlier layouts and were not measured again; in run release-1.8 sign-off's
-slack check, which times every port budget, passed on every product, and
-``runs/release-1.8.rst`` gives each product's figures.
+names the run that gave it. Release 1.9's layouts differ from release
+1.8's, and the tables from earlier runs describe earlier layouts and were
+not measured again; in run release-1.9 sign-off's slack check, which
+times every port budget, passed on every product, and
+``runs/release-1.9.rst`` gives each product's figures.
 
 Pictures of the routed layouts are in ``doc/layout.png`` (release 1.1,
 ``make picture``), ``doc/layout_100.png`` (the 100 MHz grade after its
-closure stage, ``make GRADE=100 picture``, release 1.8) and ``doc/layout_compact.png``
+closure stage, ``make GRADE=100 picture``, release 1.9) and ``doc/layout_compact.png``
 (the compact derivative after its closure stage, ``make GRADE=compact
-picture``, release 1.8). The congestion maps of the derivative's three floorplans are
+picture``, release 1.9). The congestion maps of the derivative's three floorplans are
 ``runs/pd-compact-congestion-a1.png`` to ``-a3.png``.
 
 Release 1.5 in place of release 1.1
