@@ -9,7 +9,14 @@ against 53.6 mW) and the derivative's power in all but the SRAMs (52.51
 mW against 51.2 mW). Release 1.9 changes the layouts, not the RTL. The
 open-items check and the port duty check now hold each row to the figure
 that it stands with (``LISTED_PHASE_SHORT`` and ``LISTED_FIGURES`` in
-``tests/switchover/timed.mk``), and both fail on release 1.8's evidence.
+``tests/switchover/timed.mk``). On release 1.8's saved evidence (the
+timed switchover logs, the grade's power-by-group table and the port
+duty check's output), open-items failed switchover_phase (1.9 ps short
+at ss against 1.7), logic_power_100 (54.186 against 53.6 mW) and
+other_power_compact (52.513 against 51.2 mW), and the port duty check on
+release 1.8's derivative run failed with 52.5130 mW against the row's
+51.2 mW. The timed switchover's own verdict was run on release 1.8's
+logs only through the fault case that lists the row at 0.0 ps.
 
 Each candidate was judged on a partial sign-off run (``signoff run
 --only frozen,parasitics,slack,clocks,power,electrical`` with a folder of
