@@ -129,7 +129,8 @@ CI
 --
 
 ``.ci/run`` in a clean clone with an empty HOME: 24 passed, 0 failed, at
-cf7eb49 in 660 s.
+cf7eb49 in 660 s and at e15a946 in 494 s; the commits after it change
+records only.
 
 Not run
 -------
