@@ -8,6 +8,8 @@ cd "$root"
 simulator=${SIM:-poppy}
 build=${BUILD_DIR:-$root/build/fourstate}
 seed=${SEED:-1}
+# RTL_DIR takes the RTL from a copy of rtl/, such as a fault's
+rtl_dir=${RTL_DIR:-rtl}
 time_limit=${TIME_LIMIT:-600}
 mkdir -p "$build"
 log=$build/fourstate.log
@@ -18,11 +20,12 @@ rm -f "$log"
 file_list=$build/files.f
 cell_dir=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram_model=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-if ! python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["files"]))' > "$build/rtl.txt"; then
+if ! python3 -c 'import json, sys; print("\n".join(sys.argv[1] + f[3:] if f.startswith("rtl/") else f
+  for f in json.load(open("design.json"))["files"]))' "$rtl_dir/" > "$build/rtl.txt"; then
   echo "FAIL four-state: design.json can't be read"
   exit 1
 fi
-printf '+incdir+rtl\n+define+FUNCTIONAL\n+define+UNIT_DELAY=\n' > "$file_list"
+printf '+incdir+%s\n+define+FUNCTIONAL\n+define+UNIT_DELAY=\n' "$rtl_dir" > "$file_list"
 for file in "$cell_dir/primitives.v" "$cell_dir/sky130_fd_sc_hd.v"; do
   [ -f "$file" ] || { echo "FAIL four-state: missing $file"; exit 1; }
   echo "-v $file" >> "$file_list"
