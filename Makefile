@@ -26,7 +26,7 @@ include flow/handoff.mk
 CI_STEPS = model cases-check function place place-checks place-checks-fault early floorplan-check equiv \
   equiv-fault grade-place-checks grade-early grade-equiv compact-place-checks compact-place-checks-fault compact-early \
   compact-floorplan-check compact-equiv gated-cases-check gated-bench fifo-reset fifo-reset-fault readout-pace \
-  readout-pace-fault
+  readout-pace-fault fourstate fourstate-fault fourstate-scan-fault
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -56,7 +56,7 @@ compact-place-checks compact-place-checks-fault compact-early compact-floorplan-
 
 # Programs that CI calls
 ci-programs:
-	@echo make python3 signoff openroad verilator yosys $(SYNTH) $(PNR) $(EQUIV)
+	@echo make python3 signoff openroad verilator yosys $(SYNTH) $(PNR) $(EQUIV) $(SIM)
 
 # Reference model self-check
 model:
@@ -170,7 +170,7 @@ own-checks: clock-report port-budgets passthrough scan-shift fourstate switchove
   duty-stages $(if $(filter 100,$(GRADE)),power-groups) $(if $(ECO),$(GATE_CHECKS)) \
   $(if $(PORT_GATES),$(PORT_GATE_CHECKS)) own-faults
 
-own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault switchover-fault \
+own-faults: clock-report-fault passthrough-fault scan-shift-fault fourstate-fault fourstate-scan-fault switchover-fault \
   switchover-netlist-fault switchover-timed-fault switchover-open-fault duty-stages-fault duty-open-fault \
   handoff-fault $(if $(filter 100,$(GRADE)),power-groups-fault power-open-fault) $(if $(GRADE)$(ECO),clock-open-fault) \
   $(if $(ECO),$(GATE_FAULTS)) $(if $(PORT_GATES),$(PORT_GATE_FAULTS))

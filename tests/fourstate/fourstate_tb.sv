@@ -101,7 +101,8 @@ module fourstate_tb;
     if ($isunknown(rd_last)) error($sformatf("rd_last is %b at %s", rd_last, clock));
     if ($isunknown(core_ready)) error($sformatf("core_ready is %b at %s", core_ready, clock));
     if ($isunknown(rate_ack)) error($sformatf("rate_ack is %b at %s", rate_ack, clock));
-    if ($isunknown(scan_out)) error($sformatf("scan_out is %b at %s", scan_out, clock));
+    // The RTL ties scan_out low; the chains are stitched after placement
+    if (scan_out !== '0) error($sformatf("scan_out is %b at %s, not low", scan_out, clock));
     if ($isunknown(pt_out)) error($sformatf("pt_out is %h at %s", pt_out, clock));
     if (rd_valid === 1'b1 && $isunknown(rd_data)) begin
       error($sformatf("rd_data is %h with rd_valid high at %s", rd_data, clock));
