@@ -16,6 +16,10 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 # builds of either, in a folder of their own.
 export GRADE ?=
 export UNGATED ?=
+# Every product sets each variable that it exports, empty where it has no
+# setting, since a product's make started from another product's make
+# (make signoff, or a grade's make of release 1.1) inherits that make's
+# exports. make product-env compares them.
 ifeq ($(GRADE),)
 export FLOW_BUILD = $(PROJECT_DIR)/build/flow
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
@@ -59,7 +63,7 @@ endif
 # gives the SRAM clock pins such a latency instead
 # (flow/sram_clock_latency.sdc)
 ifeq ($(PORT_GATES)$(GRADE),)
-export SRAM_CLOCK_LATENCY ?= -0.4
+export SRAM_CLOCK_LATENCY = -0.4
 export FLOW_SDC = $(FLOW_BUILD)/constraints/func_hi.sdc
 else ifeq ($(PORT_GATES),)
 export SRAM_CLOCK_LATENCY =
@@ -116,6 +120,13 @@ export SRAM_COLUMN_X = $(COMPACT_WEST)
 export READOUT_REGION = $(PORT_GATES)
 export READOUT_REGION_WIDTH = $(COMPACT_READOUT_REGION_WIDTH)
 export READOUT_REGION_CELLS = $(COMPACT_READOUT_REGION_CELLS)
+else
+export SRAM_MARGIN_DENSITY =
+export PIN_READOUT_PITCH =
+export FLOORPLAN_CORE_SIZE =
+export READOUT_REGION =
+export READOUT_REGION_WIDTH =
+export READOUT_REGION_CELLS =
 endif
 COMPACT_READOUT_REGION_WIDTH ?= 15
 COMPACT_READOUT_REGION_CELLS ?= ^u_async_fifo\.rd_(data|last|valid)
@@ -301,10 +312,12 @@ endif
 export REPAIR_POWER_WEIGHT = $(if $(filter compact,$(GRADE)),1)
 # Release 1.0's repairs keep a tenth of each slew limit in hand: without
 # it one routed net of release 1.7's layout read 0.77 ns at ss on
-# sign-off's parasitics against 0.75 ns (the grades repair on those
-# parasitics in their closure stage)
+# sign-off's parasitics against 0.75 ns. The grade and the derivative
+# keep none; their closure stage works on those parasitics.
 ifeq ($(GRADE),)
 export SLEW_MARGIN = 10
+else
+export SLEW_MARGIN =
 endif
 
 # Global route
