@@ -26,7 +26,7 @@ include flow/handoff.mk
 CI_STEPS = model cases-check function place place-checks place-checks-fault early floorplan-check equiv \
   equiv-fault grade-place-checks grade-early grade-equiv compact-place-checks compact-place-checks-fault compact-early \
   compact-floorplan-check compact-equiv gated-cases-check gated-bench fifo-reset fifo-reset-fault readout-pace \
-  readout-pace-fault fourstate fourstate-fault fourstate-scan-fault
+  readout-pace-fault fourstate fourstate-fault fourstate-scan-fault product-env product-env-fault
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -53,6 +53,22 @@ grade-place-checks grade-early grade-equiv:
 .PHONY: compact-place-checks compact-place-checks-fault compact-early compact-floorplan-check compact-equiv
 compact-place-checks compact-place-checks-fault compact-early compact-floorplan-check compact-equiv:
 	$(MAKE) --no-print-directory GRADE=compact $(patsubst compact-%,%,$@)
+
+# Each product's make exports the same settings alone and from another
+# product's make (scripts/product_env.py); the fault reads a further
+# makefile that exports a variable for release 1.1 alone, and must fail
+.PHONY: product-env product-env-fault
+product-env:
+	$(PYTHON) scripts/product_env.py
+
+product-env-fault:
+	mkdir -p build/product_env_fault
+	printf 'ifeq ($$(GRADE),)\nexport PRODUCT_ENV_LEAK = 1\nendif\n' > build/product_env_fault/leak.mk
+	! $(PYTHON) scripts/product_env.py --extra build/product_env_fault/leak.mk > build/product_env_fault/check.log
+	cat build/product_env_fault/check.log
+	grep -q "^product-env: FAIL 100 MHz grade started from release 1.1's make: PRODUCT_ENV_LEAK is '1', alone unset" \
+	  build/product_env_fault/check.log
+	@echo "product-env-fault: the check fails on a variable that only release 1.1 exports, as it must"
 
 # Programs that CI calls
 ci-programs:
