@@ -637,6 +637,21 @@ decided something are beside this file.
      - 0
      - 43,088
      - -
+   * - make-signoff
+     - 8c6da37
+     - clean clone, whole make signoff: release 1.1 and 1.5 OPEN, grade SIGNOFF PASS, derivative not ended; figures of the grade
+     - 0.542
+     - 0.000
+     - 2.058
+     - 0.184 (ff)
+     - -
+     - 0
+     - -
+     - -
+
+Run make-signoff is recorded in runs/make-signoff.rst, with the rebuilds
+of the grade and the derivative at 98ad11c, alone and as ``make signoff``
+built them there.
 
 Release 1.9's layout runs are recorded in runs/pd-power-phase.rst; each
 row there was judged on sign-off's parasitics, slack, clock, power and
@@ -690,9 +705,12 @@ failing test. The outline is fixed at that commit's core of
 Release history
 ---------------
 
-Each release was judged in a clean clone of its commit by ``make
-signoff``, and its record beside this file (``runs/release-1.0.rst`` to
-``runs/release-1.9.rst``) gives the runs, the checks and the figures.
+Releases 1.0 to 1.7 were judged in a clean clone of their commit by
+``make signoff``, and releases 1.8 and 1.9 by each product's make in a
+clone of its own. Each release's record beside this file
+(``runs/release-1.0.rst`` to ``runs/release-1.9.rst``) gives the runs,
+the checks and the figures, and ``runs/make-signoff.rst`` the settings
+that ``make signoff`` passed from one product's make to another's.
 Figures are in ns at ss unless marked ff, insertion is under the late
 derate, the mux rise-fall difference is in ps, and an interface gives
 setup / hold slack (``make port-budgets``).
@@ -917,3 +935,15 @@ product ran ``make signoff-product`` in a clone of its own, and a clone
 of the final scripts rebuilt release 1.0, 1.1, 1.5 and the grade with
 equal DEFs. The records are ``runs/pd-power-phase.rst`` and
 ``runs/release-1.9.rst``.
+
+``make signoff`` started the grade's and the derivative's makes from
+release 1.1's, which passed them release 1.1's slew margin, so that from
+a clean checkout they built other layouts than the judged ones, and the
+grade's failed sign-off's slew limit at its port taps. Each product now
+sets every variable that it exports, and ``make product-env`` compares
+each product's settings alone and started from another product's make.
+Under ``make signoff`` the fixed flow builds the same layouts byte for
+byte as each product's make alone, which give the recorded figures, and
+its whole run gave release 1.1 and 1.5 OPEN and the grade
+SIGNOFF PASS; the derivative's part had not ended when the record
+(``runs/make-signoff.rst``) was written.

@@ -82,3 +82,33 @@ Each in a clean clone of its own, with the lock beside it, at 8 threads:
 In the two 98ad11c clones that judged the grade and the derivative, the
 own checks failed only the port duty check, since release 1.1's sign-off
 run, which calibrates it, was not in those clones.
+
+Whole make signoff
+------------------
+
+A clean clone of commit 8c6da37, with the lock beside it, ran ``make
+signoff`` whole after the builds above, which it found up to date. Its
+sign-off runs compared every figure with ``runs/signoff.csv``:
+
+* Release 1.1: ``SIGNOFF PASS mousebird_pca_duty: 32 passed``, setup
+  +1.2865 ns, hold +0.13223 ns; ``make signoff: release 1.1 OPEN``, with
+  switchover_phase open (0.6 ps short at ss, 1.0 ps at ff).
+* Release 1.5: ``SIGNOFF PASS mousebird_pca_gated: 32 passed``, setup
+  +1.272 ns, hold +0.13156 ns; ``make signoff: release 1.5 OPEN``, with
+  switchover_phase open.
+* The grade: ``SIGNOFF PASS mousebird_pca_100: 32 passed``, setup
+  +0.54235 ns, hold +0.18378 ns, 4720 excepted endpoints, with no slew
+  over its limit.
+
+The grade's own checks and the derivative's part of the run had not
+ended when this record was written, so they are not judged here. The
+derivative's layouts from the fixed flow equal byte for byte the ones
+that passed sign-off alone at 98ad11c (section Rebuilds).
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit 3721ff6 with an empty HOME: 29
+passed, 0 failed, in 1128 s, with two layout builds and a sign-off run
+beside it on the machine. Among the 29 are the four-state simulation, its
+two faults and the product environment check and its fault.
