@@ -639,7 +639,7 @@ decided something are beside this file.
      - -
    * - make-signoff
      - 8c6da37
-     - clean clone, whole make signoff: release 1.1 and 1.5 OPEN, grade SIGNOFF PASS, derivative not ended; figures of the grade
+     - clean clone, whole make signoff: release 1.1, 1.5 and the grade OPEN (each SIGNOFF PASS), derivative not ended; figures of the grade
      - 0.542
      - 0.000
      - 2.058
@@ -944,6 +944,6 @@ sets every variable that it exports, and ``make product-env`` compares
 each product's settings alone and started from another product's make.
 Under ``make signoff`` the fixed flow builds the same layouts byte for
 byte as each product's make alone, which give the recorded figures, and
-its whole run gave release 1.1 and 1.5 OPEN and the grade
-SIGNOFF PASS; the derivative's part had not ended when the record
+its whole run gave release 1.1, release 1.5 and the grade OPEN, each
+with SIGNOFF PASS; the derivative's part had not ended when the record
 (``runs/make-signoff.rst``) was written.

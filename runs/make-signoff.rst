@@ -98,11 +98,12 @@ sign-off runs compared every figure with ``runs/signoff.csv``:
   switchover_phase open.
 * The grade: ``SIGNOFF PASS mousebird_pca_100: 32 passed``, setup
   +0.54235 ns, hold +0.18378 ns, 4720 excepted endpoints, with no slew
-  over its limit.
+  over its limit; ``make signoff: the 100 MHz grade OPEN``, with its four
+  listed rows open at their listed figures (switchover 4.1 / 0.2 ps
+  short, logic power 52.464 mW, skew 0.289 ns, insertion 3.222 ns).
 
-The grade's own checks and the derivative's part of the run had not
-ended when this record was written, so they are not judged here. The
-derivative's layouts from the fixed flow equal byte for byte the ones
+The derivative's sign-off run had begun and not ended when this record
+was written, so the derivative is not judged here. Its layouts from the fixed flow equal byte for byte the ones
 that passed sign-off alone at 98ad11c (section Rebuilds).
 
 CI
