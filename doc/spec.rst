@@ -664,14 +664,14 @@ branches the latest of the tree. The grade's mux fence is 40 um tall, half
 of release 1.1's, because the placer spread the mux's clock path over 68
 um of the taller fence and clk_core left the mux 0.18 ns later.
 
-The grade places its cells at 80% density (``PLACE_DENSITY``), where the
-other products take 50%. Its logic power at tt is mostly the switching of
-wires (leaf nets, repair buffers and the trunk), and its cells cover
-about 8% of the core, so at 50% the placer spread them over twice their
-own area. At 80% the balance leaves some channel and east taps without a
-delay cell in front of them, so that a clkinv_16 tap would load a long
-trunk net with its whole input. The grade's channel and east taps are
-therefore clkinv_4 cells (``CLOCK_TAP_INVERTERS``).
+The grade places its cells at 80% density (``PLACE_DENSITY``), where
+release 1.0, 1.1 and 1.5 take 50%. Its logic power at tt is mostly the
+switching of wires (leaf nets, repair buffers and the trunk), and its
+cells cover about 8% of the core, so at 50% the placer spread them over
+twice their own area. At 80% the balance leaves some channel and east
+taps without a delay cell in front of them, so that a clkinv_16 tap
+would load a long trunk net with its whole input. The grade's channel
+and east taps are therefore clkinv_4 cells (``CLOCK_TAP_INVERTERS``).
 
 The grade's closure stage judges a change by both ends of every path that
 it moves, with the derates, and keeps the worst setup slack at or above
@@ -925,19 +925,19 @@ inverters that it uses elsewhere.
 
 The derivative places its cells at 80% density, as the grade does, and
 its mux fence is 40 um tall, because in the 80 um fence the mux settled
-20 to 40 um north of the clock pins and the longer clk_hi and clk_lo nets
-put the mux output's rise more than 10 ps behind its fall. Its channel
-and east taps are clkinv_4 cells. The closure aims at 3.04 ns rather
-than at the median branch, because the east tap's branch ends later than
-the median with no delay cell to lose. The closure's hold buffers move
-beside their loads, so that a long wire stays with the stronger driver,
-and the closure sizes the enable flop's clock inverter on the clk_hi pin
-net as an inv_2, which lifts clk_hi's rise-fall difference at the mux
-output (``CLOSE_RESIZE``). The farthest SRAM clock
-pin is about 2.4 mm of wire from the mux instead of 2.7 mm, which saves
-about 0.01 ns, since the stage count sets the insertion delay. The
-duty-cycle inverter pair at the mux output is part of the derivative's
-flow and adds about 0.16 ns at ss.
+20 to 40 um north of the clock pins and the longer clk_hi and clk_lo
+nets put the mux output's rise more than 10 ps behind its fall. Its
+channel and east taps are clkinv_4 cells. The closure aims at 3.04 ns
+rather than at the median branch, because the east tap's branch ends
+later than the median with no delay cell to lose. The closure's hold
+buffers move beside their loads, so that a long wire stays with the
+stronger driver, and the closure sizes the clk_hi leg's mux gate
+u_hi_gate as a nand2_4 (``CLOSE_RESIZE``), which evens clk_hi's rise and
+fall at the mux output. The farthest SRAM clock pin is about 2.4 mm of
+wire from the mux instead of 2.7 mm, which saves about 0.01 ns, since
+the stage count sets the insertion delay. The duty-cycle inverter pair
+at the mux output is part of the derivative's flow and adds about 0.16
+ns at ss.
 
 ======================================== ================
 segment, latest branch, at ss            budget (ns)
